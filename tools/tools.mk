@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------
+# tools.mk
+# Tool commands for synthesis, layout, simulation, equivalence
+# ----------------------------------------------------------------------
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+THREADS   ?= 4
+BUILD_DIR ?= build
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+SYNTH_TOP   ?= fumaria_sdc
+SYNTH_RTL   ?= $(sort $(wildcard rtl/*.sv))
+SYNTH_SDC   ?= constraints/fumaria_sdc_func.sdc
+SYNTH_DIR   ?= $(BUILD_DIR)/synth
+SYNTH_LANES ?=
+
+SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
+SYNTH_REPORT  := $(SYNTH_DIR)/$(SYNTH_TOP).rpt
+SYNTH_LOG     := $(SYNTH_DIR)/$(SYNTH_TOP).log
+
+SYNTH_RUN = SYNTH_TOP='$(SYNTH_TOP)' SYNTH_RTL='$(SYNTH_RTL)' SYNTH_SDC='$(SYNTH_SDC)' \
+            SYNTH_DIR='$(SYNTH_DIR)' SYNTH_LANES='$(SYNTH_LANES)' THREADS='$(THREADS)' \
+            gatesyn $(TOOLS_DIR)/synth.tcl
+
+$(SYNTH_NETLIST) $(SYNTH_REPORT) &: $(SYNTH_RTL) $(SYNTH_SDC) $(wildcard constraints/*.sdc) $(TOOLS_DIR)/synth.tcl
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) >$(SYNTH_LOG) 2>&1 || { tail -n 30 $(SYNTH_LOG); exit 1; }
+
+# ----------------------------------------------------------------------
+# Place and route, timing
+# ----------------------------------------------------------------------
+
+# usage: $(PNR_RUN) SCRIPT.tcl
+PNR_RUN = laypnr -no_splash -threads $(THREADS) -exit
+STA_RUN = laypnr -no_splash -threads $(THREADS) -exit
+
+# ----------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------
+
+# usage: $(SIM_RUN) -f FILES.f --top TOP +PLUSARGS
+SIM_RUN = poppy sim --threads $(THREADS)
+
+# ----------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------
+
+EQ_DIR ?= $(BUILD_DIR)/eq
+
+# usage: $(EQ_RUN) JOB.yaml (run from the job's own folder)
+EQ_RUN = $(TOOLS_DIR)/eq_run.sh
+
+# synthesized netlist against the RTL
+EQ_SYNTH_JOB := $(EQ_DIR)/synth/job.yaml
+
+$(EQ_SYNTH_JOB): $(SYNTH_NETLIST) $(TOOLS_DIR)/eq_job.sh
+	SYNTH_TOP='$(SYNTH_TOP)' SYNTH_RTL='$(SYNTH_RTL)' SYNTH_DIR='$(SYNTH_DIR)' SYNTH_LANES='$(SYNTH_LANES)' \
+	THREADS='$(THREADS)' $(TOOLS_DIR)/eq_job.sh synth $(SYNTH_NETLIST) $(EQ_DIR)/synth
+
+# scan-stitched layout netlist against the RTL; set EQ_LAYOUT_NETLIST
+EQ_LAYOUT_NETLIST ?= $(BUILD_DIR)/pnr/$(SYNTH_TOP).v
+EQ_LAYOUT_JOB     := $(EQ_DIR)/layout/job.yaml
+
+$(EQ_LAYOUT_JOB): $(EQ_LAYOUT_NETLIST) $(SYNTH_NETLIST) $(TOOLS_DIR)/eq_job.sh
+	SYNTH_TOP='$(SYNTH_TOP)' SYNTH_RTL='$(SYNTH_RTL)' SYNTH_DIR='$(SYNTH_DIR)' SYNTH_LANES='$(SYNTH_LANES)' \
+	THREADS='$(THREADS)' $(TOOLS_DIR)/eq_job.sh layout $(EQ_LAYOUT_NETLIST) $(EQ_DIR)/layout
