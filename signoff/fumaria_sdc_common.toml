@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------
+# fumaria_sdc_common.toml
+# Implementation settings shared by both revisions
+# ----------------------------------------------------------------------
+
+design = "design.json"
+
+[files]
+synth = "build/synth/fumaria_sdc.v"
+def   = "build/$rev/final/fumaria_sdc.def"
+gds   = "build/$rev/final/fumaria_sdc.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fumaria_sdc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fumaria_sdc_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*", "test_mode"]
+stage  = "layout"
+reason = "scan flip-flops and chains are inserted in layout; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------
+
+# block share of the static drop; the chip above keeps 1 % of the 3 %
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.0
