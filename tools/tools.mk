@@ -57,14 +57,14 @@ EQ_RUN = $(TOOLS_DIR)/eq_run.sh
 # synthesized netlist against the RTL
 EQ_SYNTH_JOB := $(EQ_DIR)/synth/job.yaml
 
-$(EQ_SYNTH_JOB): $(SYNTH_NETLIST) $(TOOLS_DIR)/eq_job.sh
+$(EQ_SYNTH_JOB): $(SYNTH_NETLIST) $(TOOLS_DIR)/eq_job.py
 	SYNTH_TOP='$(SYNTH_TOP)' SYNTH_RTL='$(SYNTH_RTL)' SYNTH_DIR='$(SYNTH_DIR)' SYNTH_LANES='$(SYNTH_LANES)' \
-	THREADS='$(THREADS)' $(TOOLS_DIR)/eq_job.sh synth $(SYNTH_NETLIST) $(EQ_DIR)/synth
+	THREADS='$(THREADS)' $(TOOLS_DIR)/eq_job.py synth $(SYNTH_NETLIST) $(EQ_DIR)/synth
 
 # scan-stitched layout netlist against the RTL; set EQ_LAYOUT_NETLIST
 EQ_LAYOUT_NETLIST ?= $(BUILD_DIR)/pnr/$(SYNTH_TOP).v
 EQ_LAYOUT_JOB     := $(EQ_DIR)/layout/job.yaml
 
-$(EQ_LAYOUT_JOB): $(EQ_LAYOUT_NETLIST) $(SYNTH_NETLIST) $(TOOLS_DIR)/eq_job.sh
+$(EQ_LAYOUT_JOB): $(EQ_LAYOUT_NETLIST) $(SYNTH_NETLIST) $(TOOLS_DIR)/eq_job.py
 	SYNTH_TOP='$(SYNTH_TOP)' SYNTH_RTL='$(SYNTH_RTL)' SYNTH_DIR='$(SYNTH_DIR)' SYNTH_LANES='$(SYNTH_LANES)' \
-	THREADS='$(THREADS)' $(TOOLS_DIR)/eq_job.sh layout $(EQ_LAYOUT_NETLIST) $(EQ_DIR)/layout
+	THREADS='$(THREADS)' $(TOOLS_DIR)/eq_job.py layout $(EQ_LAYOUT_NETLIST) $(EQ_DIR)/layout
