@@ -1,0 +1,128 @@
+# ----------------------------------------------------------------------
+# floorplan.tcl
+# Outline, rows, tracks and macro placement
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/common.tcl
+
+read_physical_libraries
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $::env(TOP)
+read_constraints
+
+set block [ord::get_db_block]
+set stage_dir $rev_dir/floorplan
+file mkdir $stage_dir
+
+# ----------------------------------------------------------------------
+# Outline and rows
+# ----------------------------------------------------------------------
+
+set width    $::env(DIE_WIDTH)
+set height   $::env(DIE_HEIGHT)
+set margin_x $::env(CORE_MARGIN_X)
+set margin_y $::env(CORE_MARGIN_Y)
+
+initialize_floorplan -site CoreSite \
+    -die_area  [list 0 0 $width $height] \
+    -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
+
+# ----------------------------------------------------------------------
+# Tracks
+# ----------------------------------------------------------------------
+
+# Metal1 to Metal5 on the cells' own grid: 0.48 um across, 0.42 um up
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+
+# the top metals as the platform lays them
+set tracks [open $platform_dir/make_tracks.tcl]
+foreach line [split [read $tracks] \n] {
+    if {[regexp {^\s*make_tracks\s+TopMetal[12]\s} $line]} {
+        eval $line
+    }
+}
+close $tracks
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+# every block instance of the design, by master
+set listing [open $stage_dir/macros.txt w]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        puts $listing "[$inst getName] [$master getName]"
+    }
+}
+close $listing
+
+exec python3 $::env(SCRIPTS_DIR)/place_macros.py \
+    --settings $::env(SETTINGS) --macros $stage_dir/macros.txt \
+    --lef-dir $sram_dir/lef --out $stage_dir/plan.txt >@ stdout
+
+set plan [open $stage_dir/plan.txt]
+set plan_lines [split [read $plan] \n]
+close $plan
+
+foreach line $plan_lines {
+    if {[lindex $line 0] ne "macro"} continue
+    lassign [split $line] kind name x y orient
+    set inst [$block findInst $name]
+    $inst setOrient $orient
+    $inst setLocation [um $x] [um $y]
+    $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------
+# Halos and blockages
+# ----------------------------------------------------------------------
+
+set halo $::env(MACRO_HALO)
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 25
+
+foreach line $plan_lines {
+    if {[lindex $line 0] ne "blockage"} continue
+    lassign [split $line] kind type x0 y0 x1 y1 label
+    if {$type eq "soft"} {
+        create_blockage -region [list $x0 $y0 $x1 $y1] -soft
+    } else {
+        create_blockage -region [list $x0 $y0 $x1 $y1]
+    }
+}
+
+# ----------------------------------------------------------------------
+# Delay-line regions
+# ----------------------------------------------------------------------
+
+# The logic of each delay line stays in the channel that its macro faces.
+foreach line $plan_lines {
+    if {[lindex $line 0] ne "region"} continue
+    set fields [split $line]
+    lassign $fields kind label x0 y0 x1 y1
+    set parents [lrange $fields 6 end]
+    set region [odb::dbRegion_create $block delay_$label]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+    set group [odb::dbGroup_create $region delay_$label]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        foreach parent $parents {
+            if {[string first $parent $name] == 0} {
+                $group addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    puts "region delay_$label: $members cells"
+}
+
+save_stage 1_floorplan
