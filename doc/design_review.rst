@@ -1,0 +1,122 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst
+.. Findings of the plan reviews and their coverage
+.. ----------------------------------------------------------------------
+
+=========================
+Fumaria-SDC Design Review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work began, and
+the revised plan was reviewed a second time. Each finding was shown with a
+failing case and is fixed in Fumaria-SDC Design Specification or in
+Fumaria-SDC Ports and Registers. The following table lists the first review's
+findings as R1 to R11 and the second review's as S1 to S6, each with the test
+or run that covers it. A test is a testbench run (``+test=NAME``) with the
+named check in it, and a run is recorded in ``runs/``.
+
+===  ====================================  ========  ==================================  ==============================
+Id   Failing case                          Severity  Fix                                 Covered by
+===  ====================================  ========  ==================================  ==============================
+R1   W 72, remotes at +100 and -40. A      high      A NO_PEAK remote takes part with    test=solver
+     quiet snapshot leaves only the                  its last valid lag. An estimate in  check_r1_quiet_snapshot
+     reference taking part, its offset               which no enabled remote has a
+     goes to 0, and the arrivals spread              current valid peak is EMPTY and
+     to 100 with no NO_FIT.                          moves nothing.
+
+R2   W 72, MAX_OFFSET 40. One bad          high      Hardware never writes               test=solver
+     snapshot puts remote 1 at +80, its              STREAM_ENABLE. FIT is rebuilt at    check_r2_outlier_returns
+     STREAM_ENABLE bit is cleared, and it            every estimate, and with
+     never returns when its lag comes                AUTO_APPLY the sum takes
+     back to +10.                                    STREAM_ENABLE & FIT.
+
+R3   24 lanes, pass 10 holds lags +112 to  high      In a spanning pass both chains are  test=corr
+     +128 of one remote and -128 to -122             preloaded in every lane, and the    check_r3_pass_boundaries (lags
+     of the next. Lane 16 needs a chain              first remote's chain continues      +110 to +128 and -128 to -120)
+     sample that was never loaded, so the            past +128.
+     top lags of six remotes are wrong.
+
+R4   After an odd number of transfers,     high      While either reset is asserted,     test=reset_core and
+     rst_n alone makes the core replay               each side loads its toggle copies   test=reset_bus,
+     the last request, and s_axi_aresetn             from the other side's current       check_r4_toggle_resync
+     alone makes it run a request that               values.
+     was never sent.
+
+R5   rst_n falls before core edge c0. The  high      READY falls from the first reset    test=reset_core
+     core takes it at c1 but READY falls             stage, the core takes its reset     check_r5_no_accept_in_reset
+     only at c2, so a transfer is                    two cycles later, and READY rises
+     accepted while the core is in reset.            only after the core reset ends.
+
+R6   A 40 um channel gives 16,100 um2 of   high      Pin-facing channels are 65 um or    runs/ placement record of both
+     rows for 16,450 um2 of cells at 100             more wide, with a placement region  revisions (channel density,
+     % density, before address logic and             for the delay-line logic, and       congestion map)
+     at 56 % in revision B.                          pin-less sides are 20 um apart.
+
+R7   A remote at lag 100.5 reads 100 and   medium    The working offsets stay while the  test=solver
+     101 in turn, so two offsets change              fit set is unchanged and they       check_r7_jitter_keeps_offsets
+     by one at every estimate and a                  still place every fitting
+     sample is repeated or dropped about             participant within W.
+     every fifth SC-FDMA symbol.
+
+R8   A floor quantizer has a mean of -0.5  medium    2^(CAP_SHIFT-1) is added before     test=noise
+     LSB, which adds a pedestal of 256 at            the shift, and the result is        check_r8_noise_strengths
+     lag 0 against a noise deviation of              saturated to -7..7.
+     about 39, and noise-only remotes
+     show false peaks.
+
+R9   Groups two cycles apart. One group's  medium    The bypass and zero-fill selects    test=combine
+     output select and the next group's              are registered with the read        check_r9_offset_phase
+     read address are formed in the same             address and travel with the group,
+     cycle, so a load splits one of them             and the working offsets load at
+     and a stale SRAM output is selected.            the address stage.
+
+R10  A late SRAM clock of 0.3 ns needs     medium    The SRAM clock pins are skewed      runs/ placement record (placed
+     two delay cells on each of 344 live             early by up to 0.4 ns, and hold is  and routed timing at the slow
+     inputs and cuts the read path, and              budgeted from 0.90 and 1.05 ns.     and fast corners, hold buffers
+     SRAM hold was taken below the kit's                                                 on SRAM inputs)
+     0.90 and 1.05 ns.
+
+R11  The block was given the whole 3 %     medium    The block keeps 2 % from the        sign-off IR check with feed
+     from ideal sources at the strap                 crossings and the chip 1 %, with    points at the chip strap
+     crossings, while the chip's                     the locked limit at 3 %. The        crossings and a 2 % goal on
+     TopMetal2 drop above them adds to               integration notes give the split    ir_drop_pct, both revisions
+     it.                                             and the strap pitch.
+
+S1   A remote without a current peak       high      Only a remote that has a current    test=solver check_fit_rules
+     (NO_PEAK, or no valid lag) had its              valid peak and cannot fit has its
+     FIT bit cleared on an old or missing            FIT bit cleared.
+     lag, so under AUTO_APPLY it was
+     muted for as long as it stayed
+     quiet.
+
+S2   The strength ``|Re| + |Im|`` ripples  high      The strength is Re^2 + Im^2 (32     test=corr
+     by up to 41 % with the phase of C,              bits), formed by one shared         check_narrowband_peak
+     so for a narrowband remote it peaks             squaring unit in the peak tracker.
+     about 12 lags away from the largest
+     ``|C|``.
+
+S3   A REF_SEL write during an estimate    medium    REF_SEL is latched at the start of  test=estimate
+     mixes lags measured against two                 the correlation. A change clears    check_refsel_midestimate
+     references in one solver run, and               every valid lag and discards the
+     old lags stay valid against the new             estimate in progress, which still
+     reference.                                      raises DONE.
+
+S4   A missing sample was zeroed at the    medium    The zero is placed in the ingress   test=combine
+     sum, so the zero appeared at once               register, written into the delay    check_missing_zero_delayed
+     while the stale sample entered the              line and used by the bypass and
+     delay line and the capture.                     the capture.
+
+S5   After continuous mode stops with the  medium    START from idle always captures a   test=estimate
+     other bank full, a single START                 new snapshot with the current       check_start_fresh_snapshot
+     correlates that old snapshot, taken             settings, and a stored snapshot is
+     with other settings.                            discarded.
+
+S6   The sign-off configurations judged    medium    Both revisions' sign-off            sign-off IR check, as for R11
+     IR only against the locked 3 %, so a            configurations carry a 2 % goal on
+     block drop of 2.9 % would pass and              ir_drop_pct, with feed points at
+     leave the chip 0.1 %.                           the strap crossings.
+===  ====================================  ========  ==================================  ==============================
+

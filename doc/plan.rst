@@ -1,0 +1,720 @@
+.. ----------------------------------------------------------------------
+.. plan.rst
+.. Fumaria-SDC design specification
+.. ----------------------------------------------------------------------
+
+================================
+Fumaria-SDC Design Specification
+================================
+
+1 Design
+========
+
+Fumaria-SDC is the uplink delay-spread controller of the DAS hub, built on
+IHP SG13G2 with a 115 MHz core clock. Eight sample streams from the fronthaul
+deframer each pass through a delay line, and the delayed streams are added
+into one stream for the uplink framer. A capture unit takes 4-bit snapshots
+of all eight streams, a bank of lag lanes correlates each remote stream
+against a reference stream, and an offset solver turns the correlation peaks
+into the eight delay-line offsets. Settings and results are reached over a
+32-bit AXI4-Lite slave with one interrupt. The ports and registers are
+specified in Fumaria-SDC Ports and Registers.
+
+The block is implemented and timed flat, as one hard macro with ten SRAMs.
+About 32,000 cells (estimate) and ten macros fit one layout run of a few
+minutes, and revision B must move macros and rows freely, which a flat block
+allows. Revision A and revision B are two layouts of the same synthesized
+netlist in two outlines, and each has its own sign-off configuration.
+
+1.1 Units
+---------
+
+The units are listed in the following table. The top module is
+``fumaria_sdc``, and the other modules carry the prefix ``fsdc_``, one
+module per file in ``rtl/``.
+
+=================  ======================  ==========  ========================================
+Unit               Module                  Clock       Content
+=================  ======================  ==========  ========================================
+Ingress            ``fsdc_ingress``        clk         port registers, group detection, write
+                                                       pointer and fill counter, MISSING and
+                                                       OVERRUN events, offset load request
+Delay line (x8)    ``fsdc_delay_line``     clk         one 256x32 SRAM, read before write,
+                                                       zero-offset bypass, zero fill
+Combiner           ``fsdc_combiner``       clk         eight-input sum, rounding shift,
+                                                       saturation, egress register
+Capture            ``fsdc_capture``        clk         4-bit quantizers, word staging, two
+                                                       512x64 SRAMs used ping-pong
+Lag engine         ``fsdc_lag_engine``     clk         estimate and pass sequencing, capture
+                                                       reads, reference broadcast
+Lag lane (xLANES)  ``fsdc_lag_lane``       clk         complex multiply, two 20-bit
+                                                       accumulators, result shift-out
+Peak tracker       ``fsdc_peak_tracker``   clk         shared squaring unit, peak lag and
+                                                       strength of each remote
+Offset solver      ``fsdc_offset_solver``  clk         alignment point, offsets, FIT and
+                                                       NO_PEAK flags
+Register file      ``fsdc_regs``           clk         settings, results, interrupt status
+Bus slave          ``fsdc_axil_slave``     s_axi_aclk  AXI4-Lite channels, request and response
+                                                       toggles, interrupt output register
+Wrappers           ``fsdc_sram_256x32``,               kit SRAM macros and the scan-enabled
+                   ``fsdc_sram_512x64``,               clock gate cell
+                   ``fsdc_clock_gate``
+=================  ======================  ==========  ========================================
+
+``LANES`` is the sizing parameter, with a range of 16 to 32 and a default of
+24. It is set once after the first synthesis so that the synthesized cell
+count (the sign-off figure ``logic_cells``) comes nearest to 32,000.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+Both clocks are defined at their ports, as the following table shows.
+
+==============  ==============  ===================  ============  =====================
+Clock           Port            Functional period    Shift period  Registers
+==============  ==============  ===================  ============  =====================
+``clk``         ``clk``         8.695 ns (115 MHz)   50 ns         all but the bus slave
+``s_axi_aclk``  ``s_axi_aclk``  17.39 ns (57.5 MHz)  50 ns         bus slave and ``irq``
+==============  ==============  ===================  ============  =====================
+
+The bus clock is the core clock divided by two outside the block, with rising
+edges aligned at the pins (Fumaria-SDC Integration Notes, section 1). The two
+clocks are related and timed together. Paths between them are single-cycle
+paths of one core period and carry no synchronizer.
+
+Because the bus domain sees only every second core edge, a core-domain signal
+that the bus domain reads must stay stable for at least two core cycles. The
+crossings are levels (``irq_level``, the two reset stages), toggles
+(``resp_toggle``) and data held until a toggle has been seen
+(``resp_rdata``, ``resp_slverr``). A one-cycle core pulse is not passed to
+the bus domain. The bus side holds ``req_write``, ``req_addr``, ``req_wdata``
+and ``req_wstrb`` stable from the flip of ``req_toggle`` until the response
+toggle returns.
+
+2.2 Resets
+----------
+
+Each reset is synchronous to its own clock at the pin, and all resets inside
+the block are synchronous. Only control state is reset. Pure datapath
+registers (samples, lane chains, accumulators cleared by control, SRAM data)
+have no reset, but an unknown value in them must not reach a port or a control
+decision after reset.
+
+The top module registers ``rst_n`` in three stages. The first stage
+(``core_rst_early_n``) is taken at entry, and the third (``core_rst_n``)
+resets all core logic two core cycles later. The bus slave registers
+``s_axi_aresetn`` once at entry (``bus_rst_n``).
+
+The bus slave lowers ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` while ``core_rst_early_n`` is low or while ``core_rst_n``,
+registered in the bus domain, is low. The first stage reaches a bus edge
+before the core logic enters reset, so no port accepts a transfer while the
+logic behind it is in reset. READY rises again only after ``core_rst_n`` has
+been seen high at a bus edge. A transfer that was accepted and whose core
+response has not arrived when the core reset is seen completes with SLVERR
+(read data 0) and is not carried out. Ingress groups are ignored while
+``core_rst_n`` is low, so a group is accepted only from the third core cycle
+after the first clock edge that samples ``rst_n`` high.
+
+Requests pass between the domains as toggles. The bus side owns
+``req_toggle`` and keeps ``resp_seen``. The core side (``fsdc_regs``) keeps
+``req_seen`` and owns ``resp_toggle``. When ``req_toggle`` differs from
+``req_seen`` and the core is out of reset, the core performs the access in
+one cycle, loads ``resp_rdata`` and ``resp_slverr``, copies ``req_toggle``
+into ``req_seen`` and flips ``resp_toggle``. When ``resp_toggle`` differs from
+``resp_seen``, the bus side issues the B or R response and copies
+``resp_toggle`` into ``resp_seen``.
+
+While either reset is asserted (``core_rst_n`` low or ``bus_rst_n`` low),
+each side loads its copies from the other side's current values. The core
+side loads ``req_seen`` from ``req_toggle`` and ``resp_toggle`` from
+``resp_seen``, and the bus side loads ``req_toggle`` from ``req_seen`` and
+``resp_seen`` from ``resp_toggle``. At a core edge that is not a bus edge only
+the core side loads, so both pairs are equal within two core cycles, and no
+request is replayed or invented when one domain leaves reset alone.
+
+2.3 Minimum reset length
+------------------------
+
+The minimum length of either reset is 16 core cycles, which is 8 bus cycles.
+The following table lists what each reset must clear and how many cycles it
+takes after the reset is sampled at the pin.
+
+=====================================================  =============
+Step                                                   Cycles needed
+=====================================================  =============
+core reset, three register stages to ``core_rst_n``    3 core
+bus slave lowers READY from the first stage            2 core
+toggle pairs equal after ``core_rst_n`` falls          2 core
+bus slave sees ``core_rst_n`` and ends a cut transfer  2 core
+core control state, valid bits and state machines      1 core
+bus reset, entry register to ``bus_rst_n``             1 bus
+bus channels idle, toggle pairs equal                  1 bus
+``fsdc_regs`` reads ``bus_rst_n`` as a level           1 bus
+=====================================================  =============
+
+The core reset needs at most 7 core cycles for the longest sequence (the
+three stages, then the toggle resync and one bus edge), and the bus reset
+needs 3 bus cycles. No state needs a long reset, because the delay-line
+contents are hidden by the fill counter, the lane accumulators are cleared at
+the start of each pass, and the solver and the lag engine return to idle in
+one edge. A length of 16 core cycles therefore leaves more than twice the
+need. Because the reset stages delay both edges of the reset alike, the core
+logic is held in reset for as long as ``rst_n`` is low at the pin.
+
+2.4 Reset of one domain alone
+-----------------------------
+
+A core reset alone returns the registers of the register map to their
+reset values, stops any estimate, drops a pending offset load and clears the
+write pointer and the fill counter, so delayed outputs read zero until the
+lines refill. ``egress_valid`` is low and ``egress_data`` is 0 during and
+after the reset until the first group. The bus slave keeps running with READY
+low, completes a cut transfer with SLVERR, and ``irq`` falls because
+``IRQ_STATUS`` is cleared.
+
+A bus reset alone returns the bus slave to idle. A transfer in progress gets
+no response, and a write that had already reached the core may or may not be
+carried out. ``irq`` is low during the bus reset. The core goes on streaming
+and estimating, its registers keep their values, and ``irq`` again follows
+``IRQ_STATUS`` and ``IRQ_ENABLE`` once the bus reset ends.
+
+2.5 Modes
+---------
+
+There are two modes. ``func`` is normal operation with ``scan_en`` and
+``test_mode`` low. ``shift`` holds ``scan_en`` and ``test_mode`` high, and
+both clock ports carry the 20 MHz scan clock. Every clock gate is the kit
+cell ``sg13g2_slgcp_1`` behind ``fsdc_clock_gate`` (instance ``u_cell``), and
+its SCE pin is driven by ``scan_en``, so all gated registers shift. No other
+logic depends on ``test_mode``.
+
+3 Combining path
+================
+
+3.1 Sample groups
+-----------------
+
+A group is a cycle in which any ``ingress_valid`` bit is high. The deframer
+presents the streams sample-aligned, and groups arrive about every 3.74
+cycles at 30.72 Msps. A group is accepted unless a group was accepted in the
+previous cycle. A group in the cycle right after an accepted group is dropped
+and sets OVERRUN, and it produces no output and no MISSING event. A stream
+whose valid bit is low in an accepted group is replaced by zero in the
+ingress register, and if its STREAM_ENABLE bit is set, its MISSING flag is
+set. That zero is written into the delay line and is used by the bypass and
+by the capture, so it reaches the output delayed by the stream's offset like
+any other sample.
+
+3.2 Delay lines
+---------------
+
+The eight delay lines share one 8-bit write pointer and one fill counter in
+``fsdc_ingress``, because groups are common to all streams. Both advance
+after each group's write, and the fill counter saturates at 255. With offset
+``d``, the output of a stream for a group is the sample it presented ``d``
+accepted groups earlier, and zero while fewer than ``d`` groups have been
+written since reset. An offset of 0 passes the current sample.
+
+Each delay line reads before it writes. The read address is ``wp - d``
+(8-bit wrap). The bypass select (``d`` equal to 0) and the zero-fill select
+(fill below ``d``) are registered with the read address and travel with the
+group to the output register, so the offset is read once per group. The
+working offsets are used unless a load is pending. A load request comes from
+APPLY, or from a solver offset write with AUTO_APPLY set. While a load is
+pending, the next accepted group reads with the shadow ``OFFSETk`` values,
+and these become the eight working offsets together at that group's address
+edge. An update therefore does not split a group, even at two-cycle spacing.
+
+3.3 Pipeline and latency
+------------------------
+
+The stages of the combining path are given in the following table, for a
+group whose ``ingress_valid`` is high in cycle ``t``.
+
+====  ====================================================  ==================
+Edge  Stage                                                 Place
+====  ====================================================  ==================
+t+1   ingress register loads the group, invalid streams 0   west edge
+t+2   SRAM read at ``wp - d``, selects registered, pending  delay-block
+      load taken                                            channels
+t+3   output register (zero, ingress register or SRAM       next to each macro
+      output), SRAM write of the sample at ``wp``
+t+4   pairwise sums of enabled streams (8 to 2), I and Q    combiner
+      separately
+t+5   final sum, rounding shift, saturation, egress         east edge
+      register
+====  ====================================================  ==================
+
+The latency is 5 cycles from ``ingress_valid`` to ``egress_valid``, apart
+from the programmed offset. The specification allows 6, so one transport
+stage remains for timing closure and is spent only where a timing report
+shows the need.
+
+3.4 Sum
+-------
+
+The sum takes the streams in the sum-enable mask, which is sampled at the
+t+4 stage. The mask is ``STREAM_ENABLE & FIT`` when AUTO_APPLY is set and
+``STREAM_ENABLE`` otherwise. Hardware never writes STREAM_ENABLE. The I and Q
+sums are formed separately from the 16-bit two's complement parts. When
+SUM_SHIFT is above 0, ``2^(SUM_SHIFT-1)`` is added before an arithmetic shift
+right by SUM_SHIFT, and the result is saturated to the range -32768 to 32767.
+``egress_valid`` is high for one cycle per accepted group, and
+``egress_data`` holds its last value between groups.
+
+4 Capture and correlation
+=========================
+
+4.1 Quantizer
+-------------
+
+The capture quantizes I and Q of each stream to 4 bits. With ``s`` the
+16-bit signed part and ``c`` the value of CAP_SHIFT (values 13 to 15 act as
+12), the result is computed in 17 bits as follows.
+
+::
+
+   q = sat[-7, 7]((s + (c > 0 ? 2^(c-1) : 0)) >>> c)
+
+The rounding and the symmetric saturation keep the quantizer free of a DC
+offset, which would otherwise add a pedestal of about ``0.5 * (512 - |L|)``
+to every real accumulator.
+
+4.2 Snapshot layout
+-------------------
+
+A snapshot is 512 consecutive accepted groups, numbered ``n`` from 0 to 511,
+and each 512x64 SRAM holds one snapshot of all eight streams. The word
+address is ``{stream[2:0], block[5:0]}``, and a word holds eight bytes. Sample
+``n`` of stream ``k`` sits in block ``((n + k) >> 3) mod 64`` at byte
+``(n + k) & 7``, where byte ``p`` is bits ``[8p+7:8p]`` with I in the high
+nibble.
+
+Stream ``k``'s word boundaries are offset by ``k`` samples, so exactly one
+stream completes a word in each group and the capture writes at most one word
+per group, with up to seven samples per stream staged in registers. The first
+partial word and the wrapped last partial word of a stream share block 0 and
+are written with bit masks. The wrapped words of streams 1 to 7 are written,
+one per cycle, after group 511, and the bank is full after the last of them.
+
+4.3 Estimates
+-------------
+
+A START from idle captures a new snapshot into a bank, starting with the next
+accepted group, and then correlates it. A snapshot stored earlier is not
+used by a START. Each estimate uses the other bank from the one before, and
+the first estimate after reset uses bank 1. With CONTINUOUS set, the
+capture of the next snapshot into the other bank starts when the correlation
+starts, and the next estimate starts when the current one is done and the
+other bank is full. At 30.72 Msps a capture takes about 1,915 cycles, so the
+correlation does not wait for it.
+
+REF_SEL is latched at the start of each estimate's correlation. A REF_SEL
+write that changes the value clears the valid lag of every remote. An
+estimate lasts from its start (the START write, or the previous DONE in
+continuous mode) to its DONE, its capture included. If the change lands
+during an estimate, that estimate is discarded. Its lags are not
+used, the solver does not run, STATUS.DISCARDED is set and DONE is still
+raised. The PEAK, STRENGTH, FIT, ALIGN and OFFSET registers are then
+unchanged. The register-level outcomes are listed in Fumaria-SDC Ports and
+Registers, section 5.
+
+4.4 Jobs and passes
+-------------------
+
+The remotes are all streams except the latched reference, in ascending stream
+index, and each remote has the lags -128 to +128 in ascending order. This
+gives 7 x 257 = 1,799 jobs of one remote and one lag. A pass takes the next
+``LANES`` jobs from that list, so it spans at most two remotes.
+
+In each cycle of a pass, the reference sample ``r[n]`` is broadcast to every
+lane, and each lane takes ``x[n + L]`` from one of two shift chains (one per
+remote in the pass) that run through the lanes. Every capture word read for a
+pass is also broadcast to every lane, and at the start of a pass each lane
+loads its first sample from it, so the chains fill in about ``LANES/8 + 2``
+cycles. In a pass that spans two remotes, both chains are preloaded in every
+lane, and the first remote's chain continues past lag +128 into the lanes of
+the second remote. Because 257 is prime, no remote boundary falls on a pass
+boundary for any ``LANES`` from 16 to 32, so six passes of each estimate
+span two remotes, and each costs about ``LANES/8 + 1`` extra reads. Samples
+outside the snapshot read as zero. While a pass runs, the capture SRAM is
+read at most three times in eight cycles (one reference word and two remote
+words).
+
+4.5 Correlation and strength
+----------------------------
+
+For remote ``k`` at lag ``L`` the lane forms the sum below, with ``r`` the
+reference and ``x_k[m] = 0`` outside 0 to 511.
+
+::
+
+   C_k(L) = sum over n = 0..511 of r[n] * conj(x_k[n + L])
+   Re     = sum(rI*xI + rQ*xQ)
+   Im     = sum(rQ*xI - rI*xQ)
+
+Re and Im are kept in two 20-bit signed accumulators, each a one-cycle loop
+around a 20-bit add. The magnitude of a product is at most 98, so
+``|C| <= 512 * 98 = 50,176``, and both parts fit in 20 bits. At the end of a
+pass each lane shifts out its Re and Im (40 bits per lane) through its
+neighbours to the peak tracker during the next pass. The tracker forms the
+strength ``Re^2 + Im^2`` with one shared, pipelined squaring unit. The
+strength is at most ``50,176^2``, about 2.52e9, and fits 32 bits unsigned.
+
+The peak of a remote is the lag with the largest strength, and on a tie the
+lower lag. A remote whose true delay behind the reference is ``tau`` samples
+(``x_k[n] = r[n - tau]``) peaks at ``+tau``.
+
+The correlation hands its results to the solver with ``corr_done`` and holds
+them until the next ``corr_done``. They are the peak lag (9-bit signed) and
+strength (32 bits) of each stream, with lag 0 and strength 0 for the
+reference entry, the reference used, and the discard flag.
+
+4.6 Noise bound
+---------------
+
+For a remote that is uncorrelated with the reference, Re and Im each have a
+variance of about ``1024 * Sr * Sx`` at lag 0, and less at other lags.
+``Sr`` and ``Sx`` are the mean squares of the quantized I and Q values of the
+reference and of the remote over the snapshot. The strength then has a mean
+of at most ``2048 * Sr * Sx`` and a tail close to exponential. Every strength
+of an uncorrelated remote must stay below ``32768 * Sr * Sx``, which is 16
+times that mean. White noise, independent between streams and between I and
+Q, exceeds this bound at one of an estimate's 1,799 lags in about two
+estimates in 10,000. The check uses noise with an rms of one quantizer step
+before quantizing, where ``Sr * Sx`` is about 1.2, so the bound stays below
+the pedestal of 256 (strength 65,536) that a biased quantizer would add at
+lag 0. Over the same snapshot, the mean of each quantized component must lie
+within ``0.18 * sqrt(S)`` of zero, ``S`` being that stream's mean square,
+which is four standard errors of 512 samples.
+
+4.7 Estimate duration
+---------------------
+
+A pass takes 512 cycles plus the chain fill and a pipeline of at most 8
+cycles. After the last pass the results shift out and are squared in at most
+``LANES + 8`` cycles, and the solver adds under 300 cycles. The following
+table gives the calculated upper bound for the period between two estimates
+in continuous mode, which must keep the product of estimate cycles and
+``LANES`` at or below 1,008,000 (42,000 cycles at 24 lanes).
+
+=====  ======  ========  ==============  =========  ========  =======
+LANES  Passes  Pass      Spanning reads  Last       Estimate  Product
+               (cycles)                  shift-out
+=====  ======  ========  ==============  =========  ========  =======
+16     113     524       18              24         59,554    952,864
+24     75      525       24              32         39,731    953,544
+32     57      526       30              40         30,352    971,264
+=====  ======  ========  ==============  =========  ========  =======
+
+The testbench prints ``FIGURE estimate_cycles N`` for that period,
+``FIGURE lanes N`` from the ID register and ``FIGURE latency_cycles N`` for
+the combining path.
+
+5 Offset solver
+===============
+
+The solver runs on ``corr_done`` of an estimate that is not discarded, in
+under 300 cycles, with the following rules. ``W = (SPREAD_FRACTION * 144) >> 8``
+is the window width in samples, 144 samples being the normal cyclic prefix at
+30.72 Msps.
+
+1. Each remote ``k`` (each stream but the reference) has a current valid
+   peak if its strength is at least PEAK_MIN. Then ``LAG_k`` becomes the peak
+   lag, ``VALID_k`` is set and ``NO_PEAK_k`` is cleared. Otherwise
+   ``NO_PEAK_k`` is set, and ``LAG_k`` and ``VALID_k`` keep their values.
+
+2. The participants ``P`` are the reference (``tau`` 0) and every remote with
+   its STREAM_ENABLE bit set and ``VALID_k`` set, with ``tau_k = LAG_k``.
+
+3. If no enabled remote has a current valid peak, the estimate is EMPTY. The
+   EMPTY flag is set and DONE is raised. FIT, ALIGN, the offsets and the
+   previous fit set of rule 7 keep their values, and no NO_FIT is raised.
+
+4. Each participant ``j`` gives a candidate window start ``A_j = tau_j - W``.
+   At candidate ``A``, remote ``k`` fits when
+   ``A - MAX_OFFSET <= tau_k <= A + W``. Only candidates at which the
+   reference fits count. The solver chooses the candidate with the most
+   fitting participants, and on a tie the smallest ``A``.
+
+5. Each fitting participant, the reference included, gets
+   ``d_k = max(0, A - tau_k)``. Streams that do not fit and streams that do
+   not participate keep their current shadow offset.
+
+6. ``FIT_k`` is cleared only when ``k`` has a current valid peak, is a
+   participant and does not fit. In all other cases (after reset, NO_PEAK,
+   no valid lag, not enabled, reference) ``FIT_k`` is set. NO_FIT is raised
+   when any enabled stream's FIT bit is 0 after the estimate.
+
+7. If the fit set (the participants that fit) equals the fit set of the
+   previous estimate that reached this rule, and the working offsets ``w``
+   place every member within a window of width ``W``
+   (``max(tau + w) - min(tau + w) <= W``), the offsets stay, with no shadow
+   write and no load. Otherwise the shadows of the fitting participants are
+   written with ``d``, and with AUTO_APPLY a load follows at the next group.
+   The previous fit set is empty after reset and after a REF_SEL change,
+   and discarded estimates leave it unchanged.
+
+8. ALIGN is written with ``A``, the FIT register is updated and DONE is
+   raised.
+
+Rule 1 lets a quiet snapshot leave a remote in place with its last lag, and
+rule 7 keeps one lag of estimation jitter from repeating or dropping a sample
+in several streams at every estimate.
+
+6 Memories
+==========
+
+The ten macros are the kit's single-port SRAMs listed in the following
+table. The wrappers tie the BIST inputs to 0 and A_DLY to 1, drive A_REN with
+``select & ~write``, and tie the delay lines' bit masks to all ones.
+
+======================================  ===============================  ===============  =====
+Instance of the macro                   Macro                            Size (um)        Count
+======================================  ===============================  ===============  =====
+``g_delay[k].u_delay.u_ram.u_macro``    RM_IHPSG13_1P_256x32_c2_bm_bist  416.64 x 118.78  8
+``u_capture.g_bank[b].u_bank.u_macro``  RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34  2
+======================================  ===============================  ===============  =====
+
+Read data appears after the clock edge that took the read, and it is
+registered at the following edge in a register beside the macro, with no
+logic in between. In
+the kit's slow-corner Liberty the clock-to-output is 5.1 ns for the 256x32
+and about 6.45 ns for the 512x64, and the input hold is 0.90 ns and 1.05 ns.
+All signal pins lie on one long edge, the supply pins are Metal4 stripes
+across the macro, and the macros block Metal1 to Metal4.
+
+7 Physical plan
+===============
+
+7.1 Area budget
+---------------
+
+The area budget below is an estimate that the first synthesis replaces. It
+is derived in the following steps.
+
+=====================================================  ==========
+Step                                                   Area (mm2)
+=====================================================  ==========
+5,500 scan flip-flops at 63.5 um2                      0.349
+26,500 other cells at about 11 um2                     0.292
+standard cells, about 32,000                           0.64
+with clock tree, repair and hold buffers (about 15 %)  0.74
+free area at 51 % utilization (0.74 / 0.51)            1.45
+eight 256x32 and two 512x64 macros                     0.70
+10 um halos around the ten macros                      0.13
+core area                                              2.28
+=====================================================  ==========
+
+Utilization is standard-cell area (fill, decap and tap cells excluded) over
+the core area that the macros and their halos leave free.
+
+7.2 Outline
+-----------
+
+At 1.4:1, wide east-west, the core area of 2.28 mm2 gives an outline of
+about 1,785 x 1,275 um (estimate). The block has no power ring, so the rows
+fill the outline. This outline is an estimate, and it is replaced at RTL
+freeze by one derived in the same way from the measured cell area of the
+first routed run, which then joins the sign-off limits.
+
+7.3 Revision B
+--------------
+
+Revision B keeps the same netlist and pins. Its outline is revision A's minus
+a full-width strip along the south edge, whose area is 9 % of revision A's
+free area. At the estimate above the strip is 0.13 mm2, which is about 73 um
+over the 1,785 um width, and revision B's outline is about 1,785 x 1,202 um.
+The free area falls to 1.32 mm2, so the utilization is 0.74 / 1.32, which is
+56 %. West, north and east pins keep their positions measured from the
+north-west corner, so revision B keeps revision A's coordinates with the lower
+edge raised. West and east pins stay out of the lowest 110 um of revision A's
+edges, which holds a strip up to 1.5 times this estimate. All macros and
+their halos sit above that 110 um line in revision A, so revision B may keep
+them and re-place only the rows.
+
+7.4 Floorplan
+-------------
+
+The floorplan follows the data flow. Its regions are listed in the following
+table.
+
+==================================  =================================================
+Region                              Content
+==================================  =================================================
+West band, about 60 um wide, above  ingress pins and registers, quantizers
+the 110 um line
+South-west, east of the west band   delay block of two columns by four rows of
+                                    256x32 macros, lower halo on the 110 um line
+East of the delay block             combiner, egress registers at the east pins
+North-west and north-east corners   capture banks 30 um below the north edge, pins
+                                    facing south into the lag engine, bank 0 in line
+                                    with the delay block and bank 1 at the east edge
+North centre, between the banks     pin field of bus, clocks, resets and scan,
+                                    register file, bus slave, solver
+Middle band and east                lag lanes in a row running east-west, chains
+                                    between neighbours, peak tracker at the chain end
+==================================  =================================================
+
+The banks are then about 130 um apart, and the band between the delay block
+and the banks is about 290 um high (estimates). Metal5 is the only signal
+layer over the SRAMs, and it runs east-west, so east-west buses pass over
+macros and north-south connections use the channels between them. Channels
+that carry only wires (between the capture banks and at the outer sides of the
+delay block) take soft placement blockages so that the placer keeps their
+ends free for the wires.
+
+7.5 Delay-block channels
+------------------------
+
+The macro rows of the delay block are placed in pairs with their pin edges
+facing one shared channel, the lower macro of a pair flipped about the x
+axis. The pin-less sides of the two pairs are 20 um apart, which is the two
+halos. The columns are at least 20 um apart, so each channel is at least
+853.3 um long. One channel serves four macros and holds their 128 output
+registers with the bypass selects, hold cells on 172 live SRAM inputs and
+the ties of 440 tied pins, about 16,500 um2 of cells. The channel width is
+checked in the following steps at the shortest channel length.
+
+=================================  =============
+Step                               Value
+=================================  =============
+pin-facing channel between macros  65 um
+rows between the two 10 um halos   11 (41.58 um)
+row area over 853.3 um             35,480 um2
+listed cells                       16,500 um2
+density of the listed cells        47 %
+room left at revision B's 56 %     3,370 um2
+=================================  =============
+
+The address, select and offset logic of four delay lines is about 3,000 um2
+(estimate), so the channel stays within revision B's utilization at 65 um.
+A narrower channel loses a row (16,100 um2 of rows at 40 um), so each
+pin-facing channel is 65 um or more between the macros, with its rows aligned
+to the core rows and a placement region that holds the delay-line logic of
+its four macros. The delay block is then about 853 x 625 um. The density in
+the channels is recorded by the placement runs of both revisions.
+
+7.6 Clock trees and SRAM clock skew
+-----------------------------------
+
+The core clock enters at the north centre, and the router's tree builder
+builds its tree with IHP's fanout limit of 8. The bus clock has its own small
+tree from the pin next to it.
+
+The clock pins of all ten SRAMs are skewed early, by up to 0.4 ns, and not
+late. At the slow corner each live SRAM input needs its hold time (section 6)
+plus 0.05 ns of hold uncertainty, against about 0.40 ns of launch
+clock-to-output, which leaves 0.55 ns at the 256x32 and 0.70 ns at the 512x64
+to add. An early SRAM clock of 0.4 ns covers most of it, so the remaining 0.15
+ns to 0.30 ns comes from wire and at most one delay cell per pin. The same
+skew adds 0.4 ns to the SRAM read paths. It is limited to 0.4 ns because it is
+taken from the setup of the SRAM inputs (-0.6 ns to -0.8 ns on address and
+data, at most 0.5 ns on the enables), whose drivers are the address logic of
+the t+2 stage. A late skew would raise the hold need and shorten the read
+path.
+
+7.7 Power grid and IR drop
+--------------------------
+
+The grid has Metal1 rails on each row, thin Metal5 straps running east-west
+and TopMetal1 straps running north-south in VDD and VSS pairs. The TopMetal1
+straps are the block's supply pins, and they run over the macros. The Metal5
+straps lie on rails of their own net, and both strap layers reach the rails
+by via stacks. Over each SRAM, Metal5 straps of a macro grid run east-west
+across the macro's Metal4 supply pins and connect them to the TopMetal1
+straps above. They cross the VDD pins within 38.8 um of the pin edge, the
+VDDARRAY pins (tied to VDD) beyond 45.5 um and the full-height VSS pins. The
+widths and pitches are layout settings, chosen so that the straps take a
+small share of the Metal5 tracks that the east-west buses need.
+
+Static IR drop is judged with the supply fed only where the chip's TopMetal2
+straps cross the block's TopMetal1 straps of the same net (Fumaria-SDC
+Integration Notes, section 5). Drops of the block and of the chip above it
+add, so the specification's 3 % is shared out. The block's own share is 2 %,
+from those crossings to the cell supply pins, and the chip keeps 1 % for its
+drop down to the crossings. The locked limit stays the specification's 3 %.
+The feed points lie 100 um apart along each TopMetal1 strap, and the drop
+figure comes from the sign-off IR check at the workload's power.
+
+7.8 Scan
+--------
+
+The block has full scan with 16 chains. They are stitched by location after
+the first global placement, with the bus domain in its own chain (chain 0)
+and no lockup latches, because no chain crosses between the clock trees. The
+15 core chains each hold about 360 flip-flops (estimate). SRAM outputs are
+observed through the registers next to them.
+
+8 Timing budgets
+================
+
+The budgets in the following table bind the constraints of each mode. The
+drivers and loads of the ports are given in Fumaria-SDC Integration Notes,
+section 2.
+
+=======================  ===========================================
+Item                     Value
+=======================  ===========================================
+Uncertainty              0.26 ns setup and 0.05 ns hold, plus 0.2 ns
+                         between the two clocks
+Derate                   5 % early and late on cells and nets
+Corners                  slow_1p08V_125C for setup and hold,
+                         fast_1p32V_m40C for hold
+Ingress input delay      3.5 ns max, 0 min, against ``clk``
+Egress output delay      4.3 ns max, 0 min, against ``clk``
+Bus and ``irq``          9.6 ns in and out, against ``s_axi_aclk``
+Other ports in ``func``  3.5 ns in, 4.3 ns out, against ``clk``
+Ports in ``shift``       20 ns in and out, against the scan clock
+Layers                   signals on Metal1 to Metal5, supply up to
+                         TopMetal1
+=======================  ===========================================
+
+The following table gives the time that remains for the main paths inside the
+block at the slow corner, before wire delay and OCV. The core period less the
+setup uncertainty is 8.435 ns, and clock insertion delay counts against the
+port budgets.
+
+========================================  =========================================
+Path                                      Time left
+========================================  =========================================
+ingress pin to ingress register           8.695 - 0.26 - 3.5 = 4.9 ns
+egress register to pin                    8.695 - 0.26 - 4.3 = 4.1 ns
+bus pin to register, register to bus pin  17.39 - 0.26 - 9.6 = 7.5 ns
+between the clocks                        8.695 - 0.46 = 8.2 ns
+256x32 read to its register               8.435 - 5.1 x 1.05 - 0.33 + 0.4 = 3.2 ns
+512x64 read to its register               8.435 - 6.45 x 1.05 - 0.33 + 0.4 = 1.7 ns
+lane accumulate loop (20-bit add)         8.435 ns
+========================================  =========================================
+
+Placed timing at the slow corner, with scan flip-flops, clock gates, OCV and
+uncertainty in, must show a worst slack no worse than -0.43 ns (5 % of the
+core period) before the first full pass.
+
+9 Sign-off configurations
+=========================
+
+The block is signed off by the installed ``signoff`` command in two
+configurations, ``signoff/fumaria_sdc.toml`` for revision A and
+``signoff/fumaria_sdc_revb.toml`` for revision B. Each includes the locked
+limits file of the same name, and each has the modes ``func`` (first, main)
+and ``shift``. The locked limits hold the clocks, the port budgets, drivers
+and loads, a ceiling of 64,000 cells, the IR limit, the layers, and goals on
+``bench_estimate_cycles * bench_lanes`` (section 4.7) and
+``bench_latency_cycles`` (section 3.3). The outline joins them at RTL freeze
+as a goal on ``die_area_um2`` for each revision.
+
+The project's part of each configuration adds the following.
+
+* Feed points of the IR check (``power.sources``) at the crossings of the
+  chip's TopMetal2 straps with the block's TopMetal1 straps, for that
+  revision's outline.
+* A goal on ``ir_drop_pct`` at the block's own share (section 7.7).
+* The corners of section 8, with the SRAMs' fast views taken at
+  fast_1p32V_m55C, the nearest that the kit provides.
+* The workload run of the testbench (``+test=workload``) as the source of
+  activity for power.
