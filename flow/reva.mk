@@ -7,14 +7,15 @@
 # Outline
 # ----------------------------------------------------------------------
 
-# 3,699 sites by 335 rows, 1.40 to 1; utilization is judged on the placed design
-DIE_WIDTH          = 1785.12
-DIE_HEIGHT         = 1273.86
+# 3,953 sites by 359 rows, 1.40 to 1, sized by scripts/size_outline.py from
+# the placed cell area at 51 % of the area that macros and halos leave free
+DIE_WIDTH          = 1907.04
+DIE_HEIGHT         = 1364.58
 CORE_MARGIN_X      = 4.80
 CORE_MARGIN_Y      = 3.78
 
 # pins and macro rows are planned in revision A's outline, measured from its north-west corner
-FRAME_HEIGHT       = 1273.86
+FRAME_HEIGHT       = 1364.58
 
 # south band kept free of pins and macros, so that revision B can cut it
 PIN_FREE_SOUTH     = 110.0
@@ -26,10 +27,10 @@ PIN_FREE_SOUTH     = 110.0
 MACRO_HALO         = 10.0
 MACRO_GRID_Y       = 6.9
 MACRO_GRID_OFFSET  = 0.8
-WEST_BAND          = 60.0
-DELAY_CHANNEL      = 65.0
+WEST_BAND          = 100.0
+DELAY_CHANNEL      = 72.0
 DELAY_PAIR_GAP     = 20.0
-DELAY_COLUMN_GAP   = 40.0
+DELAY_COLUMN_GAP   = 50.0
 CAPTURE_NORTH_GAP  = 30.0
 
 # ----------------------------------------------------------------------
@@ -70,6 +71,14 @@ UTILIZATION_TARGET = 51.0
 UTILIZATION_BAND   = 3.0
 SCAN_CHAINS        = 16
 DONT_USE           = sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The SRAM clock pins may be reached up to 0.4 ns before the registers,
+# which eases their input hold and their read paths; never later.
+SRAM_CLOCK_ADVANCE = 0.0
 
 # ----------------------------------------------------------------------
 # Sign-off
