@@ -93,7 +93,8 @@ $(REV_DIR)/7_detail.def $(EQ_LAYOUT_NETLIST): $(REV_DIR)/7_detail.odb
 
 check_floorplan: $(REV_DIR)/7_detail.odb
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --def $(REV_DIR)/7_detail.def \
-	    --lef-dir $(SRAM_DIR)/lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+	    --lef-dir $(SRAM_DIR)/lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    $(if $(PIN_REFERENCE),--pins-of $(BUILD_DIR)/$(PIN_REFERENCE)/7_detail.def)
 
 picture: $(REV_DIR)/7_detail.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl \

@@ -57,6 +57,21 @@ proc save_stage {name} {
     write_def $::rev_dir/$name.def
 }
 
+# clock pins of the SRAMs, found by master, for the clock stage's early skew
+proc sram_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [lsearch -exact $::env(SRAM_MACROS) [$master getName]] >= 0} {
+            lappend pins [$inst findITerm A_CLK]
+        }
+    }
+    if {$::env(SRAM_CLOCK_ADVANCE) < 0 || $::env(SRAM_CLOCK_ADVANCE) > 0.4} {
+        error "SRAM_CLOCK_ADVANCE must lie between 0 and 0.4 ns"
+    }
+    return $pins
+}
+
 proc um {value} {
     expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
 }

@@ -97,6 +97,23 @@ foreach line $plan_lines {
 }
 
 # ----------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------
+
+# One tie cell for each tied pin, named after its load, so that the ties of
+# the SRAM pins join their delay line's region below. Placement merges
+# neighbours later.
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
+# they stand on the SRAM pins for now; global placement puts them in rows
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus NONE
+    }
+}
+
+# ----------------------------------------------------------------------
 # Delay-line regions
 # ----------------------------------------------------------------------
 

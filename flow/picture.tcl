@@ -16,12 +16,9 @@ read_def $rev_dir/7_detail.def
 
 file mkdir $rev_dir/reports
 
-# cells and macros with the supply grid
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-save_image -width 1600 $rev_dir/reports/placed.png
+# cells, macros, blockages and pins
+save_image -width 1600 -display_option {{Layers/TopMetal1} false} $rev_dir/reports/placed.png
+save_image -width 700 -display_option {{Layers/TopMetal1} false} $rev_dir/reports/placed_small.png
 
-# cells and macros alone, as a small picture
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Nets/*" visible false
-save_image -width 700 $rev_dir/reports/placed_small.png
+# the supply grid over the same
+save_image -width 1600 $rev_dir/reports/grid.png

@@ -10,5 +10,6 @@ load_stage 4_grid
 buffer_ports -inputs -outputs
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+global_connect
 
 save_stage 5_place

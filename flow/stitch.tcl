@@ -168,6 +168,22 @@ proc add_buffer {name input output near} {
     return $inst
 }
 
+proc remove_unloaded_tie {net} {
+    if {$net eq "NULL"} return
+    set ties {}
+    foreach iterm [$net getITerms] {
+        if {[regexp {^sg13g2_tie} [[[$iterm getInst] getMaster] getName]]} {
+            lappend ties [$iterm getInst]
+        } else {
+            return
+        }
+    }
+    foreach tie $ties {
+        odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $net
+}
+
 proc port_location {bterm} {
     set box [$bterm getBBox]
     list [expr {[$box xMin] - [um 5]}] [expr {[$box yMin] - [um 10]}]
@@ -209,21 +225,29 @@ for {set index 0} {$index < $chain_count} {incr index} {
         set previous $inst
     }
 
-    # the last flop to scan_out[index], in place of its tie cell
+    # the last flop to scan_out[index]; the port's buffer from a tie cell,
+    # if synthesis left one, is kept and takes the flop's output instead
     set scan_out [port_of "scan_out\[$index\]"]
     set out_net [$scan_out getNet]
+    set kept 0
     foreach iterm [$out_net getITerms] {
         set driver [$iterm getInst]
-        $iterm disconnect
-        if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
-            set unused 1
-            foreach other [$driver getITerms] {
-                if {[$other getNet] ne "NULL" && [$other getSigType] eq "SIGNAL"} { set unused 0 }
-            }
-            if {$unused} { odb::dbInst_destroy $driver }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^sg13g2_buf_} $master]} {
+            set input [$driver findITerm A]
+            set constant [$input getNet]
+            $input disconnect
+            $input connect [output_net $previous]
+            remove_unloaded_tie $constant
+            set kept 1
+        } elseif {[regexp {^sg13g2_tie} $master]} {
+            $iterm disconnect
+            odb::dbInst_destroy $driver
         }
     }
-    add_buffer scan_out_buffer_$index [output_net $previous] $out_net [port_location $scan_out]
+    if {!$kept} {
+        add_buffer scan_out_buffer_$index [output_net $previous] $out_net [port_location $scan_out]
+    }
 
     set kind [expr {$index == 0 ? "bus" : "core"}]
     puts $report [format "chain %2d %-4s %5d flops  %8.0f um  first %s  last %s" $index $kind [llength $chain] \
@@ -231,5 +255,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 close $report
 puts [exec cat $stage_dir/chains.txt]
+
+global_connect
 
 save_stage 6_stitch

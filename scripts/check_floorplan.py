@@ -175,6 +175,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef-dir", required=True, help="folder of the SRAM LEF files")
     parser.add_argument("--cell-lef", required=True)
+    parser.add_argument("--pins-of", help="placed DEF of the other revision, whose pins must match from the north-west corner")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -307,6 +308,22 @@ def main():
                   else f"{len(wrong_edge)} on other edges, first {wrong_edge[:5]}")
     report.result(not bad_layer, "pins_layers", "pins on Metal1 to Metal5" if not bad_layer
                   else f"other layers: {bad_layer[:5]}")
+
+    if args.pins_of:
+        other = read_def(args.pins_of)
+        moved = []
+        for name, pin in signal_pins.items():
+            theirs = other["pins"].get(name)
+            if theirs is None or theirs["at"] is None or pin["at"] is None:
+                moved.append(f"{name} missing")
+                continue
+            ours = (pin["at"][0] - design["die"][0], design["die"][3] - pin["at"][1])
+            them = (theirs["at"][0] - other["die"][0], other["die"][3] - theirs["at"][1])
+            if ours != them or pin["layer"] != theirs["layer"]:
+                moved.append(name)
+        report.result(not moved, "pins_match",
+                      f"{len(signal_pins)} pins as in {args.pins_of} from the north-west corner" if not moved
+                      else f"{len(moved)} differ, first {moved[:5]}")
 
     # ------------------------------------------------------------------
     # routing layers
