@@ -117,7 +117,40 @@ foreach inst [$block getInsts] {
 # Delay-line regions
 # ----------------------------------------------------------------------
 
-# The logic of each delay line stays in the channel that its macro faces.
+# Gates lost their module names in synthesis, so the cells in front of each
+# delay SRAM's inputs, back to the registers, are found by tracing.
+proc input_cone {macro} {
+    set cone {}
+    set front {}
+    foreach iterm [$macro getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "A_CLK"} {
+            lappend front [$iterm getNet]
+        }
+    }
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[dict exists $cone $inst] || [$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock]} continue
+                if {[regexp {^sg13g2_(s?df|dl|tie|slgcp|lgcp)} $master]} continue
+                dict set cone $inst 1
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal]} { lappend next [$input getNet] }
+                }
+            }
+        }
+        set front $next
+    }
+    dict keys $cone
+}
+
+# The logic of each delay line stays in the channel that its macro faces:
+# its named registers and ties by path, its gates by tracing.
+set channel_of {}
 foreach line $plan_lines {
     if {[lindex $line 0] ne "region"} continue
     set fields [split $line]
@@ -127,19 +160,32 @@ foreach line $plan_lines {
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
     set group [odb::dbGroup_create $region delay_$label]
-    set members 0
+    dict set groups $label $group
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
         set name [$inst getName]
         foreach parent $parents {
-            if {[string first $parent $name] == 0} {
+            if {[string first $parent $name] == 0 && ![[$inst getMaster] isBlock]} {
                 $group addInst $inst
-                incr members
                 break
+            }
+            if {$name eq "${parent}u_ram.u_macro"} {
+                foreach cell [input_cone $inst] {
+                    dict lappend channel_of $cell $label
+                }
             }
         }
     }
-    puts "region delay_$label: $members cells"
+}
+
+# gates shared by the two channels stay free
+dict for {cell labels} $channel_of {
+    set labels [lsort -unique $labels]
+    if {[llength $labels] == 1 && [$cell getGroup] eq "NULL"} {
+        [dict get $groups [lindex $labels 0]] addInst $cell
+    }
+}
+dict for {label group} $groups {
+    puts "region delay_$label: [llength [$group getInsts]] cells"
 }
 
 save_stage 1_floorplan
