@@ -16,7 +16,7 @@ file mkdir $reports
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $::env(SRAM_CLOCK_MARGIN)
 
 detailed_placement
 improve_placement

@@ -80,6 +80,9 @@ DONT_USE           = sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 
 # which eases their input hold and their read paths; never later.
 SRAM_CLOCK_ADVANCE = 0.0
 
+# placed setup slack kept in hand for that advance on the SRAM input paths
+SRAM_CLOCK_MARGIN  = 0.4
+
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
