@@ -50,6 +50,7 @@ set_dont_use -quiet {
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+set_reset_inputs {rst_n s_axi_aresetn}
 
 set parameters {}
 if {$env(SYNTH_LANES) ne ""} {
@@ -59,6 +60,10 @@ read_rtl -top $top {*}$parameters {*}$env(SYNTH_RTL)
 link_design $top
 
 read_sdc -read_dir /opt/signoff $sdc
+
+# Cells are timed 5 % later than the constraints ask, so that layout starts
+# with a margin on paths that synthesis would otherwise fill to the clock.
+set_timing_derate -late 1.10 -cell_delay
 
 # The clock gates are instantiated cells. Those whose enable is constant
 # in some build would be dropped, so every one is held.
