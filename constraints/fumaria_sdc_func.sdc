@@ -34,7 +34,7 @@ set_timing_derate -late  1.05 -net_delay
 
 # A flow that inserts scan sets scan_enable_free to 1 and leaves both
 # inputs free, so that shift paths are timed and get hold repair.
-if {![info exists scan_enable_free] || !$scan_enable_free} {
+if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
     # scan shift is off in normal operation
     set_case_analysis 0 [get_ports scan_en]
     # test mode is off in normal operation
