@@ -67,7 +67,7 @@ set_timing_derate -late 1.10 -cell_delay
 
 # The clock gates are instantiated cells. Those whose enable is constant
 # in some build would be dropped, so every one is held.
-set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
+set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *.u_cell]
 puts "clock gates held: [llength $gates]"
 if {[llength $gates]} {
     set_dont_touch $gates
