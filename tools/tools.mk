@@ -45,6 +45,11 @@ STA_RUN = laypnr -no_splash -threads $(THREADS) -exit
 # usage: $(SIM_RUN) -f FILES.f --top TOP +PLUSARGS
 SIM_RUN = poppy sim --threads $(THREADS)
 
+# Sources with the kit's cell models: their timing blocks carry only
+# zero delays and checks, so they are left out.
+# usage: $(SIM_CELLS_RUN) -f FILES.f --top TOP +PLUSARGS
+SIM_CELLS_RUN = $(SIM_RUN) -nospecify
+
 # ----------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------
