@@ -115,3 +115,22 @@ ci:
 
 clean_layout:
 	rm -rf $(REV_DIR)
+
+# ----------------------------------------------------------------------
+# Scan shift and reset checks
+# ----------------------------------------------------------------------
+
+SCAN_NETLIST  ?= $(EQ_LAYOUT_NETLIST)
+SCAN_BREAK    ?=
+XPROP_NETLIST ?=
+XPROP_BREAK   ?=
+
+.PHONY: check_scan check_xprop
+
+check_scan: $(SCAN_NETLIST)
+	python3 scripts/check_scan.py --netlist $(SCAN_NETLIST) --stitch-report $(REV_DIR)/stitch/chains.txt \
+	    --simulator '$(SIM_CELLS_RUN)' --out $(BUILD_DIR)/scan $(if $(SCAN_BREAK),--break $(SCAN_BREAK))
+
+check_xprop:
+	python3 scripts/check_xprop.py --simulator '$(SIM_CELLS_RUN)' --out $(BUILD_DIR)/xprop \
+	    $(if $(XPROP_NETLIST),--netlist $(XPROP_NETLIST)) $(if $(XPROP_BREAK),--break $(XPROP_BREAK))
