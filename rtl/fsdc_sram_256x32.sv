@@ -1,0 +1,40 @@
+// ----------------------------------------------------------------------
+// fsdc_sram_256x32.sv
+// Single-port 256x32 SRAM macro wrapper
+// ----------------------------------------------------------------------
+
+module fsdc_sram_256x32 (
+    input  logic        clk,
+    input  logic        select,
+    input  logic        write,
+    input  logic [7:0]  addr,
+    input  logic [31:0] wdata,
+    output logic [31:0] rdata
+);
+
+    logic read;
+
+    assign read = select & ~write;
+
+    // BIST port held inactive, every bit written
+    RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (select),
+        .A_WEN       (write),
+        .A_REN       (read),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (rdata),
+        .A_BM        ({32{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (8'h00),
+        .A_BIST_DIN  (32'h0000_0000),
+        .A_BIST_BM   (32'h0000_0000)
+    );
+
+endmodule
