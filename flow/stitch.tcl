@@ -159,12 +159,15 @@ proc port_of {name} {
     error "no port $name"
 }
 
+# The repairs take buffers out that they did not put in themselves, so
+# these port buffers are kept by dont_touch.
 proc add_buffer {name input output near} {
     set inst [odb::dbInst_create [ord::get_db_block] $::port_buffer $name]
     [$inst findITerm A] connect $input
     [$inst findITerm X] connect $output
     $inst setLocation {*}$near
     $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
     return $inst
 }
 
