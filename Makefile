@@ -14,9 +14,10 @@ EQ_LAYOUT_NETLIST ?= $(BUILD_DIR)/$(REV)/$(TOP)_placed.v
 include tools/tools.mk
 
 .PHONY: all synth layout floorplan pins scan grid place stitch detail \
-        check_floorplan picture early ci clean_layout FORCE
+        cts groute route eco final gds handoff power_sources clock_report \
+        check_floorplan picture routed_picture early ci clean_layout FORCE
 
-all: layout
+all: gds handoff
 
 synth: $(SYNTH_NETLIST)
 
@@ -58,6 +59,11 @@ GEOMETRY      := scripts/layout_settings.py scripts/floorplan_geometry.py
 5_place_INPUTS     := $(REV_DIR)/4_grid.odb flow/place.tcl
 6_stitch_INPUTS    := $(REV_DIR)/5_place.odb flow/stitch.tcl
 7_detail_INPUTS    := $(REV_DIR)/6_stitch.odb flow/detail.tcl
+8_cts_INPUTS       := $(REV_DIR)/7_detail.odb flow/cts.tcl flow/clock_report.tcl
+9_groute_INPUTS    := $(REV_DIR)/8_cts.odb flow/groute.tcl flow/clock_report.tcl
+10_route_INPUTS    := $(REV_DIR)/9_groute.odb flow/route.tcl flow/clock_report.tcl
+11_eco_INPUTS      := $(REV_DIR)/10_route.odb flow/eco.tcl flow/clock_report.tcl
+12_final_INPUTS    := $(REV_DIR)/11_eco.odb flow/final.tcl
 
 define stage
 $(REV_DIR)/$(1).sig: $$($(1)_INPUTS) $(COMMON_INPUTS) FORCE
@@ -82,10 +88,70 @@ $(eval $(call stage,4_grid,grid))
 $(eval $(call stage,5_place,place))
 $(eval $(call stage,6_stitch,stitch))
 $(eval $(call stage,7_detail,detail))
+$(eval $(call stage,8_cts,cts))
+$(eval $(call stage,9_groute,groute))
+$(eval $(call stage,10_route,route))
+$(eval $(call stage,11_eco,eco))
+$(eval $(call stage,12_final,final))
 
 layout: detail
 
 $(REV_DIR)/7_detail.def $(EQ_LAYOUT_NETLIST): $(REV_DIR)/7_detail.odb
+
+# ----------------------------------------------------------------------
+# GDS and hand-off views
+# ----------------------------------------------------------------------
+
+FINAL_DIR   := $(REV_DIR)/final
+HANDOFF_DIR := $(REV_DIR)/handoff
+STDCELL_GDS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+GDS_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+               $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+GDS_CELLS   := $(STDCELL_GDS) $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+$(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v $(REV_DIR)/12_final.spef: $(REV_DIR)/12_final.odb
+
+$(FINAL_DIR)/$(TOP).gds: $(REV_DIR)/12_final.odb scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $(FINAL_DIR)/$(TOP).def --top $(TOP) --out $@ \
+	    --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+	    >$(REV_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(REV_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(REV_DIR)/logs/gds.log
+
+gds: $(FINAL_DIR)/$(TOP).gds
+
+# timing models of three corners, one session each, and both modes' constraints
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift
+HANDOFF_VIEWS   := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).spef \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
+                   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
+
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).spef: $(REV_DIR)/12_final.odb
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(REV_DIR)/12_final.odb flow/handoff.tcl $(SDC)
+	HANDOFF_VIEW=liberty HANDOFF_CORNER=$* HANDOFF_MODE=func $(PNR_RUN) flow/handoff.tcl \
+	    >$(REV_DIR)/logs/handoff_$*.log 2>&1 || { tail -n 20 $(REV_DIR)/logs/handoff_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(REV_DIR)/12_final.odb flow/handoff.tcl constraints/$(TOP)_%.sdc
+	HANDOFF_VIEW=sdc HANDOFF_CORNER=slow HANDOFF_MODE=$* $(PNR_RUN) flow/handoff.tcl \
+	    >$(REV_DIR)/logs/handoff_$*.log 2>&1 || { tail -n 20 $(REV_DIR)/logs/handoff_$*.log; exit 1; }
+
+handoff: $(HANDOFF_VIEWS)
+
+# ----------------------------------------------------------------------
+# Sign-off supply feed points
+# ----------------------------------------------------------------------
+
+POWER_SOURCES := signoff/$(TOP)_power_$(REV).toml
+
+$(POWER_SOURCES): $(REV_DIR)/4_grid.odb scripts/power_sources.py
+	python3 scripts/power_sources.py --feeds $(REV_DIR)/grid/feeds.txt --rev $(REV) \
+	    --layer $(FEED_LAYER) --nets $(SUPPLY_NETS) --out $@
+	signoff validate $(SIGNOFF_CONFIG)
+
+power_sources: $(POWER_SOURCES)
 
 # ----------------------------------------------------------------------
 # Checks and pictures
@@ -99,6 +165,17 @@ check_floorplan: $(REV_DIR)/7_detail.odb
 picture: $(REV_DIR)/7_detail.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl \
 	    >$(REV_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(REV_DIR)/logs/picture.log; exit 1; }
+
+routed_picture: $(REV_DIR)/12_final.odb
+	PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_NAME=routed QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl \
+	    >$(REV_DIR)/logs/routed_picture.log 2>&1 || { tail -n 20 $(REV_DIR)/logs/routed_picture.log; exit 1; }
+
+# insertion delay, skew and SRAM clock advance of the last stage
+clock_report: $(REV_DIR)/11_eco.odb
+	CLOCK_REPORT_STAGE=11_eco $(STA_RUN) flow/clock_report.tcl \
+	    >$(REV_DIR)/logs/clock_report.log 2>&1 || { tail -n 20 $(REV_DIR)/logs/clock_report.log; exit 1; }
+	@cat $(REV_DIR)/reports/clock_11_eco.txt
 
 early: $(REV_DIR)/7_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(REV_DIR)/7_detail.def

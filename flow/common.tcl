@@ -13,10 +13,27 @@ set_thread_count $::env(THREADS)
 # Libraries
 # ----------------------------------------------------------------------
 
-proc read_libraries {} {
-    read_liberty $::platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-    foreach macro $::env(SRAM_MACROS) {
-        read_liberty $::sram_dir/lib/${macro}_slow_1p08V_125C.lib
+# kit library of each corner, cells and SRAMs
+set library_corners {
+    slow {cells slow_1p08V_125C sram slow_1p08V_125C}
+    typ  {cells typ_1p20V_25C   sram typ_1p20V_25C}
+    fast {cells fast_1p32V_m40C sram fast_1p32V_m55C}
+}
+
+# The slow corner alone up to placement; the stages from the clock tree on
+# load the slow and the fast corner, so that hold is repaired at both.
+proc read_libraries {{corners slow}} {
+    set ::corners $corners
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        set names [dict get $::library_corners $corner]
+        read_liberty {*}$option $::platform_dir/lib/sg13g2_stdcell_[dict get $names cells].lib
+        foreach macro $::env(SRAM_MACROS) {
+            read_liberty {*}$option $::sram_dir/lib/${macro}_[dict get $names sram].lib
+        }
     }
 }
 
@@ -37,6 +54,9 @@ proc read_physical_libraries {} {
 proc read_constraints {} {
     set ::scan_enable_free 1
     read_sdc $::env(SDC)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     source $::platform_dir/setRC.tcl
     set_dont_use $::env(DONT_USE)
 }
@@ -45,8 +65,8 @@ proc read_constraints {} {
 # Stage databases
 # ----------------------------------------------------------------------
 
-proc load_stage {name} {
-    read_libraries
+proc load_stage {name {corners slow}} {
+    read_libraries $corners
     read_db $::rev_dir/$name.odb
     read_constraints
     set_routing_layers -signal $::env(SIGNAL_LAYERS)
@@ -66,12 +86,94 @@ proc sram_clock_pins {} {
             lappend pins [$inst findITerm A_CLK]
         }
     }
-    if {$::env(SRAM_CLOCK_ADVANCE) < 0 || $::env(SRAM_CLOCK_ADVANCE) > 0.4} {
-        error "SRAM_CLOCK_ADVANCE must lie between 0 and 0.4 ns"
+    if {$::env(SRAM_CLOCK_ADVANCE) < 0 || $::env(SRAM_CLOCK_ADVANCE) > $::env(SRAM_CLOCK_LIMIT)} {
+        error "SRAM_CLOCK_ADVANCE must lie between 0 and $::env(SRAM_CLOCK_LIMIT) ns"
     }
     return $pins
 }
 
+# clock gate cells of the kit, left out of the clock tree's sinks
+set clock_gate_pattern {^sg13g2_s?lgcp_}
+
 proc um {value} {
     expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# ----------------------------------------------------------------------
+# Parasitics and timing summaries
+# ----------------------------------------------------------------------
+
+# Extraction of a routed stage into NAME.spef beside its database. The
+# database is written before this, as the extraction drops the router's
+# patches from it.
+proc extract_stage_parasitics {name} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::rev_dir/$name.spef
+    read_spef $::rev_dir/$name.spef
+}
+
+# a stage's own extraction once its nets are routed in detail, else
+# estimates from the global routes, else from the placement
+proc stage_parasitics {name} {
+    set routed 0
+    set guided 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        if {[$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+        if {[llength [$net getGuides]]} {
+            set guided 1
+        }
+    }
+    if {$routed && [file exists $::rev_dir/$name.spef]} {
+        read_spef $::rev_dir/$name.spef
+    } elseif {$routed} {
+        error "$name is routed but has no extraction $name.spef"
+    } elseif {$guided} {
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
+}
+
+# Setup and hold at each corner into reports/NAME_timing.txt, with the
+# worst paths beside it; returns {corner {wns tns hold_wns hold_tns}}.
+proc report_corner_timing {name} {
+    set reports $::rev_dir/reports
+    file mkdir $reports
+    set figures {}
+    set summary [open $reports/${name}_timing.txt w]
+    puts $summary [format "%-5s %9s %9s %9s %9s" corner wns_ns tns_ns hold_ns hold_tns]
+    foreach corner $::corners {
+        set values [list \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+        dict set figures $corner $values
+        puts $summary [format "%-5s %9.3f %9.3f %9.3f %9.3f" $corner {*}$values]
+        report_checks -path_delay max -corner $corner -group_path_count 10 -endpoint_path_count 1 \
+            -fields {slew capacitance fanout} -digits 3 > $reports/${name}_setup_$corner.rpt
+        report_checks -path_delay min -corner $corner -group_path_count 10 -endpoint_path_count 1 \
+            -fields {slew capacitance fanout} -digits 3 > $reports/${name}_hold_$corner.rpt
+    }
+    close $summary
+    puts "$name timing:\n[exec cat $reports/${name}_timing.txt]"
+    return $figures
+}
+
+# slew, capacitance and fanout limits that fail
+proc report_limit_violations {name} {
+    set reports $::rev_dir/reports
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_limits.rpt
+    set count 0
+    set report [open $reports/${name}_limits.rpt]
+    foreach line [split [read $report] \n] {
+        if {[regexp {\(VIOLATED\)|VIOLATED$} $line]} {
+            incr count
+        }
+    }
+    close $report
+    puts "$name: $count slew, capacitance or fanout violations"
+    return $count
 }

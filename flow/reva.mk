@@ -41,6 +41,13 @@ SIGNAL_LAYERS      = Metal1-Metal5
 PIN_LAYER_WE       = Metal3
 PIN_LAYER_N        = Metal2
 
+# Global route capacity cut per layer, as pairs of layer and share. Cuts
+# of 0.65 on Metal2 and 0.5 on Metal3 overflowed by 1,318 tracks where the
+# delay channels meet the column gap, 0.3 on both by 25. The route stage
+# halves these, and then drops them, where a few edges stay over.
+ROUTE_LAYER_ADJUSTMENTS = Metal2 0.15 Metal3 0.1 Metal4 0.0 Metal5 0.0
+DIODE_CELL         = sg13g2_antennanp
+
 # ----------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------
@@ -58,6 +65,10 @@ SRAM_M5_WIDTH      = 2.0
 SRAM_M5_PITCH      = 40.0
 SRAM_M5_OFFSET     = 10.0
 
+# supply nets, and the layer of the block straps that the chip feeds
+SUPPLY_NETS        = VDD VSS
+FEED_LAYER         = TopMetal1
+
 # chip straps on TopMetal2, east-west, VDD first, measured from the north edge
 CHIP_STRAP_PITCH   = 100.0
 CHIP_STRAP_OFFSET  = 25.0
@@ -71,17 +82,39 @@ UTILIZATION_TARGET = 51.0
 UTILIZATION_BAND   = 3.0
 SCAN_CHAINS        = 16
 DONT_USE           = sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+FILL_CELLS         = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
 
+# IHP's fanout limit of 8 binds the tree too
+MAX_FANOUT         = 8
+CTS_CLUSTER_SIZE   = 8
+# Tree buffers at most 300 um apart. At 150 um, the least that the tree
+# builder takes, the tree was 25 levels deep with 3.5 ns of latency.
+CTS_BUF_DISTANCE   = 300
+CTS_BUFFERS        = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_ROOT_BUFFER    = sg13g2_buf_16
+
 # The SRAM clock pins may be reached up to 0.4 ns before the registers,
 # which eases their input hold and their read paths; never later.
-SRAM_CLOCK_ADVANCE = 0.0
+SRAM_CLOCK_ADVANCE = 0.3
+SRAM_CLOCK_LIMIT   = 0.4
+SRAM_CLOCK_BUFFER  = sg13g2_buf_4
 
 # placed setup slack kept in hand for that advance on the SRAM input paths
 SRAM_CLOCK_MARGIN  = 0.4
+
+# Setup reads worse at global route than after the tree, so the repair
+# after the tree keeps some in hand. SRAM inputs need a hold margin.
+CTS_SETUP_MARGIN   = 0.3
+HOLD_MARGIN        = 0.1
+
+# Sign-off extracts the slow corner with maximum RC, about 11 % over the
+# flow's nominal rules, so the repairs keep that much of each limit free.
+SLEW_MARGIN        = 20
+CAP_MARGIN         = 20
 
 # ----------------------------------------------------------------------
 # Sign-off

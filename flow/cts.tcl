@@ -1,0 +1,308 @@
+# ----------------------------------------------------------------------
+# cts.tcl
+# Clock trees, early SRAM clocks, setup and hold repair
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/clock_report.tcl
+
+load_stage 7_detail {slow fast}
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# The delay-line regions have held that logic in the channels through
+# placement. They are released here, because the legalizer keeps every
+# cell outside a group out of its region: tree, repair and hold cells for
+# the channel logic would otherwise be pushed beyond the next macro row.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------
+
+# The tree builder would make the SRAM clocks late, so their pins are
+# taken off the clock nets here and given an early tap after the tree.
+set held {}
+foreach iterm [sram_clock_pins] {
+    lappend held [$iterm getInst] [$iterm getNet]
+    $iterm disconnect
+}
+
+clock_tree_synthesis \
+    -sink_clustering_size     $::env(CTS_CLUSTER_SIZE) \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+    -buf_list                 $::env(CTS_BUFFERS) \
+    -root_buf                 $::env(CTS_ROOT_BUFFER)
+
+# port budgets now count from the mean arrival at the registers
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Early SRAM clocks
+# ----------------------------------------------------------------------
+
+# rising-edge latency of a pin, midway between early and late
+proc pin_latency {pin clock corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no arrival of $clock at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# buffers of a tree from its root net down to the first gate or register
+proc tree_buffers {net} {
+    set found {}
+    set front [list $net]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || ![regexp {^sg13g2_buf_} [$master getName]]} continue
+                lappend found $inst
+                lappend next [[$inst findITerm X] getNet]
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+
+proc loads_of {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
+# the clock whose source port drives a net
+proc clock_of_net {net} {
+    foreach bterm [$net getBTerms] {
+        foreach clock [all_clocks] {
+            if {[$bterm getName] in [lmap source [get_property $clock sources] {get_full_name $source}]} {
+                return [get_name $clock]
+            }
+        }
+    }
+    error "[$net getName] is no clock source net"
+}
+
+proc centre_um {box} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+}
+
+# Each SRAM clock pin gets a buffer of its own beside it, fed from the
+# tap of its clock's tree whose arrival comes nearest SRAM_CLOCK_ADVANCE
+# ahead of the registers' mean at the slow corner, where the SRAM hold
+# needs are largest. A tap is kept only where the advance lies between
+# 0 and SRAM_CLOCK_LIMIT at every corner.
+set target    $::env(SRAM_CLOCK_ADVANCE)
+set limit     $::env(SRAM_CLOCK_LIMIT)
+set reach     [expr {2 * $::env(CTS_BUF_DISTANCE)}]
+set fanout    $::env(MAX_FANOUT)
+set buffer    [$db findMaster $::env(SRAM_CLOCK_BUFFER)]
+set report    [open $rev_dir/reports/sram_clocks.txt w]
+set index     0
+
+foreach {macro root} $held {
+    set clock [clock_of_net $root]
+    foreach corner $::corners {
+        dict set mean $corner [register_mean_latency $clock $corner]
+    }
+    set pin [$macro findITerm A_CLK]
+    lassign [centre_um [$pin getBBox]] pin_x pin_y
+
+    set name sram_clock_buffer_$index
+    set tap_inst [odb::dbInst_create $block $buffer $name]
+    set local [odb::dbNet_create $block sram_clock_$index]
+    [$tap_inst findITerm X] connect $local
+    $pin connect $local
+    $tap_inst setLocation [um $pin_x] [um $pin_y]
+    $tap_inst setPlacementStatus PLACED
+    set sta_pin [get_pins [$macro getName]/A_CLK]
+
+    # taps within reach that have room for one more load, by arrival
+    set candidates {}
+    foreach inst [tree_buffers $root] {
+        if {[string match sram_clock_buffer_* [$inst getName]]} continue
+        set out [$inst findITerm X]
+        if {[loads_of [$out getNet]] >= $fanout} continue
+        lassign [centre_um [$inst getBBox]] x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} continue
+        lappend candidates [list $inst [pin_latency [get_pins [$inst getName]/X] $clock slow]]
+    }
+    if {![llength $candidates]} {
+        error "no tap of $clock within $reach um of [$macro getName]"
+    }
+
+    # the delay from tap to pin is the mean of the tries so far
+    set stage_delay 0.0
+    set delays {}
+    set chosen {}
+    set tried 0
+    while {$tried < 12 && [llength $candidates]} {
+        set wanted [expr {[dict get $mean slow] - $target - $stage_delay}]
+        set candidates [lsort -real -index 2 [lmap item $candidates {
+            lassign $item inst arrival
+            list $inst $arrival [expr {abs($arrival - $wanted)}]
+        }]]
+        lassign [lindex $candidates 0] inst arrival
+        set candidates [lrange $candidates 1 end]
+        incr tried
+
+        set input [$tap_inst findITerm A]
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect [[$inst findITerm X] getNet]
+        estimate_parasitics -placement
+
+        set advances {}
+        set fits 1
+        foreach corner $::corners {
+            set advance [expr {[dict get $mean $corner] - [pin_latency $sta_pin $clock $corner]}]
+            dict set advances $corner $advance
+            if {$advance < 0.0 || $advance > $limit} {
+                set fits 0
+            }
+        }
+        puts [format "%s: tap %s at %.3f ns, advance %s" [$macro getName] [$inst getName] $arrival \
+            [join [lmap {corner advance} $advances {format "%s %.3f" $corner $advance}]]]
+        lappend delays [expr {[dict get $mean slow] - [dict get $advances slow] - $arrival}]
+        set stage_delay [mean_of $delays]
+        set miss [expr {abs([dict get $advances slow] - $target)}]
+        if {$fits && ($chosen eq "" || $miss < [lindex $chosen 1])} {
+            set chosen [list $inst $miss $advances]
+        }
+        if {$fits && $miss < 0.05} break
+    }
+    if {$chosen eq ""} {
+        error "no tap gives [$macro getName] an advance between 0 and $limit ns"
+    }
+
+    lassign $chosen inst miss advances
+    set input [$tap_inst findITerm A]
+    $input disconnect
+    $input connect [[$inst findITerm X] getNet]
+    puts $report [format "%-40s tap %-28s %s" [$macro getName] [$inst getName] \
+        [join [lmap {corner advance} $advances {format "%s %.3f" $corner $advance}]]]
+    incr index
+}
+close $report
+puts [exec cat $rev_dir/reports/sram_clocks.txt]
+
+detailed_placement
+estimate_parasitics -placement
+report_corner_timing cts_built
+
+# ----------------------------------------------------------------------
+# Repair at both corners
+# ----------------------------------------------------------------------
+
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -skip_pin_swap -setup_margin $::env(CTS_SETUP_MARGIN)
+
+# Hold cells are counted, those in front of SRAM inputs apart. Delay
+# cells in front of SRAM pins can drive long wires beyond the slew limit,
+# so the limits are repaired again, and hold after that.
+proc instance_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+
+proc repair_hold {} {
+    set before [instance_names]
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(CTS_SETUP_MARGIN)
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            dict set ::hold_cells [$inst getName] 1
+        }
+    }
+}
+
+set hold_cells {}
+repair_hold
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $::env(CTS_SETUP_MARGIN)
+repair_hold
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+# a cell whose output reaches an SRAM input through added cells only
+proc feeds_sram {inst added} {
+    set front [list $inst]
+    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+        set next {}
+        foreach cell $front {
+            foreach output [$cell getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                foreach iterm [[$output getNet] getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set load [$iterm getInst]
+                    if {[[$load getMaster] isBlock]} {
+                        return 1
+                    }
+                    if {[dict exists $added [$load getName]]} {
+                        lappend next $load
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return 0
+}
+
+# repairs after a hold pass may have taken some of its cells out again
+set kept {}
+foreach name [dict keys $hold_cells] {
+    if {[$block findInst $name] ne "NULL"} {
+        dict set kept $name 1
+    }
+}
+set at_sram 0
+foreach name [dict keys $kept] {
+    if {[feeds_sram [$block findInst $name] $kept]} {
+        incr at_sram
+    }
+}
+set hold_report [open $rev_dir/reports/cts_hold_cells.txt w]
+puts $hold_report "hold_cells [dict size $kept]"
+puts $hold_report "hold_cells_at_sram_inputs $at_sram"
+close $hold_report
+
+estimate_parasitics -placement
+report_corner_timing cts
+report_limit_violations cts
+set misses [report_clock_trees $rev_dir/reports/clock_cts.txt]
+if {[llength $misses]} {
+    error "SRAM clock advance outside 0 to $limit ns after repair: $misses"
+}
+
+save_stage 8_cts
