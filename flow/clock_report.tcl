@@ -86,7 +86,7 @@ proc report_clock_trees {file_name} {
 if {[info exists ::env(CLOCK_REPORT_STAGE)]} {
     source [file dirname [info script]]/common.tcl
     set ::clock_tree_built 1
-    load_stage $::env(CLOCK_REPORT_STAGE) {slow fast}
+    load_stage $::env(CLOCK_REPORT_STAGE) {slow typ fast}
     stage_parasitics $::env(CLOCK_REPORT_STAGE)
     file mkdir $rev_dir/reports
     report_clock_trees $rev_dir/reports/clock_$::env(CLOCK_REPORT_STAGE).txt
