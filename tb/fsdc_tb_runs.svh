@@ -1,0 +1,1186 @@
+// ----------------------------------------------------------------------
+// fsdc_tb_runs.svh
+// Testbench runs, included in fumaria_sdc_tb
+// ----------------------------------------------------------------------
+
+  // ----------------------------------------------------------------------
+  // Helpers shared by the runs
+  // ----------------------------------------------------------------------
+
+  // delayed copies of one base signal: stream k carries base[n - tau[k]]
+  task automatic set_delayed(input int tau [8], input logic [7:0] quiet);
+    src_content = CONTENT_DELAYED;
+    for (int k = 0; k < STREAMS; k++) src_tau[k] = tau[k];
+    src_quiet = quiet;
+  endtask
+
+  task automatic write_shadows(input int offsets [8]);
+    for (int k = 0; k < STREAMS; k++) wr(offset_reg(k), 32'(offsets[k]));
+  endtask
+
+  // the group that the next START will take first, with the streams held
+  task automatic start_paused(input logic [31:0] ctrl, output longint first_group,
+                              output longint start_low, output longint start_high);
+    src_pause = 1'b1;
+    wait_cycles(40);
+    first_group = grp_next;
+    start_low = cyc;
+    wr(REG_CTRL, ctrl);
+    start_high = cyc;
+    src_pause = 1'b0;
+  endtask
+
+  bit background_stop = 1'b0;
+
+  // reads, and writes of reset values, that stay invisible whenever they land
+  task automatic background_traffic();
+    logic [31:0] data;
+    int          status;
+    int          index;
+    logic [11:0] addresses [6];
+    addresses = '{REG_ID, REG_STATUS, REG_SUM_SHIFT, REG_FIT, REG_SNAP_GROUP, REG_EST_CYCLES};
+    index = 0;
+    while (!background_stop) begin
+      if (index % 3 == 2) begin
+        axi_write(REG_PEAK_MIN, 32'h0001_0000, 4'hF, status, rand_range(0, 2), rand_range(0, 2), rand_range(0, 1));
+      end else begin
+        axi_read(addresses[index % 6], data, status, rand_range(0, 2), rand_range(0, 2));
+        if (status == RESP_SLVERR)
+          check("slverr_read_zero", data == 32'h0, $sformatf("SLVERR read of %03h returned %08h", addresses[index % 6], data));
+        if (status == RESP_OKAY && addresses[index % 6] == REG_ID)
+          check("register_value", data[31:8] == 24'hF5DC01, $sformatf("ID read %08h during traffic", data));
+      end
+      check("background_response", status != RESP_TIMEOUT, "background access timed out");
+      if (status == RESP_ABORTED) @(posedge s_axi_aclk);
+      index++;
+    end
+  endtask
+
+  // total split over the eight streams, each within 16 bits
+  function automatic logic [255:0] sum_group(input longint total_i, input longint total_q);
+    logic [255:0] data;
+    longint       rest_i;
+    longint       rest_q;
+    rest_i = total_i;
+    rest_q = total_q;
+    for (int k = 0; k < STREAMS; k++) begin
+      longint part_i;
+      longint part_q;
+      part_i = rest_i;
+      part_q = rest_q;
+      if (part_i > 32767) part_i = 32767;
+      if (part_i < -32768) part_i = -32768;
+      if (part_q > 32767) part_q = 32767;
+      if (part_q < -32768) part_q = -32768;
+      data[32*k +: 32] = {16'(part_i), 16'(part_q)};
+      rest_i -= part_i;
+      rest_q -= part_q;
+    end
+    return data;
+  endfunction
+
+  longint core_release_cycle = -1;
+  bit     prev_core_in_reset = 1'b0;
+
+  // first core edge at which core_rst_n is high again
+  always @(posedge clk) begin
+    if (!core_in_reset && prev_core_in_reset) core_release_cycle = cyc;
+    prev_core_in_reset = core_in_reset;
+  end
+
+  // ----------------------------------------------------------------------
+  // Run: workload
+  // ----------------------------------------------------------------------
+
+  task automatic run_workload();
+    estimate_regs_t first;
+    estimate_regs_t second;
+    longint         done_first;
+    longint         done_second;
+    longint         start_low;
+    longint         start_high;
+    longint         period;
+    int             tau [8];
+    bench_start(170000);
+    require_check("egress_model");
+    require_check("egress_timing");
+    require_check("estimate_registers");
+    require_check("workload_lags");
+    require_check("estimate_cycle_budget");
+
+    // eight delayed copies at 30.72 Msps
+    tau = '{0, 17, -33, 60, -5, 50, -70, 25};
+    set_delayed(tau, 8'h00);
+    src_amplitude = 5000;
+    src_noise = 300;
+    src_spacing = 0;
+    src_mode = SRC_GEN;
+    wr(REG_IRQ_ENABLE, IRQ_DONE);
+    wait_cycles(200);
+
+    start_low = cyc;
+    wr(REG_CTRL, CTRL_START | CTRL_CONTINUOUS | CTRL_AUTO_APPLY);
+    start_high = cyc;
+    wait_done(70000, done_first);
+    finish_estimate(done_first, -1, 0, 10, 1'b0, done_first - start_high - 8, done_first - start_low, first);
+    wait_done(70000, done_second);
+    finish_estimate(done_second, -1, 0, 10, 1'b0, done_second - done_first - 3, done_second - done_first + 3, second);
+
+    for (int k = 1; k < STREAMS; k++) begin
+      check("workload_lags", first.peak[k][16] && $signed(first.peak[k][8:0]) == tau[k],
+            $sformatf("first estimate: PEAK%0d %08h, delay by construction %0d", k, first.peak[k], tau[k]));
+      check("workload_lags", second.peak[k][16] && $signed(second.peak[k][8:0]) == tau[k],
+            $sformatf("second estimate: PEAK%0d %08h, delay by construction %0d", k, second.peak[k], tau[k]));
+    end
+    check("estimate_registers", first.status[1] != second.status[1],
+          $sformatf("STATUS.BANK did not alternate in continuous mode (%08h, %08h)", first.status, second.status));
+
+    period = done_second - done_first;
+    check("estimate_cycle_budget", period * lanes <= 1008000,
+          $sformatf("%0d cycles an estimate at %0d lanes exceeds 1,008,000 lane-cycles", period, lanes));
+    figure("estimate_cycles", period);
+    figure("lanes", lanes);
+    figure("latency_cycles", latency_first);
+    wait_cycles(600);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Run: combine
+  // ----------------------------------------------------------------------
+
+  task automatic run_combine();
+    int     vector_a [8];
+    int     vector_b [8];
+    int     offsets [8];
+    longint targets [$];
+    bench_start(60000);
+    require_check("egress_model");
+    require_check("egress_timing");
+    require_check("check_r9_offset_phase");
+    require_check("check_missing_zero_delayed");
+    require_check("stream_flags");
+    src_mode = SRC_QUEUE;
+
+    // reset settings, groups four cycles apart
+    for (int i = 0; i < 60; i++) queue_group(4, 8'hFF, random_group_data(4000));
+    wait_queue_empty();
+
+    // every SUM_SHIFT with rounding and saturation edges
+    for (int shift = 0; shift < 4; shift++) begin
+      longint unit;
+      longint half;
+      wr(REG_SUM_SHIFT, 32'(shift));
+      for (int i = 0; i < 24; i++) queue_group(3, 8'hFF, random_group_data(32767));
+      unit = longint'(1) << shift;
+      half = (shift > 0) ? (longint'(1) << (shift - 1)) : 0;
+      targets = '{0, 1, -1, half - 1, half, -half, -half - 1, unit + half, -unit - half,
+                  32767 * unit + half - 1, 32767 * unit + half, -32768 * unit - half,
+                  -32768 * unit - half - 1, 8 * 32767, -8 * 32768};
+      foreach (targets[i]) begin
+        if (targets[i] <= 8 * 32767 && targets[i] >= -8 * 32768)
+          queue_group(2, 8'hFF, sum_group(targets[i], -targets[i] - 1));
+      end
+      wait_queue_empty();
+    end
+    wr(REG_SUM_SHIFT, 32'd3);
+
+    // offsets 0, 1 and 255 through a full turn of the delay lines
+    offsets = '{0, 1, 255, 2, 17, 128, 254, 3};
+    write_shadows(offsets);
+    wr(REG_CTRL, CTRL_APPLY, 4'hF, RESP_OKAY, "apply");
+    for (int i = 0; i < 700; i++) queue_group(2, 8'hFF, random_group_data(4000));
+    wait_queue_empty();
+
+    // Review finding R9: APPLY at each phase of groups two cycles apart
+    vector_a = '{12, 0, 1, 255, 12, 5, 0, 200};
+    vector_b = '{0, 12, 0, 3, 1, 0, 254, 7};
+    src_content = CONTENT_RANDOM;
+    src_amplitude = 4000;
+    src_spacing = 2;
+    src_mode = SRC_GEN;
+    egress_tag = "check_r9_offset_phase";
+    for (int i = 0; i < 12; i++) begin
+      write_shadows((i % 2 == 0) ? vector_a : vector_b);
+      if (i % 3 == 0) begin
+        // one gap of three moves the groups to the other core-cycle phase
+        src_spacing = 3;
+        wait_cycles(4);
+        src_spacing = 2;
+      end
+      wait_cycles(i % 4);
+      wr(REG_CTRL, CTRL_APPLY, 4'hF, RESP_OKAY, "r9_apply");
+      wait_cycles(24);
+    end
+    // APPLY without strobe 0 must not load
+    write_shadows(vector_a);
+    wr(REG_CTRL, CTRL_APPLY, 4'hE);
+    wait_cycles(60);
+    wr(REG_CTRL, CTRL_APPLY, 4'hF, RESP_OKAY, "r9_apply");
+    wait_cycles(40);
+    src_mode = SRC_IDLE;
+    wait_cycles(40);
+    egress_tag = "egress_model";
+    check("check_r9_offset_phase", r9_switches_seen >= 10,
+          $sformatf("only %0d of 13 APPLY changes were seen to switch at one group", r9_switches_seen));
+
+    // missing samples enter the delay line as zero
+    src_mode = SRC_QUEUE;
+    wr(REG_STREAM_ENABLE, 32'h08);
+    offsets = '{0, 0, 0, 5, 0, 0, 0, 0};
+    write_shadows(offsets);
+    wr(REG_CTRL, CTRL_APPLY, 4'hF, RESP_OKAY, "apply");
+    for (int i = 0; i < 80; i++) begin
+      logic [7:0] valid;
+      valid = 8'hFF;
+      if (rand_range(0, 9) < 3) valid[3] = 1'b0;
+      if (rand_range(0, 9) < 3) valid[2] = 1'b0;
+      queue_group(3, valid, random_group_data(6000));
+    end
+    wait_queue_empty();
+    check_flags("after missing samples on streams 2 and 3");
+    offsets = '{0, 0, 0, 0, 0, 0, 0, 0};
+    write_shadows(offsets);
+    wr(REG_CTRL, CTRL_APPLY, 4'hF, RESP_OKAY, "apply");
+    for (int i = 0; i < 30; i++) queue_group(3, (rand_range(0, 1) == 0) ? 8'hF7 : 8'hFF, random_group_data(6000));
+    wait_queue_empty();
+    wr(REG_STREAM_FLAGS, 32'h1FF);
+    wr(REG_IRQ_STATUS, 32'hC);
+    check_flags("after clearing");
+    wr(REG_STREAM_ENABLE, 32'hFF);
+
+    // overrun: a group in the cycle after an accepted one is dropped
+    for (int burst = 2; burst <= 5; burst++) begin
+      queue_group(5, 8'hFF, random_group_data(4000));
+      for (int i = 1; i < burst; i++) queue_group(1, 8'hFF, random_group_data(4000));
+    end
+    wait_queue_empty();
+    check("stream_flags", groups_dropped == 1 + 1 + 2 + 2,
+          $sformatf("bench counted %0d dropped groups, expected 6", groups_dropped));
+    check_flags("after overruns");
+    wr(REG_STREAM_FLAGS, 32'h100, 4'h2);
+    wr(REG_IRQ_STATUS, 32'h8);
+    check_flags("after clearing OVERRUN");
+
+    // STREAM_ENABLE and SUM_SHIFT changes while groups flow two cycles apart
+    src_mode = SRC_GEN;
+    src_spacing = 2;
+    for (int i = 0; i < 6; i++) begin
+      wr(REG_STREAM_ENABLE, rand32() & 32'hFF);
+      wait_cycles(30);
+      wr(REG_SUM_SHIFT, rand32() & 32'h3);
+      wait_cycles(30);
+    end
+    wr(REG_STREAM_ENABLE, 32'hFF);
+    wr(REG_CTRL, CTRL_AUTO_APPLY);
+    wait_cycles(40);
+    wr(REG_CTRL, 32'h0);
+    src_mode = SRC_IDLE;
+    wait_cycles(40);
+    check_flags("at the end");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Run: corr
+  // ----------------------------------------------------------------------
+
+  task automatic run_corr_case(input string name);
+    string          stim_path;
+    string          expect_path;
+    int             handle;
+    logic [31:0]    words [0:63];
+    longint         first_group;
+    longint         start_low;
+    longint         start_high;
+    longint         done;
+    estimate_regs_t regs;
+    string          named;
+    stim_path = {"tests/cases/", name, "_stim.hex"};
+    expect_path = {"tests/cases/", name, "_expect.hex"};
+    handle = $fopen(stim_path, "r");
+    if (handle == 0) begin
+      check("corr_vectors", 1'b0, {"cannot open ", stim_path});
+      return;
+    end
+    $fclose(handle);
+    handle = $fopen(expect_path, "r");
+    if (handle == 0) begin
+      check("corr_vectors", 1'b0, {"cannot open ", expect_path});
+      return;
+    end
+    $fclose(handle);
+    for (int i = 0; i < 64; i++) words[i] = 32'hDEAD_BEEF;
+    for (int i = 0; i < 1024; i++) file_stim[i] = '1;
+    $readmemh(stim_path, file_stim);
+    $readmemh(expect_path, words);
+    check("corr_vectors", words[7] == 32'h0 && words[63] == 32'h0 && file_stim[1023] != '1,
+          {name, ": vector files incomplete"});
+
+    wr(REG_REF_SEL, words[0]);
+    wr(REG_CAP_SHIFT, words[1]);
+    wr(REG_SPREAD_FRACTION, words[2]);
+    wr(REG_MAX_OFFSET, words[3]);
+    wr(REG_PEAK_MIN, words[4]);
+    wr(REG_STREAM_ENABLE, words[5]);
+    wr(REG_IRQ_ENABLE, IRQ_DONE);
+    first_group = grp_next;
+    start_low = cyc;
+    wr(REG_CTRL, words[6] | CTRL_START);
+    start_high = cyc;
+    file_next = 0;
+    file_count = 1024;
+    src_spacing = 4;
+    src_mode = SRC_FILE;
+    wait_done(80000, done);
+    finish_estimate(done, first_group, int'(words[0][2:0]), int'(words[1][3:0]), 1'b0,
+                    done - start_high - 8, done - start_low, regs);
+    src_mode = SRC_IDLE;
+
+    // register results against the model vectors, word by word
+    named = (name == "corr_a") ? "check_r3_pass_boundaries" : (name == "corr_c") ? "check_narrowband_peak" : "";
+    for (int k = 0; k < STREAMS; k++) begin
+      check("corr_vectors", regs.peak[k] == words[8 + k],
+            $sformatf("%s: PEAK%0d %08h, vector %08h", name, k, regs.peak[k], words[8 + k]));
+      check("corr_vectors", regs.strength[k] == words[16 + k],
+            $sformatf("%s: STRENGTH%0d %08h, vector %08h", name, k, regs.strength[k], words[16 + k]));
+      check("corr_vectors", regs.offset[k] == words[32 + k],
+            $sformatf("%s: OFFSET%0d %08h, vector %08h", name, k, regs.offset[k], words[32 + k]));
+      if (name == "corr_a" || (name == "corr_c" && k == 2)) begin
+        check(named, regs.peak[k] == words[8 + k] && regs.strength[k] == words[16 + k],
+              $sformatf("%s: stream %0d PEAK %08h STRENGTH %08h, vector %08h %08h", name, k,
+                        regs.peak[k], regs.strength[k], words[8 + k], words[16 + k]));
+      end
+      // the bench's own correlation and solver agree with the vectors
+      check("bench_model_vs_vectors", model_peak_word(k) == words[8 + k]
+            && ((k == ms_ref) ? 32'h0 : 32'(ms_strength[k])) == words[16 + k] && {24'h0, regs.model_offset[k]} == words[32 + k],
+            $sformatf("%s: bench model stream %0d PEAK %08h STRENGTH %0d, vector %08h %0d", name, k,
+                      model_peak_word(k), ms_strength[k], words[8 + k], words[16 + k]));
+    end
+    check("corr_vectors", regs.fit == words[24], $sformatf("%s: FIT %08h, vector %08h", name, regs.fit, words[24]));
+    check("corr_vectors", regs.align == words[25], $sformatf("%s: ALIGN %08h, vector %08h", name, regs.align, words[25]));
+    check("bench_model_vs_vectors", model_fit_word() == words[24] && (32'(ms_align) & 32'h3FF) == words[25],
+          $sformatf("%s: bench model FIT %08h ALIGN %0d, vector %08h %08h", name, model_fit_word(), ms_align,
+                    words[24], words[25]));
+  endtask
+
+  task automatic run_corr();
+    string names [3];
+    names = '{"corr_a", "corr_b", "corr_c"};
+    bench_start(200000);
+    require_check("corr_vectors");
+    require_check("check_r3_pass_boundaries");
+    require_check("check_narrowband_peak");
+    require_check("bench_model_vs_vectors");
+    require_check("estimate_registers");
+    foreach (names[i]) begin
+      if (i > 0) begin
+        core_reset_pulse(20);
+        wait_core_ready();
+      end
+      run_corr_case(names[i]);
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Run: solver
+  // ----------------------------------------------------------------------
+
+  // W = 72, MAX_OFFSET 40. Remote 1 moves between estimates, remote 2 sits
+  // at +40, remote 3 is strong but not enabled, remote 5 has one strong
+  // snapshot at -125 that never fits, and remotes 4, 6 and 7 stay quiet.
+  task automatic solver_content(input int lag_one, input bit quiet_all, input bit remote_five);
+    int         tau [8];
+    logic [7:0] quiet;
+    tau = '{0, lag_one, 40, 120, 0, -125, 0, 0};
+    quiet = 8'b1101_0000;
+    if (!remote_five) quiet[5] = 1'b1;
+    if (quiet_all) quiet = 8'b1111_0110;
+    set_delayed(tau, quiet);
+  endtask
+
+  task automatic run_solver();
+    estimate_regs_t regs [5];
+    longint         done [5];
+    longint         first_group;
+    longint         quiet_group;
+    longint         start_low;
+    longint         start_high;
+    int             errors_before;
+    int             errors_r1;
+    int             errors_r2;
+    bit             mask_after_outlier;
+    bit             mask_after_return;
+    bench_start(260000);
+    require_check("check_r1_quiet_snapshot");
+    require_check("check_r2_outlier_returns");
+    require_check("check_r7_jitter_keeps_offsets");
+    require_check("check_fit_rules");
+    require_check("estimate_registers");
+    require_check("estimate_fit");
+    require_check("egress_model");
+    fit_rule_cases = 0;
+
+    src_amplitude = 3000;
+    src_noise = 200;
+    src_spacing = 0;
+    solver_content(100, 1'b0, 1'b1);
+    src_mode = SRC_GEN;
+    wr(REG_SPREAD_FRACTION, 32'd128);
+    wr(REG_MAX_OFFSET, 32'd40);
+    wr(REG_STREAM_ENABLE, 32'h77);
+    wr(REG_IRQ_ENABLE, IRQ_DONE);
+    wait_cycles(100);
+
+    // snapshot 0 good, snapshot 1 quiet, then jitter, outlier and return
+    start_paused(CTRL_START | CTRL_CONTINUOUS | CTRL_AUTO_APPLY, first_group, start_low, start_high);
+    while (grp_next < first_group + SNAPSHOT) @(posedge clk);
+    src_pause = 1'b1;
+    wait_cycles(80);
+    solver_content(100, 1'b1, 1'b0);
+    quiet_group = grp_next;
+    src_pause = 1'b0;
+    while (grp_next < quiet_group + SNAPSHOT + 40) @(posedge clk);
+    solver_content(99, 1'b0, 1'b0);
+
+    errors_before = tb_log::failures("egress_model");
+    wait_done(70000, done[0]);
+    finish_estimate(done[0], first_group, 0, 10, 1'b0, done[0] - start_high - 8, done[0] - start_low, regs[0]);
+    wait_cycles(4000);
+    solver_content(128, 1'b0, 1'b0);
+    wait_done(70000, done[1]);
+    finish_estimate(done[1], quiet_group, 0, 10, 1'b0, done[1] - done[0] - 3, done[1] - done[0] + 3, regs[1]);
+    wait_cycles(1500);
+    errors_r1 = (tb_log::failures("egress_model")) - errors_before;
+    wait_cycles(2500);
+    solver_content(100, 1'b0, 1'b0);
+    wait_done(70000, done[2]);
+    finish_estimate(done[2], -1, 0, 10, 1'b0, done[2] - done[1] - 3, done[2] - done[1] + 3, regs[2]);
+    errors_before = tb_log::failures("egress_model");
+    wait_done(70000, done[3]);
+    finish_estimate(done[3], -1, 0, 10, 1'b0, done[3] - done[2] - 3, done[3] - done[2] + 3, regs[3]);
+    wait_cycles(1000);
+    mask_after_outlier = latest_cfg().mask[1];
+    wait_done(70000, done[4]);
+    finish_estimate(done[4], -1, 0, 10, 1'b0, done[4] - done[3] - 3, done[4] - done[3] + 3, regs[4]);
+    wait_cycles(1000);
+    mask_after_return = latest_cfg().mask[1];
+    errors_r2 = tb_log::failures("egress_model") - errors_before;
+
+    // intended outcomes of the scenario, worked by hand
+    check("check_fit_rules", regs[0].fit[7:0] == 8'hDF && regs[0].align == 32'd28 && regs[0].offset[0] == 32'd28,
+          $sformatf("first estimate: FIT %08h ALIGN %0d OFFSET0 %0d, expected FIT DF, ALIGN 28, OFFSET0 28",
+                    regs[0].fit, regs[0].align, regs[0].offset[0]));
+    check("check_r1_quiet_snapshot", regs[1].fit[16] == 1'b1 && regs[1].fit[7:0] == regs[0].fit[7:0]
+          && regs[1].align == regs[0].align && regs[1].offset == regs[0].offset && errors_r1 == 0,
+          $sformatf("quiet snapshot: FIT %08h ALIGN %0d OFFSET0 %0d (before %08h %0d %0d), %0d output errors",
+                    regs[1].fit, regs[1].align, regs[1].offset[0], regs[0].fit, regs[0].align, regs[0].offset[0], errors_r1));
+    check("check_r7_jitter_keeps_offsets", regs[2].align == 32'd27 && regs[2].offset == regs[1].offset
+          && !regs[2].model_load && regs[2].fit[7:0] == 8'hFF,
+          $sformatf("jitter: ALIGN %0d OFFSET0 %0d, expected ALIGN 27 and offsets kept at %0d",
+                    regs[2].align, regs[2].offset[0], regs[1].offset[0]));
+    check("check_fit_rules", regs[2].fit[7:0] == 8'hFF,
+          $sformatf("a remote without a current peak that does not fit reads FIT 1: FIT %08h", regs[2].fit));
+    check("check_r2_outlier_returns", regs[3].fit[1] == 1'b0 && regs[3].fit[7:0] == 8'hFD
+          && regs[3].align == 32'h3E0 && !mask_after_outlier,
+          $sformatf("outlier: FIT %08h ALIGN %08h, sum mask bit 1 %0b", regs[3].fit, regs[3].align, mask_after_outlier));
+    check("check_r2_outlier_returns", regs[4].fit[7:0] == 8'hFF && regs[4].align == 32'd28
+          && regs[4].offset[0] == 32'd28 && mask_after_return && errors_r2 == 0,
+          $sformatf("return: FIT %08h ALIGN %0d OFFSET0 %0d, sum mask bit 1 %0b, %0d output errors", regs[4].fit,
+                    regs[4].align, regs[4].offset[0], mask_after_return, errors_r2));
+    check("check_fit_rules", fit_rule_cases == 31,
+          $sformatf("FIT cases covered %05b of 11111 (misfit, no peak, not enabled, never valid, reference)",
+                    fit_rule_cases));
+    check("check_fit_rules", tb_log::failures("estimate_fit") == 0 && tb_log::check_pass.exists("estimate_fit"),
+          "FIT or the NO_FIT interrupt differs from the model in some estimate");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Run: estimate
+  // ----------------------------------------------------------------------
+
+  task automatic run_estimate();
+    estimate_regs_t regs [3];
+    longint         done [3];
+    longint         first_group;
+    longint         fresh_group;
+    longint         start_low;
+    longint         start_high;
+    logic [31:0]    data;
+    int             tau_first [8];
+    int             tau_second [8];
+    bench_start(200000);
+    require_check("check_start_fresh_snapshot");
+    require_check("check_refsel_midestimate");
+    require_check("start_while_busy");
+    require_check("continuous_cleared");
+    require_check("estimate_registers");
+
+    tau_first = '{0, 30, -50, 7, -100, 90, 0, -12};
+    set_delayed(tau_first, 8'h00);
+    src_amplitude = 3000;
+    src_noise = 200;
+    src_spacing = 0;
+    src_mode = SRC_GEN;
+    wr(REG_IRQ_ENABLE, IRQ_DONE);
+    wait_cycles(100);
+
+    // continuous estimates with a START and an unchanged REF_SEL while busy
+    start_paused(CTRL_START | CTRL_CONTINUOUS, first_group, start_low, start_high);
+    wait_cycles(5000);
+    rd(REG_STATUS, data);
+    check("start_while_busy", data[0] == 1'b1, $sformatf("STATUS %08h while correlating", data));
+    wr(REG_CTRL, CTRL_START | CTRL_CONTINUOUS);
+    wr(REG_REF_SEL, 32'd0);
+    wait_done(70000, done[0]);
+    finish_estimate(done[0], first_group, 0, 10, 1'b0, done[0] - start_high - 8, done[0] - start_low, regs[0]);
+
+    // REF_SEL changed while the next estimate runs, then CONTINUOUS cleared
+    wait_cycles(3000);
+    wr(REG_REF_SEL, 32'd3);
+    for (int k = 0; k < STREAMS; k++) begin
+      if (k == 0 || k == 3) continue;
+      rd(peak_reg(k), data);
+      check("check_refsel_midestimate", data == {regs[0].peak[k][31:17], 1'b0, regs[0].peak[k][15:0]},
+            $sformatf("PEAK%0d %08h right after the REF_SEL change, expected VALID cleared from %08h", k, data, regs[0].peak[k]));
+    end
+    wr(REG_CTRL, 32'h0);
+    tau_second = '{45, -20, 110, 0, -75, 5, -128, 64};
+    set_delayed(tau_second, 8'h00);
+    src_amplitude = 12000;
+    src_noise = 800;
+    wait_done(70000, done[1]);
+    finish_estimate(done[1], -1, 0, 10, 1'b1, done[1] - done[0] - 3, done[1] - done[0] + 3, regs[1]);
+    check("check_refsel_midestimate", regs[1].status[3] && regs[1].fit == regs[0].fit && regs[1].align == regs[0].align
+          && regs[1].offset == regs[0].offset,
+          $sformatf("discarded estimate: STATUS %08h FIT %08h ALIGN %08h", regs[1].status, regs[1].fit, regs[1].align));
+    for (int k = 1; k < STREAMS; k++) begin
+      if (k == 3) continue;
+      check("check_refsel_midestimate", regs[1].peak[k][8:0] == regs[0].peak[k][8:0] && !regs[1].peak[k][16]
+            && regs[1].strength[k] == regs[0].strength[k],
+            $sformatf("discarded estimate: PEAK%0d %08h STRENGTH %0d, before %08h %0d", k, regs[1].peak[k],
+                      regs[1].strength[k], regs[0].peak[k], regs[0].strength[k]));
+    end
+    wait_cycles(500);
+    rd(REG_STATUS, data);
+    check("continuous_cleared", data[0] == 1'b0, $sformatf("STATUS %08h after the last continuous estimate", data));
+    wait_cycles(3000);
+    rd(REG_STATUS, data);
+    check("continuous_cleared", data[0] == 1'b0 && data[31:16] == 16'd2,
+          $sformatf("STATUS %08h 3500 cycles after the last continuous estimate", data));
+
+    // START from idle takes a fresh snapshot, CAP_SHIFT 14 acting as 12
+    wr(REG_CAP_SHIFT, 32'd14);
+    start_paused(CTRL_START, fresh_group, start_low, start_high);
+    wait_cycles(5000);
+    wr(REG_CTRL, CTRL_START);
+    wait_done(70000, done[2]);
+    finish_estimate(done[2], fresh_group, 3, 14, 1'b0, done[2] - start_high - 8, done[2] - start_low, regs[2]);
+    check("check_start_fresh_snapshot", regs[2].snap_start == fresh_group,
+          $sformatf("SNAP_GROUP %0d, first group after START %0d", regs[2].snap_group, fresh_group));
+    for (int k = 0; k < STREAMS; k++) begin
+      if (k == 3) continue;
+      check("check_start_fresh_snapshot", regs[2].peak[k][16] && $signed(regs[2].peak[k][8:0]) == tau_second[k],
+            $sformatf("PEAK%0d %08h, delay against stream 3 by construction %0d", k, regs[2].peak[k], tau_second[k]));
+    end
+    wait_cycles(600);
+    rd(REG_STATUS, data);
+    check("start_while_busy", data[0] == 1'b0 && data[31:16] == 16'd3,
+          $sformatf("STATUS %08h after a START written while busy", data));
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Run: noise
+  // ----------------------------------------------------------------------
+
+  task automatic run_noise();
+    estimate_regs_t regs;
+    longint         done;
+    longint         first_group;
+    longint         start_low;
+    longint         start_high;
+    bench_start(70000);
+    require_check("check_r8_noise_strengths");
+    require_check("estimate_registers");
+    src_content = CONTENT_NOISE;
+    src_sigma = 768.0;
+    src_spacing = 4;
+    src_mode = SRC_GEN;
+    wr(REG_IRQ_ENABLE, IRQ_DONE);
+    wait_cycles(100);
+    start_paused(CTRL_START, first_group, start_low, start_high);
+    while (grp_next < first_group + SNAPSHOT + 16) @(posedge clk);
+    src_mode = SRC_IDLE;
+    wait_done(70000, done);
+    finish_estimate(done, first_group, 0, 10, 1'b0, done - start_high - 8, done - start_low, regs);
+    for (int k = 1; k < STREAMS; k++)
+      check("check_r8_noise_strengths", longint'(regs.strength[k]) < NOISE_STRENGTH_BOUND,
+            $sformatf("STRENGTH%0d %0d at lag %0d, bound %0d", k, regs.strength[k],
+                      $signed(regs.peak[k][8:0]), NOISE_STRENGTH_BOUND));
+    check("check_r8_noise_strengths", regs.fit[16] && regs.fit[15:8] == 8'hFE,
+          $sformatf("FIT %08h, expected EMPTY and NO_PEAK on every remote", regs.fit));
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Run: bus
+  // ----------------------------------------------------------------------
+
+  typedef struct {
+    logic [11:0] addr;
+    logic [31:0] mask;
+    string       name;
+  } rw_register_t;
+
+  function automatic void rw_registers(output rw_register_t list [$]);
+    list.delete();
+    list.push_back('{REG_IRQ_ENABLE, 32'hF, "IRQ_ENABLE"});
+    list.push_back('{REG_STREAM_ENABLE, 32'hFF, "STREAM_ENABLE"});
+    list.push_back('{REG_REF_SEL, 32'h7, "REF_SEL"});
+    list.push_back('{REG_SUM_SHIFT, 32'h3, "SUM_SHIFT"});
+    list.push_back('{REG_CAP_SHIFT, 32'hF, "CAP_SHIFT"});
+    list.push_back('{REG_SPREAD_FRACTION, 32'hFF, "SPREAD_FRACTION"});
+    list.push_back('{REG_MAX_OFFSET, 32'hFF, "MAX_OFFSET"});
+    list.push_back('{REG_PEAK_MIN, 32'hFFFF_FFFF, "PEAK_MIN"});
+    for (int k = 0; k < STREAMS; k++) list.push_back('{offset_reg(k), 32'hFF, $sformatf("OFFSET%0d", k)});
+  endfunction
+
+  function automatic logic [31:0] known_value(input logic [11:0] addr);
+    case (addr)
+      REG_CTRL:            return rk_ctrl;
+      REG_IRQ_ENABLE:      return {28'h0, rk_irq_enable};
+      REG_STREAM_ENABLE:   return {24'h0, rk_stream_enable};
+      REG_REF_SEL:         return {29'h0, rk_ref_sel};
+      REG_SUM_SHIFT:       return {30'h0, rk_sum_shift};
+      REG_CAP_SHIFT:       return {28'h0, rk_cap_shift};
+      REG_SPREAD_FRACTION: return {24'h0, rk_spread};
+      REG_MAX_OFFSET:      return {24'h0, rk_max_offset};
+      REG_PEAK_MIN:        return rk_peak_min;
+      default:             return {24'h0, rk_shadow[(addr - REG_OFFSET0) >> 2]};
+    endcase
+  endfunction
+
+  // every read-write register holds what the bench wrote
+  task automatic do_check_rw_known(input string when_text, input string check_name);
+    rw_register_t list [$];
+    rw_registers(list);
+    rd_expect(REG_CTRL, rk_ctrl, 32'hFFFF_FFFF, {when_text, " CTRL"}, check_name);
+    foreach (list[i]) rd_expect(list[i].addr, known_value(list[i].addr), 32'hFFFF_FFFF,
+                                {when_text, " ", list[i].name}, check_name);
+  endtask
+
+  task automatic run_bus();
+    rw_register_t list [$];
+    logic [31:0]  data;
+    logic [31:0]  patterns [4];
+    logic [11:0]  unmapped [12];
+    logic [11:0]  read_only [8];
+    int           status;
+    int           read_status;
+    bench_start(60000);
+    require_check("register_value");
+    require_check("register_response");
+    require_check("slverr_read_zero");
+    require_check("strobes");
+    require_check("w1c_flags");
+    require_check("irq_level");
+    require_check("write_before_read");
+    require_check("bus_protocol");
+
+    // reset values
+    check_reset_values("after reset");
+
+    // read-write registers and their widths
+    rw_registers(list);
+    patterns = '{32'hFFFF_FFFF, 32'h0, 32'hA5A5_5A5A, rand32()};
+    foreach (patterns[p]) begin
+      foreach (list[i]) wr(list[i].addr, patterns[p]);
+      foreach (list[i]) rd_expect(list[i].addr, patterns[p] & list[i].mask, 32'hFFFF_FFFF,
+                                  $sformatf("%s after writing %08h", list[i].name, patterns[p]));
+      wr(REG_CTRL, patterns[p] & 32'hFFFF_FFFE);
+      rd_expect(REG_CTRL, patterns[p] & 32'h6, 32'hFFFF_FFFF, $sformatf("CTRL after writing %08h", patterns[p] & 32'hFFFF_FFFE));
+    end
+    wr(REG_CTRL, 32'h0);
+    wr(REG_IRQ_ENABLE, 32'h0);
+    wr(REG_STREAM_ENABLE, 32'hFF);
+    wr(REG_REF_SEL, 32'h0);
+    wr(REG_SUM_SHIFT, 32'h3);
+    wr(REG_CAP_SHIFT, 32'hA);
+    wr(REG_SPREAD_FRACTION, 32'd128);
+    wr(REG_MAX_OFFSET, 32'd255);
+    wr(REG_PEAK_MIN, 32'h0001_0000);
+    for (int k = 0; k < STREAMS; k++) wr(offset_reg(k), 32'(11 * k + 3));
+    wr(REG_CTRL, CTRL_APPLY);
+
+    // unmapped addresses and read-only registers
+    unmapped = '{12'h038, 12'h03C, 12'h0AC, 12'h0B0, 12'h0FC, 12'h100, 12'h104, 12'h400, 12'h440,
+                 12'h800, 12'hFFC, 12'h460};
+    foreach (unmapped[i]) begin
+      rd(unmapped[i], data, RESP_SLVERR);
+      check("slverr_read_zero", data == 32'h0, $sformatf("read of unmapped %03h returned %08h", unmapped[i], data));
+      wr(unmapped[i], 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+    end
+    read_only = '{REG_ID, REG_STATUS, REG_SNAP_GROUP, REG_PEAK0 + 12'h8, REG_STRENGTH0 + 12'h14, REG_FIT,
+                  REG_ALIGN, REG_EST_CYCLES};
+    foreach (read_only[i]) wr(read_only[i], 32'h5A5A_5A5A, 4'hF, RESP_SLVERR);
+    check_reset_values_ro("after writes to read-only registers");
+    check_rw_known("after SLVERR writes", "register_value");
+
+    // byte address bits are ignored
+    for (int i = 1; i < 4; i++) rd_expect(REG_ID + 12'(i), 32'hF5DC_0100, 32'hFFFF_FF00, $sformatf("ID at %03h", i));
+    wr(REG_REF_SEL + 12'h3, 32'h5);
+    rd_expect(REG_REF_SEL, 32'h5, 32'hFFFF_FFFF, "REF_SEL written at 01B");
+    wr(REG_REF_SEL, 32'h0);
+
+    // write strobes
+    wr(REG_PEAK_MIN, 32'h1122_3344);
+    wr(REG_PEAK_MIN, 32'hAABB_CCDD, 4'b0001);
+    rd_expect(REG_PEAK_MIN, 32'h1122_33DD, 32'hFFFF_FFFF, "PEAK_MIN strobe 0001", "strobes");
+    wr(REG_PEAK_MIN, 32'hAABB_CCDD, 4'b0100);
+    rd_expect(REG_PEAK_MIN, 32'h11BB_33DD, 32'hFFFF_FFFF, "PEAK_MIN strobe 0100", "strobes");
+    wr(REG_PEAK_MIN, 32'h0000_0000, 4'b0000);
+    rd_expect(REG_PEAK_MIN, 32'h11BB_33DD, 32'hFFFF_FFFF, "PEAK_MIN strobe 0000", "strobes");
+    wr(REG_PEAK_MIN, 32'hAABB_CCDD, 4'b1010);
+    rd_expect(REG_PEAK_MIN, 32'hAABB_CCDD, 32'hFFFF_FFFF, "PEAK_MIN strobe 1010", "strobes");
+    wr(REG_PEAK_MIN, 32'h0001_0000);
+    wr(offset_reg(3), 32'hFFFF_FF77, 4'b1110);
+    rd_expect(offset_reg(3), 32'd36, 32'hFFFF_FFFF, "OFFSET3 written without strobe 0", "strobes");
+    wr(REG_CTRL, CTRL_START, 4'b1110);
+    wait_cycles(20);
+    rd_expect(REG_STATUS, 32'h0, 32'h0000_0001, "STATUS.BUSY after START without strobe 0", "strobes");
+    wr(REG_CTRL, CTRL_CONTINUOUS, 4'b0001);
+    rd_expect(REG_CTRL, CTRL_CONTINUOUS, 32'hFFFF_FFFF, "CTRL strobe 0001", "strobes");
+    wr(REG_CTRL, 32'h0);
+
+    // sticky flags, write-one-to-clear and the interrupt
+    src_mode = SRC_QUEUE;
+    queue_group(4, 8'hFB, random_group_data(3000));
+    queue_group(4, 8'hFF, random_group_data(3000));
+    queue_group(1, 8'hFF, random_group_data(3000));
+    wait_queue_empty();
+    check_flags("after a missing sample and an overrun", "w1c_flags");
+    rd_expect(REG_STREAM_FLAGS, 32'h104, 32'hFFFF_FFFF, "STREAM_FLAGS", "w1c_flags");
+    check("irq_level", irq == 1'b0, "irq high with IRQ_ENABLE 0");
+    wr(REG_IRQ_ENABLE, IRQ_MISSING);
+    wait_cycles(6);
+    check("irq_level", irq == 1'b1, "irq low with MISSING pending and enabled");
+    wr(REG_IRQ_STATUS, 32'h0);
+    check_flags("after writing zero to IRQ_STATUS", "w1c_flags");
+    wr(REG_IRQ_STATUS, IRQ_MISSING);
+    wait_cycles(6);
+    check("irq_level", irq == 1'b0, "irq high after MISSING was cleared");
+    check_flags("after clearing IRQ_STATUS.MISSING", "w1c_flags");
+    // a MISSING flag that is already set raises no new interrupt
+    queue_group(4, 8'hFB, random_group_data(3000));
+    wait_queue_empty();
+    check_flags("after a second missing sample on stream 2", "w1c_flags");
+    check("irq_level", irq == 1'b0, "irq rose for a MISSING flag that was already set");
+    queue_group(4, 8'hDF, random_group_data(3000));
+    wait_queue_empty();
+    check_flags("after a missing sample on stream 5", "w1c_flags");
+    check("irq_level", irq == 1'b1, "irq low after a new MISSING flag");
+    wr(REG_STREAM_FLAGS, 32'h1FF, 4'b0001);
+    check_flags("after clearing STREAM_FLAGS byte 0", "w1c_flags");
+    wr(REG_STREAM_FLAGS, 32'h100, 4'b0010);
+    wr(REG_IRQ_STATUS, 32'hF);
+    check_flags("after clearing every flag", "w1c_flags");
+    wait_cycles(6);
+    check("irq_level", irq == 1'b0, "irq high with every flag clear");
+    // a stream outside STREAM_ENABLE sets no flag
+    wr(REG_STREAM_ENABLE, 32'hFB);
+    queue_group(4, 8'hFB, random_group_data(3000));
+    wait_queue_empty();
+    check_flags("after a missing sample on a stream that is not enabled", "w1c_flags");
+    wr(REG_STREAM_ENABLE, 32'hFF);
+    wr(REG_IRQ_ENABLE, 32'h0);
+
+    // write and read presented together: the write is served first
+    for (int i = 0; i < 4; i++) begin
+      logic [11:0] addr;
+      logic [31:0] value;
+      addr = (i % 2 == 0) ? REG_SPREAD_FRACTION : offset_reg(5);
+      value = 32'(rand_range(1, 254));
+      @(posedge s_axi_aclk);
+      fork
+        axi_write(addr, value, 4'hF, status);
+        axi_read(addr, data, read_status);
+      join
+      check("write_before_read", status == RESP_OKAY && read_status == RESP_OKAY && data == value,
+            $sformatf("write %0d and read of %03h together: read %0d (%s, %s)", value, addr, data,
+                      resp_text(status), resp_text(read_status)));
+      knowledge_write(addr, value, 4'hF);
+    end
+
+    // channel skew and back-pressure
+    axi_write(REG_MAX_OFFSET, 32'd90, 4'hF, status, 3, 0, 4);
+    check("register_response", status == RESP_OKAY, "write with W before AW");
+    axi_write(REG_SPREAD_FRACTION, 32'd77, 4'hF, status, 0, 3, 0);
+    check("register_response", status == RESP_OKAY, "write with AW before W");
+    axi_read(REG_MAX_OFFSET, data, status, 1, 5);
+    check("register_value", status == RESP_OKAY && data == 32'd90, $sformatf("MAX_OFFSET %0d after skewed write", data));
+    axi_read(REG_SPREAD_FRACTION, data, status, 0, 3);
+    check("register_value", status == RESP_OKAY && data == 32'd77, $sformatf("SPREAD_FRACTION %0d after skewed write", data));
+    knowledge_write(REG_MAX_OFFSET, 32'd90, 4'hF);
+    knowledge_write(REG_SPREAD_FRACTION, 32'd77, 4'hF);
+    check_rw_known("at the end", "register_value");
+
+    // START sets BUSY and CAPTURING while no group flows
+    wr(REG_CTRL, CTRL_START);
+    wait_cycles(10);
+    rd_expect(REG_STATUS, 32'h5, 32'h0000_0005, "STATUS after START with no groups");
+  endtask
+
+  // read-only registers keep their reset values
+  task automatic check_reset_values_ro(input string when_text);
+    rd_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, {when_text, " STATUS"});
+    rd_expect(REG_SNAP_GROUP, 32'h0, 32'hFFFF_FFFF, {when_text, " SNAP_GROUP"});
+    rd_expect(REG_PEAK0 + 12'h8, 32'h0, 32'hFFFF_FFFF, {when_text, " PEAK2"});
+    rd_expect(REG_STRENGTH0 + 12'h14, 32'h0, 32'hFFFF_FFFF, {when_text, " STRENGTH5"});
+    rd_expect(REG_FIT, 32'hFF, 32'hFFFF_FFFF, {when_text, " FIT"});
+    rd_expect(REG_ALIGN, 32'h0, 32'hFFFF_FFFF, {when_text, " ALIGN"});
+    rd_expect(REG_EST_CYCLES, 32'h0, 32'hFFFF_FFFF, {when_text, " EST_CYCLES"});
+    rd_expect(REG_ID, 32'hF5DC_0100, 32'hFFFF_FF00, {when_text, " ID"});
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Run: reset_core
+  // ----------------------------------------------------------------------
+
+  // One transfer in flight while rst_n is asserted `offset` core cycles
+  // after it starts, then an access in the first cycle after reset.
+  // kind 0 writes REF_SEL, 1 writes START, 2 reads ID.
+  task automatic core_reset_in_transfer(input int kind, input int offset, input int length,
+                                        input bit odd, input string check_name);
+    int          status;
+    int          first_status;
+    logic [31:0] data;
+    logic [31:0] first_data;
+    longint      aw_cycle;
+    bit          after_reset;
+    // completed transfers before, their last one a visible write
+    wr(REG_SUM_SHIFT, 32'd1);
+    if (odd) wr(REG_MAX_OFFSET, 32'd77);
+    wr(offset_reg(1), 32'h33);
+    @(posedge s_axi_aclk);
+    last_aw_cycle = -1;
+    fork
+      begin
+        case (kind)
+          0: axi_write(REG_REF_SEL, 32'd5, 4'hF, status);
+          1: axi_write(REG_CTRL, CTRL_START, 4'hF, status);
+          default: axi_read(REG_ID, data, status);
+        endcase
+      end
+      begin
+        repeat (offset) @(posedge clk);
+        core_reset_pulse(length);
+        // access in the first cycle after reset
+        if (kind == 2) axi_write(REG_SPREAD_FRACTION, 32'd99, 4'hF, first_status);
+        else axi_read(REG_REF_SEL, first_data, first_status);
+      end
+    join
+    aw_cycle = last_aw_cycle;
+    wait_core_ready();
+    wait_cycles(8);
+    after_reset = (kind != 2) && aw_cycle >= core_release_cycle;
+    check("transfer_across_reset", status == RESP_OKAY || (status == RESP_SLVERR && !after_reset),
+          $sformatf("transfer kind %0d, reset %0d cycles in: %s", kind, offset, resp_text(status)));
+    if (kind == 2)
+      check("transfer_across_reset", (status == RESP_OKAY && data[31:8] == 24'hF5DC01) || (status == RESP_SLVERR && data == 0),
+            $sformatf("read of ID across reset: %s with %08h", resp_text(status), data));
+    check("reset_first_access", first_status == RESP_OKAY
+          && (kind == 2 || first_data == 32'h0 || (kind == 0 && after_reset && first_data == 32'd5)),
+          $sformatf("access in the first cycle after reset: %s, data %08h", resp_text(first_status), first_data));
+    // nothing replayed, nothing invented
+    rd(REG_REF_SEL, data);
+    check(check_name, data == ((kind == 0 && after_reset) ? 32'd5 : 32'd0),
+          $sformatf("REF_SEL %0d after reset %0d cycles into transfer kind %0d (accepted %s the reset)",
+                    data, offset, kind, after_reset ? "after" : "before"));
+    rd(REG_STATUS, data);
+    check(check_name, data[0] == (kind == 1 && after_reset),
+          $sformatf("STATUS %08h after reset %0d cycles into transfer kind %0d", data, offset, kind));
+    rd_expect(REG_SUM_SHIFT, 32'd3, 32'hFFFF_FFFF, "SUM_SHIFT after reset", check_name);
+    rd_expect(REG_MAX_OFFSET, 32'd255, 32'hFFFF_FFFF, "MAX_OFFSET after reset", check_name);
+    rd_expect(offset_reg(1), 32'd0, 32'hFFFF_FFFF, "OFFSET1 after reset", check_name);
+    rd_expect(REG_SPREAD_FRACTION, (kind == 2) ? 32'd99 : 32'd128, 32'hFFFF_FFFF, "SPREAD_FRACTION after reset", check_name);
+    if (kind == 0 && after_reset) knowledge_write(REG_REF_SEL, 32'd5, 4'hF);
+    if (kind == 2) knowledge_write(REG_SPREAD_FRACTION, 32'd99, 4'hF);
+  endtask
+
+  task automatic run_reset_core();
+    bench_start(90000);
+    require_check("check_r4_toggle_resync");
+    require_check("check_r5_no_accept_in_reset");
+    require_check("reset_first_access");
+    require_check("transfer_across_reset");
+    require_check("register_value");
+    require_check("egress_model");
+    require_check("egress_timing");
+
+    // rst_n alone in mid traffic, at both phases of the bus clock
+    for (int phase = 0; phase < 2; phase++) begin
+      int offsets [8];
+      src_content = CONTENT_RANDOM;
+      src_amplitude = 4000;
+      src_spacing = 0;
+      src_mode = SRC_GEN;
+      wr(REG_SUM_SHIFT, 32'd1);
+      offsets = '{0, 3, 9, 0, 1, 200, 0, 255};
+      write_shadows(offsets);
+      wr(REG_CTRL, CTRL_APPLY);
+      wr(REG_REF_SEL, 32'd2);
+      wr(REG_CTRL, CTRL_START | CTRL_CONTINUOUS);
+      wait_cycles(rand_range(300, 900));
+      background_stop = 1'b0;
+      fork
+        background_traffic();
+        begin
+          wait_cycles(rand_range(20, 60));
+          align_core_phase(phase);
+          core_reset_pulse(20);
+          wait_core_ready();
+          wait_cycles(40);
+          background_stop = 1'b1;
+        end
+      join
+      wait_cycles(20);
+      check_reset_values($sformatf("after rst_n in traffic, phase %0d", phase), 1'b1);
+    end
+
+    // rst_n in each cycle of a transfer, after odd and even transfer counts
+    src_spacing = 2;
+    for (int odd = 0; odd < 2; odd++)
+      for (int offset = 0; offset < 12; offset++)
+        core_reset_in_transfer((offset + odd) % 3, offset, 20, odd, "check_r4_toggle_resync");
+    src_mode = SRC_IDLE;
+    wait_cycles(20);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Run: reset_bus
+  // ----------------------------------------------------------------------
+
+  // OVERRUN set, then a clear of it (kind 0) or a read (kind 1) in flight
+  // while s_axi_aresetn is asserted, and a new overrun during the reset.
+  task automatic bus_reset_in_transfer(input int kind, input int offset, input int length,
+                                       input bit odd, input string check_name);
+    int          status;
+    int          first_status;
+    logic [31:0] data;
+    logic [31:0] first_data;
+    queue_group(4, 8'hFF, random_group_data(3000));
+    queue_group(1, 8'hFF, random_group_data(3000));
+    wait_queue_empty();
+    wr(offset_reg(4), 32'(offset));
+    if (odd) wr(offset_reg(6), 32'(255 - offset));
+    wr(REG_PEAK_MIN, 32'h0002_0000 + 32'(offset));
+    @(posedge s_axi_aclk);
+    fork
+      begin
+        if (kind == 0) axi_write(REG_STREAM_FLAGS, 32'h100, 4'hF, status);
+        else axi_read(REG_STREAM_FLAGS, data, status);
+      end
+      begin
+        repeat (offset) @(posedge clk);
+        fork
+          bus_reset_pulse(length);
+          begin
+            // a new overrun while the bus slave is in reset
+            repeat (8) @(posedge clk);
+            queue_group(1, 8'hFF, random_group_data(3000));
+            queue_group(1, 8'hFF, random_group_data(3000));
+          end
+        join
+        // access in the first cycle after reset
+        axi_read(REG_STREAM_FLAGS, first_data, first_status);
+      end
+    join
+    check("reset_first_access", first_status == RESP_OKAY,
+          $sformatf("read in the first cycle after s_axi_aresetn: %s", resp_text(first_status)));
+    check(check_name, first_status == RESP_OKAY && first_data[8] == 1'b1,
+          $sformatf("STREAM_FLAGS %08h after bus reset %0d cycles into transfer kind %0d: the clear was replayed",
+                    first_data, offset, kind));
+    check("transfer_across_reset", status == RESP_OKAY || status == RESP_ABORTED,
+          $sformatf("transfer kind %0d across bus reset: %s", kind, resp_text(status)));
+    wait_queue_empty();
+    check_rw_known($sformatf("after bus reset %0d cycles into transfer kind %0d", offset, kind), check_name);
+    wr(REG_STREAM_FLAGS, 32'h1FF);
+    wr(REG_IRQ_STATUS, 32'hF);
+  endtask
+
+  task automatic run_reset_bus();
+    logic [31:0] data;
+    int          offsets [8];
+    bench_start(90000);
+    require_check("check_r4_toggle_resync");
+    require_check("reset_first_access");
+    require_check("transfer_across_reset");
+    require_check("register_value");
+    require_check("irq_level");
+    require_check("egress_model");
+    require_check("bus_protocol");
+
+    // s_axi_aresetn alone in mid traffic, with an estimate running
+    src_content = CONTENT_RANDOM;
+    src_amplitude = 4000;
+    src_spacing = 0;
+    src_mode = SRC_GEN;
+    wr(REG_SUM_SHIFT, 32'd2);
+    offsets = '{5, 0, 0, 40, 1, 0, 7, 0};
+    write_shadows(offsets);
+    wr(REG_CTRL, CTRL_APPLY);
+    wr(REG_STREAM_ENABLE, 32'hEF);
+    wr(REG_CAP_SHIFT, 32'd11);
+    src_missing_permille = 30;
+    wait_cycles(200);
+    src_missing_permille = 0;
+    wr(REG_IRQ_ENABLE, IRQ_MISSING);
+    wr(REG_CTRL, CTRL_START | CTRL_CONTINUOUS);
+    wait_cycles(20);
+    check("irq_level", irq == 1'b1, "irq low with MISSING pending and enabled");
+    for (int phase = 0; phase < 2; phase++) begin
+      background_stop = 1'b0;
+      fork
+        background_traffic();
+        begin
+          wait_cycles(rand_range(30, 90) + phase);
+          bus_reset_pulse(10);
+          wait_cycles(8);
+          check("irq_level", irq == 1'b1, "irq did not return after the bus reset");
+          wait_cycles(60);
+          background_stop = 1'b1;
+        end
+      join
+      check_rw_known($sformatf("after s_axi_aresetn in traffic, pass %0d", phase), "check_r4_toggle_resync");
+      rd(REG_STATUS, data);
+      check("register_value", data[0] == 1'b1, $sformatf("STATUS %08h: the estimate stopped with a bus reset", data));
+    end
+    wr(REG_IRQ_ENABLE, 32'h0);
+    wr(REG_CTRL, 32'h0);
+    wr(REG_STREAM_FLAGS, 32'h1FF);
+    wr(REG_IRQ_STATUS, 32'hF);
+
+    // s_axi_aresetn in each cycle of a transfer, after odd and even transfer counts
+    src_mode = SRC_QUEUE;
+    for (int odd = 0; odd < 2; odd++)
+      for (int offset = 0; offset < 12; offset++)
+        bus_reset_in_transfer((offset + odd) % 2, offset, 8, odd, "check_r4_toggle_resync");
+    wait_cycles(20);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Run: reset_both
+  // ----------------------------------------------------------------------
+
+  task automatic random_settings();
+    for (int i = 0; i < 5; i++) begin
+      case (rand_range(0, 7))
+        0: wr(REG_STREAM_ENABLE, rand32() & 32'hFF);
+        1: wr(REG_SUM_SHIFT, rand32() & 32'h3);
+        2: wr(REG_CAP_SHIFT, rand32() & 32'hF);
+        3: wr(REG_SPREAD_FRACTION, rand32() & 32'hFF);
+        4: wr(REG_MAX_OFFSET, rand32() & 32'hFF);
+        5: wr(offset_reg(rand_range(0, 7)), rand32() & 32'hFF);
+        6: wr(REG_CTRL, CTRL_APPLY);
+        default: wr(REG_REF_SEL, rand32() & 32'h7);
+      endcase
+    end
+  endtask
+
+  task automatic run_reset_both();
+    int          status;
+    int          first_status;
+    logic [31:0] data;
+    logic [31:0] first_data;
+    bench_start(90000);
+    require_check("check_r4_toggle_resync");
+    require_check("check_r5_no_accept_in_reset");
+    require_check("reset_first_access");
+    require_check("egress_model");
+    require_check("egress_timing");
+    require_check("bus_protocol");
+    src_content = CONTENT_RANDOM;
+    src_amplitude = 8000;
+    src_mode = SRC_GEN;
+
+    for (int trial = 0; trial < 15; trial++) begin
+      int  kind;
+      int  offset;
+      int  skew;
+      bit  core_reset;
+      bit  bus_reset;
+      bit  after_reset;
+      longint aw_cycle;
+      logic [31:0] same_value;
+      kind = trial % 3;
+      core_reset = (kind != 1);
+      bus_reset = (kind != 0);
+      offset = trial % 10;
+      skew = rand_range(0, 3);
+
+      // a random state: spacing, missing samples, overruns, settings, an estimate
+      src_spacing = rand_range(2, 6);
+      src_missing_permille = 20;
+      src_overrun_permille = 20;
+      random_settings();
+      if (trial % 4 == 1) wr(REG_CTRL, CTRL_START | CTRL_CONTINUOUS);
+      wait_cycles(rand_range(50, 400));
+
+      // both resets at their minimum length, in a cycle of a transfer
+      same_value = {24'h0, rk_shadow[7]};
+      @(posedge s_axi_aclk);
+      last_aw_cycle = -1;
+      fork
+        begin
+          if (kind == 1) axi_write(offset_reg(7), same_value, 4'hF, status);
+          else axi_write(REG_REF_SEL, 32'd4, 4'hF, status);
+        end
+        begin
+          repeat (offset) @(posedge clk);
+          if (kind == 0) begin
+            core_reset_pulse(16);
+          end else if (kind == 1) begin
+            bus_reset_pulse(8);
+          end else begin
+            fork
+              bus_reset_pulse(8);
+              begin
+                @(posedge s_axi_aclk);
+                repeat (skew) @(posedge clk);
+                core_reset_pulse(16);
+              end
+            join
+          end
+          if (kind == 1) axi_read(REG_STREAM_ENABLE, first_data, first_status);
+          else axi_read(REG_REF_SEL, first_data, first_status);
+        end
+      join
+      aw_cycle = last_aw_cycle;
+      wait_core_ready();
+      wait_cycles(10);
+      after_reset = core_reset && aw_cycle >= core_release_cycle;
+      check("reset_first_access", first_status == RESP_OKAY,
+            $sformatf("trial %0d: access in the first cycle after reset: %s", trial, resp_text(first_status)));
+      if (core_reset) begin
+        check("reset_first_access", first_data == (after_reset ? 32'd4 : 32'd0) || first_data == 32'd0,
+              $sformatf("trial %0d: REF_SEL %0d in the first access after reset", trial, first_data));
+        if (kind == 0 && after_reset) knowledge_write(REG_REF_SEL, 32'd4, 4'hF);
+        rd(REG_REF_SEL, data);
+        check("check_r4_toggle_resync", data == ((kind == 0 && after_reset) ? 32'd4 : 32'd0),
+              $sformatf("trial %0d: REF_SEL %0d after reset (write accepted %s it)", trial, data,
+                        after_reset ? "after" : "before"));
+        wr(REG_REF_SEL, 32'd0);
+        src_missing_permille = 0;
+        src_overrun_permille = 0;
+        check_reset_values($sformatf("trial %0d after %s", trial, bus_reset ? "both resets" : "rst_n"),
+                           1'b0, "check_r4_toggle_resync");
+      end else begin
+        check("reset_first_access", first_data == {24'h0, rk_stream_enable},
+              $sformatf("trial %0d: STREAM_ENABLE %02h in the first access after reset, expected %02h",
+                        trial, first_data, rk_stream_enable));
+        check_rw_known($sformatf("trial %0d after s_axi_aresetn", trial), "check_r4_toggle_resync");
+      end
+      src_missing_permille = 0;
+      src_overrun_permille = 0;
+      wr(REG_CTRL, 32'h0);
+    end
+    src_mode = SRC_IDLE;
+    wait_cycles(20);
+  endtask
