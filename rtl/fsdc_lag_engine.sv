@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------
 
 module fsdc_lag_engine #(
-    parameter int LANES = 24
+    parameter int LANES = 19
 ) (
     input  logic         clk,
     input  logic         rst_n,

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------
 
 module fsdc_regs #(
-    parameter int LANES = 24
+    parameter int LANES = 19
 ) (
     input  logic         clk,
     input  logic         rst_n,

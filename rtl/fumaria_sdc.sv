@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------
 
 module fumaria_sdc #(
-    parameter int LANES = 24
+    parameter int LANES = 19
 ) (
     input  logic         clk,
     input  logic         s_axi_aclk,
