@@ -17,7 +17,7 @@ import fsdc_model as model  # noqa: E402
 GROUPS = 1024
 HISTORY = model.MAX_LAG
 EXPECT_WORDS = 64
-BOUNDARY_LANES = (16, 24, 32)
+BOUNDARY_LANES = (16, 19, 24, 32)
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
                          "tests", "cases")
 
@@ -43,14 +43,14 @@ class Scenario:
 # Scenarios
 # ----------------------------------------------------------------------
 
-# Every corr_a lag lies in a pass that spans two remotes at 16, 24 and 32
-# lanes, and +123 is the first lane of such a pass at all three sizes.
+# Every corr_a lag lies in a pass that spans two remotes at 16, 19, 24 and
+# 32 lanes
 CORR_A = Scenario(
     name="corr_a",
     seed=20261,
     settings=model.Settings(ref_sel=0, cap_shift=10, spread_fraction=128, max_offset=255,
                             peak_min=0x0001_0000, stream_enable=0xFF, auto_apply=True),
-    lags={1: 128, 2: 127, 3: -120, 4: 125, 5: -125, 6: 123, 7: -128},
+    lags={1: 128, 2: -123, 3: -120, 4: 127, 5: -125, 6: 126, 7: -128},
     signal_rms=2500.0,
     noise_rms=600.0,
 )

@@ -127,7 +127,7 @@ def corr_a_snapshot():
     return model.quantize(groups[:SNAPSHOT], gen_cases.CORR_A.settings.cap_shift)
 
 
-@pytest.mark.parametrize("lanes", [16, 24, 32])
+@pytest.mark.parametrize("lanes", [16, 19, 24, 32])
 def test_r3_pass_boundaries(corr_a_snapshot, lanes):
     direct = model.correlate(corr_a_snapshot, 0)
     passes = model.lane_array(corr_a_snapshot, 0, lanes)
