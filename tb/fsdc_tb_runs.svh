@@ -334,6 +334,8 @@
     finish_estimate(done, first_group, int'(words[0][2:0]), int'(words[1][3:0]), 1'b0,
                     done - start_high - 8, done - start_low, regs);
     src_mode = SRC_IDLE;
+    check("estimate_registers", regs.status[1] == 1'b1,
+          $sformatf("%s: STATUS %08h, the first estimate after reset uses bank 1", name, regs.status));
 
     // register results against the model vectors, word by word
     named = (name == "corr_a") ? "check_r3_pass_boundaries" : (name == "corr_c") ? "check_narrowband_peak" : "";
@@ -398,8 +400,9 @@
   endtask
 
   task automatic run_solver();
-    estimate_regs_t regs [5];
-    longint         done [5];
+    estimate_regs_t regs [6];
+    longint         done [6];
+    longint         period;
     longint         first_group;
     longint         quiet_group;
     longint         start_low;
@@ -409,13 +412,14 @@
     int             errors_r2;
     bit             mask_after_outlier;
     bit             mask_after_return;
-    bench_start(260000);
+    bench_start(300000);
     require_check("check_r1_quiet_snapshot");
     require_check("check_r2_outlier_returns");
     require_check("check_r7_jitter_keeps_offsets");
     require_check("check_fit_rules");
     require_check("estimate_registers");
     require_check("estimate_fit");
+    require_check("refsel_in_solver");
     require_check("egress_model");
     fit_rule_cases = 0;
 
@@ -465,6 +469,20 @@
     mask_after_return = latest_cfg().mask[1];
     errors_r2 = tb_log::failures("egress_model") - errors_before;
 
+    // The next estimate runs as long as the last one. A REF_SEL change
+    // performed about 20 cycles before its DONE falls in the solver's run,
+    // and it still discards the estimate. CONTINUOUS is cleared first.
+    wr(REG_CTRL, CTRL_AUTO_APPLY);
+    period = done[4] - done[3];
+    wait_cycles(done[4] + period - 26 - cyc);
+    wr(REG_REF_SEL, 32'd2);
+    wait_done(70000, done[5]);
+    finish_estimate(done[5], -1, 0, 10, 1'b1, period - 3, period + 3, regs[5]);
+    check("refsel_in_solver", regs[5].status[3] && regs[5].fit == regs[4].fit && regs[5].align == regs[4].align
+          && regs[5].offset == regs[4].offset,
+          $sformatf("REF_SEL changed %0d cycles before DONE: STATUS %08h FIT %08h ALIGN %08h", done[5] - last_b_cycle,
+                    regs[5].status, regs[5].fit, regs[5].align));
+
     // intended outcomes of the scenario, worked by hand
     check("check_fit_rules", regs[0].fit[7:0] == 8'hDF && regs[0].align == 32'd28 && regs[0].offset[0] == 32'd28,
           $sformatf("first estimate: FIT %08h ALIGN %0d OFFSET0 %0d, expected FIT DF, ALIGN 28, OFFSET0 28",
@@ -498,20 +516,27 @@
   // ----------------------------------------------------------------------
 
   task automatic run_estimate();
-    estimate_regs_t regs [3];
-    longint         done [3];
+    estimate_regs_t regs [4];
+    longint         done [4];
     longint         first_group;
     longint         fresh_group;
+    longint         group_at_done;
     longint         start_low;
     longint         start_high;
+    longint         capture_end;
+    longint         correlation_cycles;
+    longint         expected_done;
     logic [31:0]    data;
     int             tau_first [8];
     int             tau_second [8];
-    bench_start(200000);
+    int             toggles;
+    int             rises;
+    bench_start(230000);
     require_check("check_start_fresh_snapshot");
     require_check("check_refsel_midestimate");
     require_check("start_while_busy");
     require_check("continuous_cleared");
+    require_check("continuous_set_late");
     require_check("estimate_registers");
 
     tau_first = '{0, 30, -50, 7, -100, 90, 0, -12};
@@ -523,48 +548,79 @@
     wr(REG_IRQ_ENABLE, IRQ_DONE);
     wait_cycles(100);
 
-    // continuous estimates with a START and an unchanged REF_SEL while busy
-    start_paused(CTRL_START | CTRL_CONTINUOUS, first_group, start_low, start_high);
+    // a single estimate, turned continuous while it runs; START and an
+    // unchanged REF_SEL written while busy change nothing
+    start_paused(CTRL_START, first_group, start_low, start_high);
+    while (grp_next < first_group + SNAPSHOT) @(posedge clk);
+    capture_end = cyc;
     wait_cycles(5000);
     rd(REG_STATUS, data);
     check("start_while_busy", data[0] == 1'b1, $sformatf("STATUS %08h while correlating", data));
     wr(REG_CTRL, CTRL_START | CTRL_CONTINUOUS);
     wr(REG_REF_SEL, 32'd0);
     wait_done(70000, done[0]);
+    group_at_done = grp_next;
     finish_estimate(done[0], first_group, 0, 10, 1'b0, done[0] - start_high - 8, done[0] - start_low, regs[0]);
+    correlation_cycles = longint'(regs[0].est_cycles) - (capture_end - start_low);
 
-    // REF_SEL changed while the next estimate runs, then CONTINUOUS cleared
-    wait_cycles(3000);
+    // the next snapshot is captured from that DONE on
+    wait_done(70000, done[1]);
+    finish_estimate(done[1], -1, 0, 10, 1'b0, done[1] - done[0] - 3, done[1] - done[0] + 3, regs[1]);
+    check("continuous_set_late", regs[1].snap_start >= group_at_done - 4 && regs[1].snap_start <= group_at_done + 2,
+          $sformatf("snapshot of the estimate after CONTINUOUS was set starts at group %0d, DONE came at group %0d",
+                    regs[1].snap_start, group_at_done));
+    for (int k = 1; k < STREAMS; k++)
+      check("continuous_set_late", regs[1].peak[k][16] && $signed(regs[1].peak[k][8:0]) == tau_first[k],
+            $sformatf("PEAK%0d %08h, delay by construction %0d", k, regs[1].peak[k], tau_first[k]));
+
+    // The third estimate starts at once. Its next snapshot is held partial,
+    // REF_SEL changes while it correlates and again in a burst that ends with
+    // its DONE, which the first two estimates time, and CONTINUOUS is cleared.
+    wait_cycles(1000 - (cyc - done[1]));
+    src_pause = 1'b1;
+    wait_cycles(2000);
     wr(REG_REF_SEL, 32'd3);
     for (int k = 0; k < STREAMS; k++) begin
       if (k == 0 || k == 3) continue;
       rd(peak_reg(k), data);
-      check("check_refsel_midestimate", data == {regs[0].peak[k][31:17], 1'b0, regs[0].peak[k][15:0]},
-            $sformatf("PEAK%0d %08h right after the REF_SEL change, expected VALID cleared from %08h", k, data, regs[0].peak[k]));
+      check("check_refsel_midestimate", data == {regs[1].peak[k][31:17], 1'b0, regs[1].peak[k][15:0]},
+            $sformatf("PEAK%0d %08h right after the REF_SEL change, expected VALID cleared from %08h", k, data, regs[1].peak[k]));
     end
     wr(REG_CTRL, 32'h0);
     tau_second = '{45, -20, 110, 0, -75, 5, -128, 64};
     set_delayed(tau_second, 8'h00);
     src_amplitude = 12000;
     src_noise = 800;
-    wait_done(70000, done[1]);
-    finish_estimate(done[1], -1, 0, 10, 1'b1, done[1] - done[0] - 3, done[1] - done[0] + 3, regs[1]);
-    check("check_refsel_midestimate", regs[1].status[3] && regs[1].fit == regs[0].fit && regs[1].align == regs[0].align
-          && regs[1].offset == regs[0].offset,
-          $sformatf("discarded estimate: STATUS %08h FIT %08h ALIGN %08h", regs[1].status, regs[1].fit, regs[1].align));
+    expected_done = done[1] + correlation_cycles;
+    wait_cycles(expected_done - 400 - cyc);
+    toggles = 0;
+    rises = irq_rises;
+    while (irq_rises == rises && cyc < expected_done + 400) begin
+      wr(REG_REF_SEL, (toggles % 2 == 0) ? 32'd4 : 32'd3);
+      toggles++;
+    end
+    if (toggles % 2 == 1) wr(REG_REF_SEL, 32'd3);
+    wait_done(70000, done[2], rises);
+    src_pause = 1'b0;
+    finish_estimate(done[2], -1, 0, 10, 1'b1, done[2] - done[1] - 3, done[2] - done[1] + 3, regs[2]);
+    check("check_refsel_midestimate", regs[2].status[3] && regs[2].fit == regs[1].fit && regs[2].align == regs[1].align
+          && regs[2].offset == regs[1].offset && regs[2].snap_group == regs[1].snap_group,
+          $sformatf("discarded estimate: STATUS %08h FIT %08h ALIGN %08h SNAP_GROUP %0d", regs[2].status, regs[2].fit,
+                    regs[2].align, regs[2].snap_group));
     for (int k = 1; k < STREAMS; k++) begin
-      if (k == 3) continue;
-      check("check_refsel_midestimate", regs[1].peak[k][8:0] == regs[0].peak[k][8:0] && !regs[1].peak[k][16]
-            && regs[1].strength[k] == regs[0].strength[k],
-            $sformatf("discarded estimate: PEAK%0d %08h STRENGTH %0d, before %08h %0d", k, regs[1].peak[k],
-                      regs[1].strength[k], regs[0].peak[k], regs[0].strength[k]));
+      if (k == 3 || k == 4) continue;
+      check("check_refsel_midestimate", regs[2].peak[k][8:0] == regs[1].peak[k][8:0] && !regs[2].peak[k][16]
+            && regs[2].strength[k] == regs[1].strength[k],
+            $sformatf("discarded estimate: PEAK%0d %08h STRENGTH %0d, before %08h %0d", k, regs[2].peak[k],
+                      regs[2].strength[k], regs[1].peak[k], regs[1].strength[k]));
     end
     wait_cycles(500);
     rd(REG_STATUS, data);
-    check("continuous_cleared", data[0] == 1'b0, $sformatf("STATUS %08h after the last continuous estimate", data));
+    check("continuous_cleared", data[0] == 1'b0 && data[2] == 1'b0,
+          $sformatf("STATUS %08h after the last continuous estimate", data));
     wait_cycles(3000);
     rd(REG_STATUS, data);
-    check("continuous_cleared", data[0] == 1'b0 && data[31:16] == 16'd2,
+    check("continuous_cleared", data[0] == 1'b0 && data[31:16] == 16'd3,
           $sformatf("STATUS %08h 3500 cycles after the last continuous estimate", data));
 
     // START from idle takes a fresh snapshot, CAP_SHIFT 14 acting as 12
@@ -572,18 +628,18 @@
     start_paused(CTRL_START, fresh_group, start_low, start_high);
     wait_cycles(5000);
     wr(REG_CTRL, CTRL_START);
-    wait_done(70000, done[2]);
-    finish_estimate(done[2], fresh_group, 3, 14, 1'b0, done[2] - start_high - 8, done[2] - start_low, regs[2]);
-    check("check_start_fresh_snapshot", regs[2].snap_start == fresh_group,
-          $sformatf("SNAP_GROUP %0d, first group after START %0d", regs[2].snap_group, fresh_group));
+    wait_done(70000, done[3]);
+    finish_estimate(done[3], fresh_group, 3, 14, 1'b0, done[3] - start_high - 8, done[3] - start_low, regs[3]);
+    check("check_start_fresh_snapshot", regs[3].snap_start == fresh_group,
+          $sformatf("SNAP_GROUP %0d, first group after START %0d", regs[3].snap_group, fresh_group));
     for (int k = 0; k < STREAMS; k++) begin
       if (k == 3) continue;
-      check("check_start_fresh_snapshot", regs[2].peak[k][16] && $signed(regs[2].peak[k][8:0]) == tau_second[k],
-            $sformatf("PEAK%0d %08h, delay against stream 3 by construction %0d", k, regs[2].peak[k], tau_second[k]));
+      check("check_start_fresh_snapshot", regs[3].peak[k][16] && $signed(regs[3].peak[k][8:0]) == tau_second[k],
+            $sformatf("PEAK%0d %08h, delay against stream 3 by construction %0d", k, regs[3].peak[k], tau_second[k]));
     end
     wait_cycles(600);
     rd(REG_STATUS, data);
-    check("start_while_busy", data[0] == 1'b0 && data[31:16] == 16'd3,
+    check("start_while_busy", data[0] == 1'b0 && data[31:16] == 16'd4,
           $sformatf("STATUS %08h after a START written while busy", data));
   endtask
 
@@ -611,6 +667,8 @@
     src_mode = SRC_IDLE;
     wait_done(70000, done);
     finish_estimate(done, first_group, 0, 10, 1'b0, done - start_high - 8, done - start_low, regs);
+    check("estimate_registers", regs.status[1] == 1'b1 && regs.status[0] == 1'b0,
+          $sformatf("STATUS %08h, the first estimate after reset uses bank 1", regs.status));
     for (int k = 1; k < STREAMS; k++)
       check("check_r8_noise_strengths", longint'(regs.strength[k]) < NOISE_STRENGTH_BOUND,
             $sformatf("STRENGTH%0d %0d at lag %0d, bound %0d", k, regs.strength[k],
@@ -802,9 +860,10 @@
         axi_write(addr, value, 4'hF, status);
         axi_read(addr, data, read_status);
       join
-      check("write_before_read", status == RESP_OKAY && read_status == RESP_OKAY && data == value,
-            $sformatf("write %0d and read of %03h together: read %0d (%s, %s)", value, addr, data,
-                      resp_text(status), resp_text(read_status)));
+      check("write_before_read", status == RESP_OKAY && read_status == RESP_OKAY && data == value
+            && last_r_cycle > last_b_cycle,
+            $sformatf("write %0d and read of %03h together: read %0d (%s, %s), B at %0d, R at %0d", value, addr,
+                      data, resp_text(status), resp_text(read_status), last_b_cycle, last_r_cycle));
       knowledge_write(addr, value, 4'hF);
     end
 
@@ -845,7 +904,8 @@
 
   // One transfer in flight while rst_n is asserted `offset` core cycles
   // after it starts, then an access in the first cycle after reset.
-  // kind 0 writes REF_SEL, 1 writes START, 2 reads ID.
+  // kind 0 writes REF_SEL, 1 writes START, 2 reads ID, 3 writes REF_SEL
+  // with W four bus cycles after AW.
   task automatic core_reset_in_transfer(input int kind, input int offset, input int length,
                                         input bit odd, input string check_name);
     int          status;
@@ -865,6 +925,7 @@
         case (kind)
           0: axi_write(REG_REF_SEL, 32'd5, 4'hF, status);
           1: axi_write(REG_CTRL, CTRL_START, 4'hF, status);
+          3: axi_write(REG_REF_SEL, 32'd5, 4'hF, status, 0, 4, 0);
           default: axi_read(REG_ID, data, status);
         endcase
       end
@@ -886,11 +947,11 @@
       check("transfer_across_reset", (status == RESP_OKAY && data[31:8] == 24'hF5DC01) || (status == RESP_SLVERR && data == 0),
             $sformatf("read of ID across reset: %s with %08h", resp_text(status), data));
     check("reset_first_access", first_status == RESP_OKAY
-          && (kind == 2 || first_data == 32'h0 || (kind == 0 && after_reset && first_data == 32'd5)),
+          && (kind == 2 || first_data == 32'h0 || ((kind == 0 || kind == 3) && after_reset && first_data == 32'd5)),
           $sformatf("access in the first cycle after reset: %s, data %08h", resp_text(first_status), first_data));
     // nothing replayed, nothing invented
     rd(REG_REF_SEL, data);
-    check(check_name, data == ((kind == 0 && after_reset) ? 32'd5 : 32'd0),
+    check(check_name, data == (((kind == 0 || kind == 3) && after_reset) ? 32'd5 : 32'd0),
           $sformatf("REF_SEL %0d after reset %0d cycles into transfer kind %0d (accepted %s the reset)",
                     data, offset, kind, after_reset ? "after" : "before"));
     rd(REG_STATUS, data);
@@ -900,7 +961,7 @@
     rd_expect(REG_MAX_OFFSET, 32'd255, 32'hFFFF_FFFF, "MAX_OFFSET after reset", check_name);
     rd_expect(offset_reg(1), 32'd0, 32'hFFFF_FFFF, "OFFSET1 after reset", check_name);
     rd_expect(REG_SPREAD_FRACTION, (kind == 2) ? 32'd99 : 32'd128, 32'hFFFF_FFFF, "SPREAD_FRACTION after reset", check_name);
-    if (kind == 0 && after_reset) knowledge_write(REG_REF_SEL, 32'd5, 4'hF);
+    if ((kind == 0 || kind == 3) && after_reset) knowledge_write(REG_REF_SEL, 32'd5, 4'hF);
     if (kind == 2) knowledge_write(REG_SPREAD_FRACTION, 32'd99, 4'hF);
   endtask
 
@@ -947,8 +1008,8 @@
     // rst_n in each cycle of a transfer, after odd and even transfer counts
     src_spacing = 2;
     for (int odd = 0; odd < 2; odd++)
-      for (int offset = 0; offset < 12; offset++)
-        core_reset_in_transfer((offset + odd) % 3, offset, 20, odd, "check_r4_toggle_resync");
+      for (int offset = 0; offset < 16; offset++)
+        core_reset_in_transfer((offset + odd) % 4, offset, 20, odd, "check_r4_toggle_resync");
     src_mode = SRC_IDLE;
     wait_cycles(20);
   endtask

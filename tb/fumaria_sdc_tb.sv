@@ -392,6 +392,7 @@ module fumaria_sdc_tb;
   int          ms_ref;
   logic [7:0]  ms_peak_skip;
   int          ms_estimates;
+  logic [15:0] ms_snap_group;
   int          fit_rule_cases = 0;
 
   function automatic void knowledge_reset();
@@ -424,6 +425,7 @@ module fumaria_sdc_tb;
     ms_ref = 0;
     ms_peak_skip = '0;
     ms_estimates = 0;
+    ms_snap_group = '0;
   endfunction
 
   function automatic path_cfg_t default_cfg();
@@ -764,6 +766,8 @@ module fumaria_sdc_tb;
   int           result_status [int];
   logic [31:0]  result_data [int];
   longint       last_aw_cycle = 0;
+  longint       last_b_cycle = 0;
+  longint       last_r_cycle = 0;
   int           bus_timeout = 3000;
 
   task automatic bus_call(input bus_request_t request, output int status, output logic [31:0] data);
@@ -965,6 +969,7 @@ module fumaria_sdc_tb;
           end
           if (s_axi_bvalid) begin
             status = int'(s_axi_bresp);
+            last_b_cycle = cyc;
             break;
           end
           count++;
@@ -1036,6 +1041,7 @@ module fumaria_sdc_tb;
         if (s_axi_rvalid) begin
           status = int'(s_axi_rresp);
           data = s_axi_rdata;
+          last_r_cycle = cyc;
           break;
         end
         count++;
@@ -1126,6 +1132,7 @@ module fumaria_sdc_tb;
       REG_REF_SEL: begin
         if (data[2:0] != rk_ref_sel) begin
           for (int k = 0; k < STREAMS; k++) ms_valid[k] = 1'b0;
+          ms_prev_fit_set = '0;
           ms_peak_skip[rk_ref_sel] = 1'b1;
           ms_peak_skip[data[2:0]] = 1'b1;
         end
@@ -1179,6 +1186,8 @@ module fumaria_sdc_tb;
   longint      count_r = 0;
   int          irq_rises = 0;
   longint      irq_rise_cycle = -1;
+  logic        prev_early_reset_n = 1'b1;
+  int          core_reset_bus_edges = 0;
 
   wire any_handshake = (s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready)
                        || (s_axi_arvalid && s_axi_arready);
@@ -1195,7 +1204,13 @@ module fumaria_sdc_tb;
         protocol(!s_axi_awready && !s_axi_wready && !s_axi_arready,
                  "a READY is high while the bus slave is in reset");
         protocol(!s_axi_bvalid && !s_axi_rvalid, "BVALID or RVALID is high while the bus slave is in reset");
+        protocol(s_axi_bresp == 2'b00 && s_axi_rresp == 2'b00 && s_axi_rdata == 32'h0,
+                 $sformatf("BRESP %0d RRESP %0d RDATA %08h are not 0 in a bus reset", s_axi_bresp, s_axi_rresp, s_axi_rdata));
+        check("irq_level", !irq, "irq high during a bus reset");
       end
+      // irq falls within three bus cycles after rst_n is sampled low
+      if (core_reset_bus_edges >= 3)
+        check("irq_level", !irq, "irq still high three bus cycles after rst_n was sampled low");
       if (!bus_reset_stages[0]) begin
         count_aw = 0;
         count_w = 0;
@@ -1224,6 +1239,14 @@ module fumaria_sdc_tb;
           protocol(count_aw > count_b && count_w > count_b, "BVALID without an accepted AW and W");
         if (s_axi_rvalid)
           protocol(count_ar > count_r, "RVALID without an accepted AR");
+        // one transfer at a time, and a read only while no write is open or offered
+        if (s_axi_awvalid && s_axi_awready)
+          protocol(count_aw == count_b && count_ar == count_r, "AW taken while a transfer is open");
+        if (s_axi_wvalid && s_axi_wready)
+          protocol(count_w == count_b && count_ar == count_r, "W taken while a transfer is open");
+        if (s_axi_arvalid && s_axi_arready)
+          protocol(count_ar == count_r && count_aw == count_b && count_w == count_b && !s_axi_awvalid && !s_axi_wvalid,
+                   "AR taken while a write is open or offered");
         if (s_axi_awvalid && s_axi_awready) count_aw++;
         if (s_axi_wvalid && s_axi_wready) count_w++;
         if (s_axi_bvalid && s_axi_bready) count_b++;
@@ -1237,7 +1260,11 @@ module fumaria_sdc_tb;
           irq_rise_cycle = cyc;
         end
       end
-      // no port accepts a transfer while the core is in reset
+      // no port accepts a transfer while the core is in reset, nor one bus
+      // cycle after rst_n is sampled low
+      if (!prev_early_reset_n)
+        check("check_r5_no_accept_in_reset", !s_axi_awready && !s_axi_wready && !s_axi_arready,
+              "READY high a bus cycle after rst_n was sampled low");
       if (core_in_reset) begin
         check("check_r5_no_accept_in_reset", !s_axi_awready && !s_axi_wready && !s_axi_arready,
               $sformatf("READY high while core_rst_n is low (awready %0b wready %0b arready %0b)",
@@ -1262,6 +1289,8 @@ module fumaria_sdc_tb;
     prev_rdata = s_axi_rdata;
     prev_rresp = s_axi_rresp;
     prev_irq = bus_reset_stages[0] ? irq : 1'b0;
+    prev_early_reset_n = core_reset_stages[0];
+    core_reset_bus_edges = core_reset_stages[0] ? 0 : core_reset_bus_edges + 1;
   end
 
   // Review finding R5: no handshake completes while core_rst_n is low.
@@ -1489,11 +1518,12 @@ module fumaria_sdc_tb;
     logic [7:0]  model_fit_set;
   } estimate_regs_t;
 
-  // Wait for the DONE interrupt (IRQ_ENABLE.DONE must be the only enable).
-  task automatic wait_done(input longint timeout, output longint done_cycle);
+  // Wait for the DONE interrupt (IRQ_ENABLE.DONE must be the only enable),
+  // counting rises after `baseline` rises, or from now when it is negative.
+  task automatic wait_done(input longint timeout, output longint done_cycle, input int baseline = -1);
     int     rises;
     longint start;
-    rises = irq_rises;
+    rises = (baseline < 0) ? irq_rises : baseline;
     start = cyc;
     done_cycle = -1;
     while (irq_rises == rises) begin
@@ -1555,9 +1585,14 @@ module fumaria_sdc_tb;
     regs.model_fit_set = '0;
     regs.snap_start = snapshot_start(regs.snap_group[15:0]);
     check("estimate_registers", regs.snap_group[31:16] == 0, $sformatf("%s: SNAP_GROUP upper bits %08h", tag, regs.snap_group));
-    if (expect_snap >= 0)
+    if (discard)
+      check("estimate_registers", regs.snap_group[15:0] == ms_snap_group,
+            $sformatf("%s: SNAP_GROUP %0d after a discarded estimate, expected it kept at %0d", tag,
+                      regs.snap_group, ms_snap_group));
+    else if (expect_snap >= 0)
       check("estimate_registers", regs.snap_start == expect_snap,
             $sformatf("%s: SNAP_GROUP %0d, expected group %0d", tag, regs.snap_group, expect_snap));
+    if (!discard) ms_snap_group = regs.snap_group[15:0];
     check("estimate_registers", regs.status[3] == discard,
           $sformatf("%s: STATUS.DISCARDED %0b, expected %0b", tag, regs.status[3], discard));
     check("estimate_registers", regs.status[31:16] == 16'(ms_estimates),
