@@ -7,15 +7,16 @@
 # Outline
 # ----------------------------------------------------------------------
 
-# 3,953 sites by 359 rows, 1.40 to 1, sized by scripts/size_outline.py from
-# the placed cell area at 51 % of the area that macros and halos leave free
-DIE_WIDTH          = 1907.04
-DIE_HEIGHT         = 1364.58
+# 3,866 sites by 351 rows, 1.40 to 1, sized by scripts/size_outline.py from
+# the routed standard-cell area at 19 lanes (833,771 um2) at 51 % of the
+# area that macros and halos leave free
+DIE_WIDTH          = 1865.28
+DIE_HEIGHT         = 1334.34
 CORE_MARGIN_X      = 4.80
 CORE_MARGIN_Y      = 3.78
 
 # pins and macro rows are planned in revision A's outline, measured from its north-west corner
-FRAME_HEIGHT       = 1364.58
+FRAME_HEIGHT       = 1334.34
 
 # south band kept free of pins and macros, so that revision B can cut it
 PIN_FREE_SOUTH     = 110.0

@@ -9,10 +9,12 @@ include flow/reva.mk
 # Outline
 # ----------------------------------------------------------------------
 
-# Revision A less a full-width south strip of 22 rows (83.16 um), about 9 %
-# of the area that macros and halos leave free. Pins and macros keep their
-# places measured from the north-west corner.
-DIE_HEIGHT         = 1281.42
+# Revision A less a full-width south strip of 20 rows (75.60 um), 8.6 % of
+# the area that macros and halos leave free. Whole row pairs of 8.6 % and
+# 9.4 % lie equally near the wanted 9 %, and the smaller one keeps the
+# utilization under 56 %. Pins and macros keep their places measured from
+# the north-west corner.
+DIE_HEIGHT         = 1258.74
 
 # revision whose pins these must match
 PIN_REFERENCE      = reva
