@@ -19,6 +19,13 @@ repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $::env(SRAM_CLOCK_MARGIN)
 
 detailed_placement
+
+# Legalizing can move a repair buffer far from a full delay channel, so the
+# paths that it then breaks are repaired again on the legal placement.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -setup_margin $::env(SRAM_CLOCK_MARGIN)
+detailed_placement
+
 improve_placement
 optimize_mirroring
 check_placement -verbose

@@ -43,6 +43,20 @@ stage  = "layout"
 reason = "scan flip-flops and chains are inserted in layout; the RTL ties scan_out low"
 
 # ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "shift needs only scan_en at the clock gates and scan flip-flops; the port is held with scan_en by the chip's test controller and has no function inside the block"
+
+# ----------------------------------------------------------------------
 # Goals
 # ----------------------------------------------------------------------
 
