@@ -177,41 +177,6 @@ module fumaria_sdc_tb;
     return low + int'(tb_random::next() % (high - low + 1));
   endfunction
 
-  task automatic finish_run();
-    string line;
-    repeat (16) @(posedge clk);
-    process_events(1'b1);
-    if (transitions.size() > 0 && !transitions[0].resolved)
-      fail("an automatic offset change was never resolved");
-    foreach (required_checks[i]) begin
-      string name;
-      name = required_checks[i];
-      if (!tb_log::check_pass.exists(name)) tb_log::check_pass[name] = 0;
-      if (!tb_log::check_fail.exists(name)) tb_log::check_fail[name] = 0;
-      if (tb_log::check_fail[name] == 0 && tb_log::check_pass[name] == 0)
-        fail({name, ": never evaluated in this run"});
-    end
-    foreach (tb_log::check_pass[name]) begin
-      $display("CHECK %-34s %s  passed %0d  failed %0d", name,
-               (tb_log::check_fail[name] == 0 && tb_log::check_pass[name] > 0) ? "PASS" : "FAIL",
-               tb_log::check_pass[name], tb_log::check_fail[name]);
-    end
-    foreach (figures[i]) $display("%s", figures[i]);
-    $display("RUN %s: %0d errors, %0d core cycles, %0d egress groups checked, seed %0d", test_name,
-             tb_log::error_count, cyc, egress_checked, seed);
-    tb_log::run_over = 1'b1;
-    if (tb_log::error_count == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL");
-    $finish;
-  endtask
-
-  always @(posedge clk) begin : watchdog
-    if (!tb_log::run_over && cyc >= watchdog_limit) begin
-      fail($sformatf("watchdog: run %s did not finish within %0d core cycles", test_name, watchdog_limit));
-      finish_run();
-    end
-  end
-
   // ----------------------------------------------------------------------
   // Ingress stimulus
   // ----------------------------------------------------------------------
@@ -1840,6 +1805,48 @@ module fumaria_sdc_tb;
     rd(REG_ID, data);
     lanes = int'(data[7:0]);
   endtask
+
+  // ----------------------------------------------------------------------
+  // End of a run
+  // ----------------------------------------------------------------------
+
+  task automatic finish_run();
+    string line;
+    repeat (16) @(posedge clk);
+    process_events(1'b1);
+    if (transitions.size() > 0 && !transitions[0].resolved)
+      fail("an automatic offset change was never resolved");
+    foreach (required_checks[i]) begin
+      string name;
+      name = required_checks[i];
+      if (!tb_log::check_pass.exists(name)) tb_log::check_pass[name] = 0;
+      if (!tb_log::check_fail.exists(name)) tb_log::check_fail[name] = 0;
+      if (tb_log::check_fail[name] == 0 && tb_log::check_pass[name] == 0)
+        fail({name, ": never evaluated in this run"});
+    end
+    foreach (tb_log::check_pass[name]) begin
+      string padded;
+      padded = name;
+      while (padded.len() < 34) padded = {padded, " "};
+      $display("CHECK %s %s  passed %0d  failed %0d", padded,
+               (tb_log::check_fail[name] == 0 && tb_log::check_pass[name] > 0) ? "PASS" : "FAIL",
+               tb_log::check_pass[name], tb_log::check_fail[name]);
+    end
+    foreach (figures[i]) $display("%s", figures[i]);
+    $display("RUN %s: %0d errors, %0d core cycles, %0d egress groups checked, seed %0d", test_name,
+             tb_log::error_count, cyc, egress_checked, seed);
+    tb_log::run_over = 1'b1;
+    if (tb_log::error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  always @(posedge clk) begin : watchdog
+    if (!tb_log::run_over && cyc >= watchdog_limit) begin
+      fail($sformatf("watchdog: run %s did not finish within %0d core cycles", test_name, watchdog_limit));
+      finish_run();
+    end
+  end
 
   `include "fsdc_tb_runs.svh"
 
