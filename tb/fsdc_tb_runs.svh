@@ -531,6 +531,7 @@
     int             tau_second [8];
     int             toggles;
     int             rises;
+    int             offsets [8];
     bench_start(230000);
     require_check("check_start_fresh_snapshot");
     require_check("check_refsel_midestimate");
@@ -558,12 +559,19 @@
     check("start_while_busy", data[0] == 1'b1, $sformatf("STATUS %08h while correlating", data));
     wr(REG_CTRL, CTRL_START | CTRL_CONTINUOUS);
     wr(REG_REF_SEL, 32'd0);
+    // APPLY while busy loads at the next group
+    offsets = '{3, 0, 17, 0, 250, 1, 0, 64};
+    write_shadows(offsets);
+    wr(REG_CTRL, CTRL_CONTINUOUS | CTRL_APPLY, 4'hF, RESP_OKAY, "apply");
     wait_done(70000, done[0]);
     group_at_done = grp_next;
     finish_estimate(done[0], first_group, 0, 10, 1'b0, done[0] - start_high - 8, done[0] - start_low, regs[0]);
     correlation_cycles = longint'(regs[0].est_cycles) - (capture_end - start_low);
 
-    // the next snapshot is captured from that DONE on
+    // the next snapshot is captured from that DONE on; STREAM_ENABLE changes
+    // while it correlates, and its solver takes the new value
+    wait_cycles(8000);
+    wr(REG_STREAM_ENABLE, 32'hDF);
     wait_done(70000, done[1]);
     finish_estimate(done[1], -1, 0, 10, 1'b0, done[1] - done[0] - 3, done[1] - done[0] + 3, regs[1]);
     check("continuous_set_late", regs[1].snap_start >= group_at_done - 4 && regs[1].snap_start <= group_at_done + 2,
