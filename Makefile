@@ -17,7 +17,7 @@ include tools/tools.mk
         cts groute route eco final gds handoff power_sources clock_report \
         check_floorplan picture routed_picture early ci clean_layout FORCE
 
-all: gds handoff
+all: gds handoff power_sources
 
 synth: $(SYNTH_NETLIST)
 
