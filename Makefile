@@ -15,7 +15,7 @@ include tools/tools.mk
 
 .PHONY: all synth layout floorplan pins scan grid place stitch detail \
         cts groute route eco final gds handoff power_sources clock_report \
-        check_floorplan picture routed_picture early ci clean_layout FORCE
+        check_floorplan picture routed_picture early eq_layout ci signoff check_floorplan_final clean_layout FORCE
 
 all: gds handoff power_sources
 
@@ -162,6 +162,12 @@ check_floorplan: $(REV_DIR)/7_detail.odb
 	    --lef-dir $(SRAM_DIR)/lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	    $(if $(PIN_REFERENCE),--pins-of $(BUILD_DIR)/$(PIN_REFERENCE)/7_detail.def)
 
+# the same targets held against the routed, filled design
+check_floorplan_final: $(FINAL_DIR)/$(TOP).def
+	python3 scripts/check_floorplan.py --settings $(SETTINGS) --def $(FINAL_DIR)/$(TOP).def \
+	    --lef-dir $(SRAM_DIR)/lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    $(if $(PIN_REFERENCE),--pins-of $(BUILD_DIR)/$(PIN_REFERENCE)/final/$(TOP).def)
+
 picture: $(REV_DIR)/7_detail.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl \
 	    >$(REV_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(REV_DIR)/logs/picture.log; exit 1; }
@@ -180,15 +186,23 @@ clock_report: $(REV_DIR)/11_eco.odb
 early: $(REV_DIR)/7_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(REV_DIR)/7_detail.def
 
+# placed, scan-stitched netlist against the RTL
+eq_layout: $(EQ_LAYOUT_JOB)
+	$(EQ_RUN) $(EQ_LAYOUT_JOB)
+
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 
+# every integration step, counted; the test command of the README
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	$(MAKE) layout
-	$(MAKE) check_floorplan
-	$(MAKE) early
+	CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) THREADS=$(THREADS) bash scripts/ci_steps.sh
+
+# both revisions from the netlist to GDS, the sign-off command on each, and
+# the project's own checks of the routed designs
+signoff:
+	THREADS=$(THREADS) bash scripts/signoff_steps.sh
 
 clean_layout:
 	rm -rf $(REV_DIR)

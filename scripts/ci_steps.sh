@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# ci_steps.sh
+# Runs every integration step and counts the results
+# ----------------------------------------------------------------------
+set -u
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name  ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/      /'
+    fi
+}
+
+# function and lock
+step lock          signoff lock
+step model         python3 -m pytest -q -p no:cacheprovider model
+step function      signoff run signoff/fumaria_sdc.toml --only "$CI_FUNCTION_CHECKS" --out build/signoff/ci_function
+
+# flow through placement, both revisions
+step layout_reva   make layout REV=reva
+step layout_revb   make layout REV=revb
+step floorplan_reva make check_floorplan REV=reva
+step floorplan_revb make check_floorplan REV=revb
+step equivalence   make eq_layout REV=reva
+step early_reva    make early REV=reva
+step early_revb    make early REV=revb
+
+# own checks on the placed netlist and the RTL
+step scan_shift    make check_scan REV=reva
+step unknowns      make check_xprop
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
