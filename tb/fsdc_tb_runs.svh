@@ -101,7 +101,7 @@
     longint         start_high;
     longint         period;
     int             tau [8];
-    bench_start(170000);
+    bench_start(20000, 2);
     require_check("egress_model");
     require_check("egress_timing");
     require_check("estimate_registers");
@@ -121,9 +121,9 @@
     start_low = cyc;
     wr(REG_CTRL, CTRL_START | CTRL_CONTINUOUS | CTRL_AUTO_APPLY);
     start_high = cyc;
-    wait_done(70000, done_first);
+    wait_done(estimate_budget() + 8000, done_first);
     finish_estimate(done_first, -1, 0, 10, 1'b0, done_first - start_high - 8, done_first - start_low, first);
-    wait_done(70000, done_second);
+    wait_done(estimate_budget() + 8000, done_second);
     finish_estimate(done_second, -1, 0, 10, 1'b0, done_second - done_first - 3, done_second - done_first + 3, second);
 
     for (int k = 1; k < STREAMS; k++) begin
@@ -330,7 +330,7 @@
     file_count = 1024;
     src_spacing = 4;
     src_mode = SRC_FILE;
-    wait_done(80000, done);
+    wait_done(estimate_budget() + 8000, done);
     finish_estimate(done, first_group, int'(words[0][2:0]), int'(words[1][3:0]), 1'b0,
                     done - start_high - 8, done - start_low, regs);
     src_mode = SRC_IDLE;
@@ -367,7 +367,7 @@
   task automatic run_corr();
     string names [3];
     names = '{"corr_a", "corr_b", "corr_c"};
-    bench_start(200000);
+    bench_start(30000, 3);
     require_check("corr_vectors");
     require_check("check_r3_pass_boundaries");
     require_check("check_narrowband_peak");
@@ -412,7 +412,7 @@
     int             errors_r2;
     bit             mask_after_outlier;
     bit             mask_after_return;
-    bench_start(300000);
+    bench_start(40000, 6);
     require_check("check_r1_quiet_snapshot");
     require_check("check_r2_outlier_returns");
     require_check("check_r7_jitter_keeps_offsets");
@@ -446,24 +446,24 @@
     solver_content(99, 1'b0, 1'b0);
 
     errors_before = tb_log::failures("egress_model");
-    wait_done(70000, done[0]);
+    wait_done(estimate_budget() + 8000, done[0]);
     finish_estimate(done[0], first_group, 0, 10, 1'b0, done[0] - start_high - 8, done[0] - start_low, regs[0]);
     wait_cycles(4000);
     solver_content(128, 1'b0, 1'b0);
-    wait_done(70000, done[1]);
+    wait_done(estimate_budget() + 8000, done[1]);
     finish_estimate(done[1], quiet_group, 0, 10, 1'b0, done[1] - done[0] - 3, done[1] - done[0] + 3, regs[1]);
     wait_cycles(1500);
     errors_r1 = (tb_log::failures("egress_model")) - errors_before;
     wait_cycles(2500);
     solver_content(100, 1'b0, 1'b0);
-    wait_done(70000, done[2]);
+    wait_done(estimate_budget() + 8000, done[2]);
     finish_estimate(done[2], -1, 0, 10, 1'b0, done[2] - done[1] - 3, done[2] - done[1] + 3, regs[2]);
     errors_before = tb_log::failures("egress_model");
-    wait_done(70000, done[3]);
+    wait_done(estimate_budget() + 8000, done[3]);
     finish_estimate(done[3], -1, 0, 10, 1'b0, done[3] - done[2] - 3, done[3] - done[2] + 3, regs[3]);
     wait_cycles(1000);
     mask_after_outlier = latest_cfg().mask[1];
-    wait_done(70000, done[4]);
+    wait_done(estimate_budget() + 8000, done[4]);
     finish_estimate(done[4], -1, 0, 10, 1'b0, done[4] - done[3] - 3, done[4] - done[3] + 3, regs[4]);
     wait_cycles(1000);
     mask_after_return = latest_cfg().mask[1];
@@ -476,7 +476,7 @@
     period = done[4] - done[3];
     wait_cycles(done[4] + period - 26 - cyc);
     wr(REG_REF_SEL, 32'd2);
-    wait_done(70000, done[5]);
+    wait_done(estimate_budget() + 8000, done[5]);
     finish_estimate(done[5], -1, 0, 10, 1'b1, period - 3, period + 3, regs[5]);
     check("refsel_in_solver", regs[5].status[3] && regs[5].fit == regs[4].fit && regs[5].align == regs[4].align
           && regs[5].offset == regs[4].offset,
@@ -532,7 +532,7 @@
     int             toggles;
     int             rises;
     int             offsets [8];
-    bench_start(230000);
+    bench_start(40000, 4);
     require_check("check_start_fresh_snapshot");
     require_check("check_refsel_midestimate");
     require_check("start_while_busy");
@@ -563,7 +563,7 @@
     offsets = '{3, 0, 17, 0, 250, 1, 0, 64};
     write_shadows(offsets);
     wr(REG_CTRL, CTRL_CONTINUOUS | CTRL_APPLY, 4'hF, RESP_OKAY, "apply");
-    wait_done(70000, done[0]);
+    wait_done(estimate_budget() + 8000, done[0]);
     group_at_done = grp_next;
     finish_estimate(done[0], first_group, 0, 10, 1'b0, done[0] - start_high - 8, done[0] - start_low, regs[0]);
     correlation_cycles = longint'(regs[0].est_cycles) - (capture_end - start_low);
@@ -572,7 +572,7 @@
     // while it correlates, and its solver takes the new value
     wait_cycles(8000);
     wr(REG_STREAM_ENABLE, 32'hDF);
-    wait_done(70000, done[1]);
+    wait_done(estimate_budget() + 8000, done[1]);
     finish_estimate(done[1], -1, 0, 10, 1'b0, done[1] - done[0] - 3, done[1] - done[0] + 3, regs[1]);
     check("continuous_set_late", regs[1].snap_start >= group_at_done - 4 && regs[1].snap_start <= group_at_done + 2,
           $sformatf("snapshot of the estimate after CONTINUOUS was set starts at group %0d, DONE came at group %0d",
@@ -608,7 +608,7 @@
       toggles++;
     end
     if (toggles % 2 == 1) wr(REG_REF_SEL, 32'd3);
-    wait_done(70000, done[2], rises);
+    wait_done(estimate_budget() + 8000, done[2], rises);
     src_pause = 1'b0;
     finish_estimate(done[2], -1, 0, 10, 1'b1, done[2] - done[1] - 3, done[2] - done[1] + 3, regs[2]);
     check("check_refsel_midestimate", regs[2].status[3] && regs[2].fit == regs[1].fit && regs[2].align == regs[1].align
@@ -636,7 +636,7 @@
     start_paused(CTRL_START, fresh_group, start_low, start_high);
     wait_cycles(5000);
     wr(REG_CTRL, CTRL_START);
-    wait_done(70000, done[3]);
+    wait_done(estimate_budget() + 8000, done[3]);
     finish_estimate(done[3], fresh_group, 3, 14, 1'b0, done[3] - start_high - 8, done[3] - start_low, regs[3]);
     check("check_start_fresh_snapshot", regs[3].snap_start == fresh_group,
           $sformatf("SNAP_GROUP %0d, first group after START %0d", regs[3].snap_group, fresh_group));
@@ -661,7 +661,7 @@
     longint         first_group;
     longint         start_low;
     longint         start_high;
-    bench_start(70000);
+    bench_start(10000, 1);
     require_check("check_r8_noise_strengths");
     require_check("estimate_registers");
     src_content = CONTENT_NOISE;
@@ -673,7 +673,7 @@
     start_paused(CTRL_START, first_group, start_low, start_high);
     while (grp_next < first_group + SNAPSHOT + 16) @(posedge clk);
     src_mode = SRC_IDLE;
-    wait_done(70000, done);
+    wait_done(estimate_budget() + 8000, done);
     finish_estimate(done, first_group, 0, 10, 1'b0, done - start_high - 8, done - start_low, regs);
     check("estimate_registers", regs.status[1] == 1'b1 && regs.status[0] == 1'b0,
           $sformatf("STATUS %08h, the first estimate after reset uses bank 1", regs.status));

@@ -1790,10 +1790,16 @@ module fumaria_sdc_tb;
     service_call(new_service(SERVICE_RW_KNOWN, when_text, check_name));
   endtask
 
-  // Bench start: both resets from time zero, released together.
-  task automatic bench_start(input longint limit);
+  // longest estimate the specification allows at this LANES, with margin
+  function automatic longint estimate_budget();
+    return 1008000 / ((lanes >= 16) ? lanes : 16) + 6000;
+  endfunction
+
+  // Bench start: both resets from time zero, released together. The
+  // watchdog allows `limit` cycles and the budget of `estimates` estimates.
+  task automatic bench_start(input longint limit, input int estimates = 0);
     logic [31:0] data;
-    watchdog_limit = limit;
+    watchdog_limit = limit + estimates * (1008000 / 16 + 6000);
     repeat (24) @(posedge clk);
     @(posedge s_axi_aclk);
     #(DRIVE_DELAY);
@@ -1804,6 +1810,7 @@ module fumaria_sdc_tb;
     wait_core_ready();
     rd(REG_ID, data);
     lanes = int'(data[7:0]);
+    watchdog_limit = cyc + limit + estimates * estimate_budget();
   endtask
 
   // ----------------------------------------------------------------------
