@@ -16,11 +16,15 @@ failing case and is fixed in Fumaria-SDC Design Specification or in
 Fumaria-SDC Ports and Registers. The following table lists the first review's
 findings as R1 to R11 and the second review's as S1 to S6, each with the test
 or run that covers it. A test is a testbench run (``+test=NAME``) with the
-named check in it, and a run is recorded in ``runs/``.
+named check in it, and a run is recorded in ``runs/``. The covering tests
+belong to the ten testbench runs, which are run by the bench check of the
+sign-off command, and all ten pass. The fix of S2 changed the architecture.
+The lanes shift out Re and Im, the peak tracker forms the strength
+Re^2 + Im^2, and the change was reviewed in the same way as the plan.
 
-===  ====================================  ========  ==================================  ==============================
+===  ====================================  ========  ==================================  ====================================
 Id   Failing case                          Severity  Fix                                 Covered by
-===  ====================================  ========  ==================================  ==============================
+===  ====================================  ========  ==================================  ====================================
 R1   W 72, remotes at +100 and -40. A      high      A NO_PEAK remote takes part with    test=solver
      quiet snapshot leaves only the                  its last valid lag. An estimate in  check_r1_quiet_snapshot
      reference taking part, its offset               which no enabled remote has a
@@ -50,9 +54,9 @@ R5   rst_n falls before core edge c0. The  high      READY falls from the first 
      only at c2, so a transfer is                    two cycles later, and READY rises
      accepted while the core is in reset.            only after the core reset ends.
 
-R6   A 40 um channel gives 16,100 um2 of   high      Pin-facing channels are 65 um or    runs/ placement record of both
-     rows for 16,450 um2 of cells at 100             more wide, with a placement region  revisions (channel density,
-     % density, before address logic and             for the delay-line logic, and       congestion map)
+R6   A 40 um channel gives 16,100 um2 of   high      Pin-facing channels are 65 um or    runs r01 and r03 (channel placement
+     rows for 16,450 um2 of cells at 100             more wide, with a placement region  of both revisions, the pin-less gap
+     % density, before address logic and             for the delay-line logic, and       came out 26.12 um)
      at 56 % in revision B.                          pin-less sides are 20 um apart.
 
 R7   A remote at lag 100.5 reads 100 and   medium    The working offsets stay while the  test=solver
@@ -73,17 +77,20 @@ R9   Groups two cycles apart. One group's  medium    The bypass and zero-fill se
      cycle, so a load splits one of them             and the working offsets load at
      and a stale SRAM output is selected.            the address stage.
 
-R10  A late SRAM clock of 0.3 ns needs     medium    The SRAM clock pins are skewed      runs/ placement record (placed
-     two delay cells on each of 344 live             early by up to 0.4 ns, and hold is  and routed timing at the slow
-     inputs and cuts the read path, and              budgeted from 0.90 and 1.05 ns.     and fast corners, hold buffers
-     SRAM hold was taken below the kit's                                                 on SRAM inputs)
-     0.90 and 1.05 ns.
+R10  A late SRAM clock of 0.3 ns needs     medium    The SRAM clock pins are skewed      run r02 (SRAM clocks 0.27 to 0.38
+     two delay cells on each of 344 live             early by up to 0.4 ns, and hold is  ns early at the slow corner, never
+     inputs and cuts the read path, and              budgeted from 0.90 and 1.05 ns.     late, 213 and 193 hold cells at
+     SRAM hold was taken below the kit's                                                 SRAM inputs) and the full sign-off
+     0.90 and 1.05 ns.                                                                   runs of both revisions (setup and
+                                                                                         hold slack at the slow and fast
+                                                                                         corners), recorded in runs/
 
-R11  The block was given the whole 3 %     medium    The block keeps 2 % from the        sign-off IR check with feed
-     from ideal sources at the strap                 crossings and the chip 1 %, with    points at the chip strap
-     crossings, while the chip's                     the locked limit at 3 %. The        crossings and a 2 % goal on
-     TopMetal2 drop above them adds to               integration notes give the split    ir_drop_pct, both revisions
-     it.                                             and the strap pitch.
+R11  The block was given the whole 3 %     medium    The block keeps 2 % from the        sign-off IR check of both
+     from ideal sources at the strap                 crossings and the chip 1 %, with    revisions, fed at the chip strap
+     crossings, while the chip's                     the locked limit at 3 %. The        crossings, against the 2 % goal on
+     TopMetal2 drop above them adds to               integration notes give the split    ir_drop_pct in
+     it.                                             and the strap pitch.                ``signoff/fumaria_sdc_common.toml``,
+                                                                                         which both revisions share
 
 S1   A remote without a current peak       high      Only a remote that has a current    test=solver check_fit_rules
      (NO_PEAK, or no valid lag) had its              valid peak and cannot fit has its
@@ -118,5 +125,5 @@ S6   The sign-off configurations judged    medium    Both revisions' sign-off   
      IR only against the locked 3 %, so a            configurations carry a 2 % goal on
      block drop of 2.9 % would pass and              ir_drop_pct, with feed points at
      leave the chip 0.1 %.                           the strap crossings.
-===  ====================================  ========  ==================================  ==============================
+===  ====================================  ========  ==================================  ====================================
 

@@ -11,7 +11,7 @@ Fumaria-SDC Ports and Registers
 =======
 
 The block ``fumaria_sdc`` has 442 signal pins and the parameter ``LANES``
-(default 24, range 16 to 32). The ports are listed in the following table in
+(default 19, range 16 to 32). The ports are listed in the following table in
 the order of the module header. All sample data are two's complement.
 
 =================  ===  =====  ==========  ===============================================
@@ -123,7 +123,7 @@ table, where ``k`` runs from 0 to 7 and the reset values are hexadecimal.
 Offset      Name             Access  Reset     Fields
 ==========  ===============  ======  ========  =================================================
 0x000       ID               RO      F5DC01xx  [31:16] 0xF5DC, [15:8] 0x01 (revision),
-                                               [7:0] LANES (xx, 0x18 at 24 lanes)
+                                               [7:0] LANES (xx, 0x13 at 19 lanes)
 0x004       CTRL             RW      0         [0] START, [1] CONTINUOUS, [2] AUTO_APPLY,
                                                [3] APPLY
 0x008       STATUS           RO      0         [0] BUSY, [1] BANK, [2] CAPTURING,

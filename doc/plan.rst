@@ -21,10 +21,11 @@ into the eight delay-line offsets. Settings and results are reached over a
 specified in Fumaria-SDC Ports and Registers.
 
 The block is implemented and timed flat, as one hard macro with ten SRAMs.
-About 32,000 cells (estimate) and ten macros fit one layout run of a few
-minutes, and revision B must move macros and rows freely, which a flat block
-allows. Revision A and revision B are two layouts of the same synthesized
-netlist in two outlines, and each has its own sign-off configuration.
+Its 32,050 logic cells (measured in run r03) and ten macros fit one layout
+run of a few minutes, and revision B must move macros and rows freely, which a
+flat block allows. Revision A and revision B are two layouts of the same
+synthesized netlist in two outlines, and each has its own sign-off
+configuration.
 
 1.1 Units
 ---------
@@ -61,9 +62,11 @@ Wrappers           ``fsdc_sram_256x32``,               kit SRAM macros and the s
                    ``fsdc_clock_gate``
 =================  ======================  ==========  ========================================
 
-``LANES`` is the sizing parameter, with a range of 16 to 32 and a default of
-24. It is set once after the first synthesis so that the synthesized cell
-count (the sign-off figure ``logic_cells``) comes nearest to 32,000.
+``LANES`` is the sizing parameter, with a range of 16 to 32. It was set once
+after the first synthesis so that the synthesized cell count (the sign-off
+figure ``logic_cells``) comes nearest to 32,000. In run r03, 18 lanes gave
+31,249 logic cells, 19 lanes 32,050 and 20 lanes 32,860, so ``LANES`` is 19,
+which is also the default.
 
 2 Clocks, resets and modes
 ==========================
@@ -407,13 +410,16 @@ LANES  Passes  Pass      Spanning reads  Last       Estimate  Product
                (cycles)                  shift-out
 =====  ======  ========  ==============  =========  ========  =======
 16     113     524       18              24         59,554    952,864
+19     95      525       24              27         50,226    954,294
 24     75      525       24              32         39,731    953,544
 32     57      526       30              40         30,352    971,264
 =====  ======  ========  ==============  =========  ========  =======
 
 The testbench prints ``FIGURE estimate_cycles N`` for that period,
 ``FIGURE lanes N`` from the ID register and ``FIGURE latency_cycles N`` for
-the combining path.
+the combining path. At 19 lanes an estimate has 95 passes, and the testbench
+measures 49,366 core cycles between two estimates in continuous mode (run
+r03). The product is 937,954 lane-cycles against the limit of 1,008,000.
 
 5 Offset solver
 ===============
@@ -494,12 +500,12 @@ across the macro, and the macros block Metal1 to Metal4.
 7.1 Area budget
 ---------------
 
-The area budget below is an estimate that the first synthesis replaces. It
-is derived in the following steps.
+The area budget below is the plan's estimate, made before the first
+synthesis. It was derived in the following steps.
 
-=====================================================  ==========
-Step                                                   Area (mm2)
-=====================================================  ==========
+=====================================================  ===================
+Step                                                   Estimate (mm2)
+=====================================================  ===================
 5,500 scan flip-flops at 63.5 um2                      0.349
 26,500 other cells at about 11 um2                     0.292
 standard cells, about 32,000                           0.64
@@ -508,34 +514,87 @@ free area at 51 % utilization (0.74 / 0.51)            1.45
 eight 256x32 and two 512x64 macros                     0.70
 10 um halos around the ten macros                      0.13
 core area                                              2.28
-=====================================================  ==========
+=====================================================  ===================
 
 Utilization is standard-cell area (fill, decap and tap cells excluded) over
 the core area that the macros and their halos leave free.
 
+The measured figures of the 19-lane netlist replace the estimate. They are
+given in the following table (run r03).
+
+=====================================================  ===================
+Figure                                                 Measured
+=====================================================  ===================
+synthesized cells                                      33,721
+logic cells (without buffers and ties)                 32,050
+flip-flops, all of them scan flip-flops                7,994
+routed standard-cell area, revision A                  835,027 um2
+=====================================================  ===================
+
+The routed area is 13 % above the estimate of 0.74 mm2, and the outline below
+is sized from the measured area.
+
 7.2 Outline
 -----------
 
-At 1.4:1, wide east-west, the core area of 2.28 mm2 gives an outline of
-about 1,785 x 1,275 um (estimate). The block has no power ring, so the rows
-fill the outline. This outline is an estimate, and it is replaced at RTL
-freeze by one derived in the same way from the measured cell area of the
-first routed run, which then joins the sign-off limits.
+The outline is derived from the routed standard-cell area of the 19-lane
+netlist in the earlier outline (run r03), at 51 % utilization and 1.4:1, wide
+east-west. Widths are rounded up to whole sites of 0.48 um and heights to
+whole rows of 3.78 um. The steps are given in the following table.
+
+=====================================================  ==========================
+Step                                                   Value
+=====================================================  ==========================
+routed standard-cell area, 19 lanes (run r03)          833,771 um2
+free area at 51 % (833,771 / 0.51)                     1,634,845 um2
+ten macros with their 10 um halos                      824,813 um2
+core area needed                                       2,459,658 um2
+core width at 1.4:1, 3,866 sites                       1855.68 um
+core height, 351 rows                                  1326.78 um
+core margins                                           4.80 um in x, 3.78 um in y
+die                                                    1865.28 x 1334.34 um
+die area                                               2,488,918 um2 (2.489 mm2)
+free area of the core                                  1,637,266 um2
+=====================================================  ==========================
+
+The core height is the needed core area over the width, rounded up to 351
+rows. The block has no power ring, so the rows fill the core. The routed
+utilization of revision A in this outline is 51.0 % (run r03). The plan's
+estimate had been about 1,785 x 1,275 um. This outline is frozen with the RTL.
 
 7.3 Revision B
 --------------
 
 Revision B keeps the same netlist and pins. Its outline is revision A's minus
-a full-width strip along the south edge, whose area is 9 % of revision A's
-free area. At the estimate above the strip is 0.13 mm2, which is about 73 um
-over the 1,785 um width, and revision B's outline is about 1,785 x 1,202 um.
-The free area falls to 1.32 mm2, so the utilization is 0.74 / 1.32, which is
-56 %. West, north and east pins keep their positions measured from the
-north-west corner, so revision B keeps revision A's coordinates with the lower
-edge raised. West and east pins stay out of the lowest 110 um of revision A's
-edges, which holds a strip up to 1.5 times this estimate. All macros and
-their halos sit above that 110 um line in revision A, so revision B may keep
-them and re-place only the rows.
+a full-width strip along the south edge, sized to 9 % of revision A's free
+area of 1,637,266 um2, which is 79.41 um over the core width. Rows are cut in
+whole pairs, so the strip has 20 or 22 rows, which are compared in the
+following table.
+
+=====================================================  ============  ============
+Figure                                                 20 rows       22 rows
+=====================================================  ============  ============
+strip height                                           75.60 um      83.16 um
+strip area                                             140,289 um2   154,318 um2
+share of revision A's free area                        8.57 %        9.43 %
+utilization at 833,771 um2 of cells                    55.7 %        56.2 %
+=====================================================  ============  ============
+
+The two lie almost equally near 9 %, and the smaller strip was taken because
+it keeps the utilization under 56 %. Revision B's die is 1865.28 x 1258.74 um
+(2,347,903 um2), and its routed utilization is 55.8 % (run r03).
+
+West, north and east pins keep their positions measured from the north-west
+corner, so revision B keeps revision A's coordinates with the lower edge
+raised by 75.60 um. The floorplan check of revision B compares every pin with
+revision A's from that corner. West and east pins stay out of the lowest 110
+um of revision A's edges. The lowest of them is 142.80 um above revision A's
+south edge, 67.20 um above revision B's.
+
+All macros and their halos sit above the 110 um line in revision A. Revision
+B keeps every macro on the 6.9 um macro grid (section 7.4), so the delay block
+is lowered by 69.00 um and the capture banks, which are placed from the north
+edge, by 75.90 um. The rows are placed anew.
 
 7.4 Floorplan
 -------------
@@ -546,36 +605,56 @@ table.
 ==================================  =================================================
 Region                              Content
 ==================================  =================================================
-West band, about 60 um wide, above  ingress pins and registers, quantizers
-the 110 um line
+West band, 100 um wide, above the   ingress pins and registers, quantizers
+110 um line
 South-west, east of the west band   delay block of two columns by four rows of
-                                    256x32 macros, lower halo on the 110 um line
+                                    256x32 macros, lower halo just above the 110 um
+                                    line
 East of the delay block             combiner, egress registers at the east pins
-North-west and north-east corners   capture banks 30 um below the north edge, pins
-                                    facing south into the lag engine, bank 0 in line
-                                    with the delay block and bank 1 at the east edge
+North-west and north-east corners   capture banks about 30 um below the north edge,
+                                    pins facing south into the lag engine, bank 0 in
+                                    line with the delay block and bank 1 at the east
+                                    edge
 North centre, between the banks     pin field of bus, clocks, resets and scan,
                                     register file, bus slave, solver
 Middle band and east                lag lanes in a row running east-west, chains
                                     between neighbours, peak tracker at the chain end
 ==================================  =================================================
 
-The banks are then about 130 um apart, and the band between the delay block
-and the banks is about 290 um high (estimates). Metal5 is the only signal
-layer over the SRAMs, and it runs east-west, so east-west buses pass over
-macros and north-south connections use the channels between them. Channels
-that carry only wires (between the capture banks and at the outer sides of the
-delay block) take soft placement blockages so that the placer keeps their
-ends free for the wires.
+The west band was widened from 60 um to 100 um in run r01, because 60 um left
+too few north-south tracks for the ingress nets that turn south into the delay
+channels. The top edge of every macro lies on a vertical grid of 6.9 um with
+an offset of 0.8 um, and its west edge on the 0.48 um sites. The placed sizes
+that follow from the settings are given in the following table for revision
+A.
+
+=====================================================  ==========================
+Item                                                   As placed
+=====================================================  ==========================
+delay block, west edge                                 115.20 um
+delay block                                            883.68 x 650.08 um
+gap between the delay columns (50 um setting)          50.40 um
+capture banks below the north edge (30 um setting)     36.34 um
+gap between the capture banks                          165.92 um
+band between the delay block and the banks             333.06 um (326.16 um in B)
+=====================================================  ==========================
+
+Metal5 is the only signal layer over the SRAMs, and it runs east-west, so
+east-west buses pass over macros and north-south connections use the channels
+between them. Areas that carry only wires take soft placement blockages so
+that the placer keeps them free for the wires. These are the gap between the
+capture banks, the strip north of each bank and the slot between the two
+delay columns beside each macro row. The pin fields (west and east on Metal3,
+north on Metal2) are given in Fumaria-SDC Integration Notes, section 4.
 
 7.5 Delay-block channels
 ------------------------
 
 The macro rows of the delay block are placed in pairs with their pin edges
 facing one shared channel, the lower macro of a pair flipped about the x
-axis. The pin-less sides of the two pairs are 20 um apart, which is the two
-halos. The columns are at least 20 um apart, so each channel is at least
-853.3 um long. One channel serves four macros and holds their 128 output
+axis. The pin-less sides of the two pairs are planned 20 um apart, which is
+the two halos. The columns are at least 20 um apart, so each channel is at
+least 853.3 um long. One channel serves four macros and holds their 128 output
 registers with the bypass selects, hold cells on 172 live SRAM inputs and
 the ties of 440 tied pins, about 16,500 um2 of cells. The channel width is
 checked in the following steps at the shortest channel length.
@@ -596,15 +675,26 @@ The address, select and offset logic of four delay lines is about 3,000 um2
 A narrower channel loses a row (16,100 um2 of rows at 40 um), so each
 pin-facing channel is 65 um or more between the macros, with its rows aligned
 to the core rows and a placement region that holds the delay-line logic of
-its four macros. The delay block is then about 853 x 625 um. The density in
-the channels is recorded by the placement runs of both revisions.
+its four macros.
+
+As built, the channel setting is 72 um, and the macro grid rounds each channel
+up to 74.42 um between the macros. The channels are 883.68 um long and hold
+13 or 14 rows between the halos, about 43,400 um2 to 46,800 um2 of rows. The
+pin-less sides of the pairs came out 26.12 um apart instead of 20 um, also
+because of the 6.9 um macro grid, and the 6.12 um between their halos carries
+a hard placement blockage. The placement regions hold the delay-line logic
+until the clock stage and are released there, because they made the
+legalizer push tree, repair and hold cells past the next macro row (run r02).
+The channel placement of both revisions is recorded in runs r01 and r03.
 
 7.6 Clock trees and SRAM clock skew
 -----------------------------------
 
-The core clock enters at the north centre, and the router's tree builder
-builds its tree with IHP's fanout limit of 8. The bus clock has its own small
-tree from the pin next to it.
+The core clock enters at the north centre. The router's tree builder builds
+its tree with IHP's fanout limit of 8, clusters of 8 sinks and tree buffers at
+most 300 um apart. At 150 um, the smallest distance that the tree builder
+takes, the tree was 25 levels deep with 3.5 ns of latency (run r02). The bus
+clock has its own small tree from the pin next to it.
 
 The clock pins of all ten SRAMs are skewed early, by up to 0.4 ns, and not
 late. At the slow corner each live SRAM input needs its hold time (section 6)
@@ -618,6 +708,11 @@ data, at most 0.5 ns on the enables), whose drivers are the address logic of
 the t+2 stage. A late skew would raise the hold need and shorten the read
 path.
 
+As built, the SRAM clock pins are reached 0.27 ns to 0.38 ns before the mean
+of the registers at the slow corner, and never late (run r02). Run r02, at 24
+lanes, placed 213 hold cells in front of SRAM inputs in revision A and 193 in
+revision B.
+
 7.7 Power grid and IR drop
 --------------------------
 
@@ -629,8 +724,19 @@ by via stacks. Over each SRAM, Metal5 straps of a macro grid run east-west
 across the macro's Metal4 supply pins and connect them to the TopMetal1
 straps above. They cross the VDD pins within 38.8 um of the pin edge, the
 VDDARRAY pins (tied to VDD) beyond 45.5 um and the full-height VSS pins. The
-widths and pitches are layout settings, chosen so that the straps take a
-small share of the Metal5 tracks that the east-west buses need.
+widths and pitches are given in the following table.
+
+=================  ===========  ==========  ==================  ==========================
+Layer              Direction    Width (um)  Pitch per net (um)  Place
+=================  ===========  ==========  ==================  ==========================
+Metal1 rails       east-west    0.44        every row           row edges
+Metal5 straps      east-west    1.2         98.28 (26 rows)     core grid
+TopMetal1 straps   north-south  2.2         75.6                whole block, supply pins
+Metal5 macro grid  east-west    2.0         40                  over each SRAM
+=================  ===========  ==========  ==================  ==========================
+
+The core straps take 2.4 % of Metal5 and the macro grid 10 % over the SRAMs,
+which leaves most Metal5 tracks to the east-west buses.
 
 Static IR drop is judged with the supply fed only where the chip's TopMetal2
 straps cross the block's TopMetal1 straps of the same net (Fumaria-SDC
@@ -638,17 +744,20 @@ Integration Notes, section 5). Drops of the block and of the chip above it
 add, so the specification's 3 % is shared out. The block's own share is 2 %,
 from those crossings to the cell supply pins, and the chip keeps 1 % for its
 drop down to the crossings. The locked limit stays the specification's 3 %.
-The feed points lie 100 um apart along each TopMetal1 strap, and the drop
-figure comes from the sign-off IR check at the workload's power.
+The feed points lie 100 um apart along each TopMetal1 strap, 350 for VDD and
+320 for VSS in revision A and 325 and 295 in revision B. The power grid stage
+lists them for every build, and the drop figure comes from the sign-off IR
+check at the workload's power.
 
 7.8 Scan
 --------
 
 The block has full scan with 16 chains. They are stitched by location after
 the first global placement, with the bus domain in its own chain (chain 0)
-and no lockup latches, because no chain crosses between the clock trees. The
-15 core chains each hold about 360 flip-flops (estimate). SRAM outputs are
-observed through the registers next to them.
+and no lockup latches, because no chain crosses between the clock trees. Of
+the 7,994 scan flip-flops (run r03), chain 0 holds the 96 of the bus domain,
+and each of the 15 core chains holds 526 or 527. SRAM outputs are observed
+through the registers next to them.
 
 8 Timing budgets
 ================
