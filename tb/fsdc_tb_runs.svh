@@ -95,17 +95,24 @@
   task automatic run_workload();
     estimate_regs_t first;
     estimate_regs_t second;
+    estimate_regs_t third;
     longint         done_first;
     longint         done_second;
+    longint         done_third;
+    longint         start_group;
     longint         start_low;
     longint         start_high;
     longint         period;
     int             tau [8];
-    bench_start(20000, 2);
+    int             drifted [8];
+    int             first_offsets [8];
+    int             third_offsets [8];
+    bench_start(20000, 3);
     require_check("egress_model");
     require_check("egress_timing");
     require_check("estimate_registers");
     require_check("workload_lags");
+    require_check("workload_offsets");
     require_check("estimate_cycle_budget");
 
     // eight delayed copies at 30.72 Msps
@@ -119,18 +126,49 @@
     wait_cycles(200);
 
     start_low = cyc;
+    start_group = grp_next;
     wr(REG_CTRL, CTRL_START | CTRL_CONTINUOUS | CTRL_AUTO_APPLY);
     start_high = cyc;
+
+    // Remote 7 drifts from +25 to +75 once the second snapshot is stored,
+    // so that only the third estimate sees it. The fit set stays, but the
+    // working offsets now spread the arrivals over 87 samples (W is 72).
+    while (grp_next < start_group + 2 * SNAPSHOT + 32) @(posedge clk);
+    drifted = tau;
+    drifted[7] = 75;
+    set_delayed(drifted, 8'h00);
+
     wait_done(estimate_budget() + 8000, done_first);
     finish_estimate(done_first, -1, 0, 10, 1'b0, done_first - start_high - 8, done_first - start_low, first);
     wait_done(estimate_budget() + 8000, done_second);
     finish_estimate(done_second, -1, 0, 10, 1'b0, done_second - done_first - 3, done_second - done_first + 3, second);
+    wait_done(estimate_budget() + 8000, done_third);
+    finish_estimate(done_third, -1, 0, 10, 1'b0, done_third - done_second - 3, done_third - done_second + 3, third);
 
     for (int k = 1; k < STREAMS; k++) begin
       check("workload_lags", first.peak[k][16] && $signed(first.peak[k][8:0]) == tau[k],
             $sformatf("first estimate: PEAK%0d %08h, delay by construction %0d", k, first.peak[k], tau[k]));
       check("workload_lags", second.peak[k][16] && $signed(second.peak[k][8:0]) == tau[k],
             $sformatf("second estimate: PEAK%0d %08h, delay by construction %0d", k, second.peak[k], tau[k]));
+      check("workload_lags", third.peak[k][16] && $signed(third.peak[k][8:0]) == drifted[k],
+            $sformatf("third estimate: PEAK%0d %08h, delay by construction %0d", k, third.peak[k], drifted[k]));
+    end
+
+    // offsets worked by hand: A = 60 - 72 = -12 first, kept while the lags
+    // hold, then A = 75 - 72 = 3 with the same fit set
+    first_offsets = '{0, 0, 21, 0, 0, 0, 58, 0};
+    third_offsets = '{3, 0, 36, 0, 8, 0, 73, 0};
+    check("workload_offsets", first.align == 32'h3F4 && second.align == 32'h3F4 && third.align == 32'd3,
+          $sformatf("ALIGN %08h, %08h, %08h, expected -12, -12 and 3", first.align, second.align, third.align));
+    check("workload_offsets", first.fit[7:0] == 8'hFF && second.fit[7:0] == 8'hFF && third.fit[7:0] == 8'hFF,
+          $sformatf("FIT %08h, %08h, %08h, every remote fits", first.fit, second.fit, third.fit));
+    for (int k = 0; k < STREAMS; k++) begin
+      check("workload_offsets", first.offset[k] == 32'(first_offsets[k]) && second.offset[k] == first.offset[k],
+            $sformatf("OFFSET%0d %0d then %0d, expected %0d and kept", k, first.offset[k], second.offset[k],
+                      first_offsets[k]));
+      check("workload_offsets", third.offset[k] == 32'(third_offsets[k]),
+            $sformatf("OFFSET%0d %0d after remote 7 drifted out of the window, expected %0d", k, third.offset[k],
+                      third_offsets[k]));
     end
     check("estimate_registers", first.status[1] != second.status[1],
           $sformatf("STATUS.BANK did not alternate in continuous mode (%08h, %08h)", first.status, second.status));
@@ -538,6 +576,7 @@
     require_check("start_while_busy");
     require_check("continuous_cleared");
     require_check("continuous_set_late");
+    require_check("fit_reference_alone");
     require_check("estimate_registers");
 
     tau_first = '{0, 30, -50, 7, -100, 90, 0, -12};
@@ -631,8 +670,12 @@
     check("continuous_cleared", data[0] == 1'b0 && data[31:16] == 16'd3,
           $sformatf("STATUS %08h 3500 cycles after the last continuous estimate", data));
 
-    // START from idle takes a fresh snapshot, CAP_SHIFT 14 acting as 12
+    // START from idle takes a fresh snapshot, CAP_SHIFT 14 acting as 12.
+    // A window of W = 4 with MAX_OFFSET 3 reaches no remote, so only the
+    // reference fits and A = -W.
     wr(REG_CAP_SHIFT, 32'd14);
+    wr(REG_SPREAD_FRACTION, 32'd8);
+    wr(REG_MAX_OFFSET, 32'd3);
     start_paused(CTRL_START, fresh_group, start_low, start_high);
     wait_cycles(5000);
     wr(REG_CTRL, CTRL_START);
@@ -645,6 +688,10 @@
       check("check_start_fresh_snapshot", regs[3].peak[k][16] && $signed(regs[3].peak[k][8:0]) == tau_second[k],
             $sformatf("PEAK%0d %08h, delay against stream 3 by construction %0d", k, regs[3].peak[k], tau_second[k]));
     end
+    check("fit_reference_alone", regs[3].align == 32'h3FC && regs[3].fit == 32'h0000_0028 && regs[3].irq_status[1]
+          && regs[3].offset[3] == 32'd0,
+          $sformatf("only the reference fits: ALIGN %08h FIT %08h NO_FIT %0b OFFSET3 %0d, expected -4, 00000028, 1, 0",
+                    regs[3].align, regs[3].fit, regs[3].irq_status[1], regs[3].offset[3]));
     wait_cycles(600);
     rd(REG_STATUS, data);
     check("start_while_busy", data[0] == 1'b0 && data[31:16] == 16'd4,
