@@ -1,0 +1,53 @@
+.. ----------------------------------------------------------------------
+.. index.rst
+.. Run table and run records
+.. ----------------------------------------------------------------------
+
+===========
+Layout runs
+===========
+
+1 Run table
+===========
+
+Every run that decided something is listed in the following table, failed
+ones too, with its record below. WNS and hold are slow-corner setup and
+fast-corner hold in func mode. Flow figures come from the layout stages on
+nominal RC, sign-off figures from the sign-off command's own extraction at
+maximum and minimum RC. Overflow is the global router's, DRC the detailed
+router's markers or, for sign-off runs, the kit deck's. Area is the
+standard-cell area (fill, decap and tap cells excluded) with the
+specification's utilization.
+
+=====  =====  ===  ===========  =========  =====  =========  ========  =====  ======================
+Run    Lanes  Rev  Stage        WNS (ns)   TNS    Hold (ns)  Overflow  DRC    Area (um2, util.)
+=====  =====  ===  ===========  =========  =====  =========  ========  =====  ======================
+r01    24     A    placement    +0.31      0      n/a        2,487     n/a    876,159 (50.1 %)
+r01    24     A    placement    +0.48      0      n/a        2         n/a    876,159 (50.1 %)
+r02    24     A    routed       +1.442     0      +0.033     0         0      n/a
+r02    24     B    routed       +1.152     0      +0.052     0         0      n/a
+r03    19     A    routed       +1.248     0      +0.060     0         0      835,027 (51.0 %)
+r03    19     B    routed       +0.939     0      +0.057     0         0      835,161 (55.8 %)
+s01    19     A    sign-off     +0.968     0      +0.042     0         0      835,030 (51.0 %)
+s02    19     A    sign-off     +1.113     0      +0.048     0         0      838,975 (51.2 %)
+s03    19     B    sign-off     +0.847     0      +0.050     0         0      836,897 (55.9 %)
+=====  =====  ===  ===========  =========  =====  =========  ========  =====  ======================
+
+The first row of r01 is the placement before its fix, the second after it.
+The overflow of r01 comes from a trial global route outside the flow. The
+routed runs r02 and r03 were judged at global route before detailed routing
+started, with no overflow and timing met.
+
+2 Records
+=========
+
+- r01_first_placement.rst, first placement of revision A
+- r02_first_route.rst, first clock tree and routing of both revisions
+- r03_lanes19_outline.rst, lane count and outline from measured figures
+- s01_reva_signoff.rst, first whole sign-off of revision A (failed)
+- s02_reva_signoff.rst, whole sign-off of revision A (passed)
+- s03_revb_signoff.rst, whole sign-off of revision B and how it closed
+
+The layout pictures are reva_routed.png and revb_routed.png, and short
+excerpts of the sign-off reports are in excerpts/. ``signoff.csv`` holds the
+figures that the sign-off command's record check compares against.

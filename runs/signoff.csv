@@ -1,0 +1,33 @@
+name,figure,value
+fumaria_sdc,bench_estimate_cycles,49366
+fumaria_sdc,bench_lanes,19
+fumaria_sdc,bench_latency_cycles,5
+fumaria_sdc,cell_area_um2,838975
+fumaria_sdc,core_area_um2,2.46208e+06
+fumaria_sdc,die_area_um2,2.48892e+06
+fumaria_sdc,estimate_lane_cycles,937954
+fumaria_sdc,excepted_endpoints,0
+fumaria_sdc,exceptions,4
+fumaria_sdc,hold_slack_ns,0.048191
+fumaria_sdc,period_ns,8.695
+fumaria_sdc,power_mw,43.2853
+fumaria_sdc,setup_slack_ns,1.1126
+fumaria_sdc,synth_cells,33721
+fumaria_sdc,timed_endpoints,33692
+fumaria_sdc,wire_length_um,2.76528e+06
+fumaria_sdc_revb,bench_estimate_cycles,49366
+fumaria_sdc_revb,bench_lanes,19
+fumaria_sdc_revb,bench_latency_cycles,5
+fumaria_sdc_revb,cell_area_um2,836897
+fumaria_sdc_revb,core_area_um2,2.32179e+06
+fumaria_sdc_revb,die_area_um2,2.3479e+06
+fumaria_sdc_revb,estimate_lane_cycles,937954
+fumaria_sdc_revb,excepted_endpoints,0
+fumaria_sdc_revb,exceptions,4
+fumaria_sdc_revb,hold_slack_ns,0.050165
+fumaria_sdc_revb,period_ns,8.695
+fumaria_sdc_revb,power_mw,43.8198
+fumaria_sdc_revb,setup_slack_ns,0.846854
+fumaria_sdc_revb,synth_cells,33721
+fumaria_sdc_revb,timed_endpoints,33692
+fumaria_sdc_revb,wire_length_um,2.64494e+06
