@@ -29,7 +29,7 @@ step() {
 # function and lock
 step lock          signoff lock
 step model         python3 -m pytest -q -p no:cacheprovider model
-step function      signoff run signoff/fumaria_sdc.toml --only "$CI_FUNCTION_CHECKS" --out build/signoff/ci_function
+step function      signoff run signoff/fumaria_sdc.toml --only "$CI_FUNCTION_CHECKS" --out build/signoff/ci_function -j "$THREADS"
 
 # flow through placement, both revisions
 step layout_reva   make layout REV=reva
