@@ -46,6 +46,10 @@ placed func WNS, slow corner    +0.31 ns    +0.48 ns
 utilization                     n/a         50.1 %
 ==============================  ==========  =========
 
+After the fix the delay channels were filled to about 48 % by their own
+logic, and the placer's congestion estimate put its tightest spot at 116 %
+with about 1 % of the die above 100 %.
+
 The WNS after the fix also includes a setup margin of 0.4 ns kept in hand
 on the SRAM input paths for the early SRAM clock of the clock stage. The
 worst placed path ran from ``u_ingress.grp_valid`` into the delay SRAM
