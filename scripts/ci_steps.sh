@@ -5,26 +5,9 @@
 # ----------------------------------------------------------------------
 set -u
 
-passed=0
-failed=0
-failures=()
-mkdir -p build/ci
-
-step() {
-    local name=$1
-    shift
-    local log=build/ci/$name.log
-    local start=$SECONDS
-    if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name  ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
-        tail -n 25 "$log" | sed 's/^/      /'
-    fi
-}
+STEP_LOGS=build/ci
+mkdir -p "$STEP_LOGS"
+source "$(dirname "$0")/steps.sh"
 
 # function and lock
 step lock          signoff lock
@@ -44,9 +27,4 @@ step early_revb    make early REV=revb
 step scan_shift    make check_scan REV=reva
 step unknowns      make check_xprop
 
-echo
-for name in "${failures[@]}"; do
-    echo "failed: $name"
-done
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary ci

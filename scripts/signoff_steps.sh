@@ -5,26 +5,9 @@
 # ----------------------------------------------------------------------
 set -u
 
-passed=0
-failed=0
-failures=()
-mkdir -p build/signoff_steps
-
-step() {
-    local name=$1
-    shift
-    local log=build/signoff_steps/$name.log
-    local start=$SECONDS
-    if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name  ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
-        tail -n 40 "$log" | sed 's/^/      /'
-    fi
-}
+STEP_LOGS=build/signoff_steps
+mkdir -p "$STEP_LOGS"
+source "$(dirname "$0")/steps.sh"
 
 for rev in reva revb; do
     config=signoff/fumaria_sdc.toml
@@ -44,9 +27,4 @@ done
 
 step unknowns make check_xprop
 
-echo
-for name in "${failures[@]}"; do
-    echo "failed: $name"
-done
-echo "signoff: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary signoff
