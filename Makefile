@@ -158,7 +158,7 @@ power_sources: $(POWER_SOURCES)
 # ----------------------------------------------------------------------
 
 check_floorplan: $(REV_DIR)/7_detail.odb
-	python3 scripts/check_floorplan.py --settings $(SETTINGS) --def $(REV_DIR)/7_detail.def \
+	python3 scripts/check_floorplan.py --settings $(SETTINGS) --def $(REV_DIR)/7_detail.def --stage placed \
 	    --lef-dir $(SRAM_DIR)/lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	    $(if $(PIN_REFERENCE),--pins-of $(BUILD_DIR)/$(PIN_REFERENCE)/7_detail.def)
 

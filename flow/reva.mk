@@ -81,6 +81,9 @@ CHIP_STRAP_OFFSET  = 25.0
 PLACE_DENSITY      = 0.62
 UTILIZATION_TARGET = 51.0
 UTILIZATION_BAND   = 3.0
+# The clock tree, hold and repair cells add about 3 points after detailed
+# placement (48.4 to 51.2 % in revision A, 53.0 to 55.9 % in revision B)
+UTILIZATION_GROWTH = 3.0
 SCAN_CHAINS        = 16
 DONT_USE           = sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 FILL_CELLS         = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -176,6 +176,8 @@ def main():
     parser.add_argument("--lef-dir", required=True, help="folder of the SRAM LEF files")
     parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--pins-of", help="placed DEF of the other revision, whose pins must match from the north-west corner")
+    parser.add_argument("--stage", choices=["placed", "routed"], default="routed",
+                        help="a placed design is held to the target less the growth that the later stages add")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -273,6 +275,8 @@ def main():
     free = (core[2] - core[0]) * (core[3] - core[1]) - blocked
     utilization = 100.0 * area / free
     target = settings["UTILIZATION_TARGET"]
+    if args.stage == "placed":
+        target -= settings["UTILIZATION_GROWTH"]
     band = settings["UTILIZATION_BAND"]
     report.result(abs(utilization - target) <= band, "utilization",
                   f"{utilization:.1f} % ({area:.0f} um2 of {counted} cells over {free:.0f} um2 free), "
