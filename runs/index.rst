@@ -31,6 +31,8 @@ r03    19     B    routed       +0.939     0      +0.057     0         0      83
 s01    19     A    sign-off     +0.968     0      +0.042     0         0      835,030 (51.0 %)
 s02    19     A    sign-off     +1.113     0      +0.048     0         0      838,975 (51.2 %)
 s03    19     B    sign-off     +0.847     0      +0.050     0         0      836,897 (55.9 %)
+c01    19     A    sign-off     +1.113     0      +0.048     0         0      838,975 (51.2 %)
+c01    19     B    sign-off     +0.847     0      +0.050     0         0      836,897 (55.9 %)
 =====  =====  ===  ===========  =========  =====  =========  ========  =====  ======================
 
 The first row of r01 is the placement before its fix, the second after it.
@@ -47,6 +49,7 @@ started, with no overflow and timing met.
 - s01_reva_signoff.rst, first whole sign-off of revision A (failed)
 - s02_reva_signoff.rst, whole sign-off of revision A (passed)
 - s03_revb_signoff.rst, whole sign-off of revision B and how it closed
+- c01_clean_signoff.rst, ``make signoff`` from a clean checkout
 
 The layout pictures are reva_routed.png and revb_routed.png, and short
 excerpts of the sign-off reports are in excerpts/. ``signoff.csv`` holds the

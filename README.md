@@ -29,7 +29,11 @@ Both revisions are signed off. The whole `signoff run` ended in
 SIGNOFF PASS for revision A (run s02, `signoff/fumaria_sdc.toml`) and for
 revision B (run s03, `signoff/fumaria_sdc_revb.toml`), each with 29 checks
 passed in the functional and scan shift modes at the slow, typical and fast
-corners, and nothing is pending. The block is implemented and timed flat, so
+corners, and nothing is pending. `make signoff` from a clean checkout
+(run c01) rebuilt both revisions from the RTL to GDS and ended in SIGNOFF
+PASS for each, with 30 checks passed including the record check, and the
+project's own checks of the routed designs passed (`signoff: 11 passed, 0
+failed`). `make ci` ends with `ci: 12 passed, 0 failed`. The block is implemented and timed flat, so
 sign-off's timing is the block's flat timing. The sign-off runs' excerpts
 are in `runs/excerpts/`.
 
@@ -61,7 +65,7 @@ The following table compares the specification's targets with the measured
 results. Every figure comes from the run named in its row (records in
 `runs/`), with the netlist of RTL freeze.
 
-| Target | Specification | Revision A | Revision B | Run |
+| Target | Specification | Revision A | Revision B | Runs |
 |---|---|---|---|---|
 | Core clock | 115 MHz (8.695 ns), slow corner 1.08 V 125 C, 5 % OCV, 0.26 ns setup uncertainty | setup slack +1.113 ns | +0.847 ns | s02, s03 |
 | Bus clock | 57.5 MHz, related to the core clock | timed in the same runs, no exception | same | s02, s03 |
