@@ -33,8 +33,8 @@ corners, and nothing is pending. `make signoff` from a clean checkout
 (run c01) rebuilt both revisions from the RTL to GDS and ended in SIGNOFF
 PASS for each, with 30 checks passed including the record check, and the
 project's own checks of the routed designs passed (`signoff: 11 passed, 0
-failed`). `make ci` ends with `ci: 12 passed, 0 failed`. The block is implemented and timed flat, so
-sign-off's timing is the block's flat timing. The sign-off runs' excerpts
+failed`). `make ci` ends with `ci: 12 passed, 0 failed`. The block is
+implemented and timed flat, so sign-off's timing is the block's flat timing. The sign-off runs' excerpts
 are in `runs/excerpts/`.
 
 RTL freeze is declared at commit 09dce8e (19 lanes); the RTL has not changed
