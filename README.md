@@ -81,7 +81,7 @@ results. Every figure comes from the run named in its row (records in
 | Latency | at most 6 cycles | 5 | 5 | bench |
 | Estimate | 42,000 cycles at 24 lanes, scaled inversely with the lanes | 49,366 cycles at 19 lanes (937,954 lane-cycles of 1,008,000) | same | bench |
 | DRC, LVS | none | 0 markers, clean | 0 markers, clean | s02, s03 |
-| Coverage, mutants | 90 % lines and branches; mutant bars | 100 %, 100 %; 93 % and 75 % caught | 97 % and 85 % | s02, s03 |
+| Coverage, mutants | 90 % lines and branches; mutant bars 85 % and 70 % | 100 %, 100 %; 97 % and 85 % caught | same bench | c01 |
 | Power | | 42.9 mW on the workload | 43.8 mW | s02, s03 |
 
 ## Building
