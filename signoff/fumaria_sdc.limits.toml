@@ -101,3 +101,9 @@ max    = 1008000
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 6
+
+# outline at 51 % utilization and 1.4:1, frozen with the RTL
+# (1865.28 x 1334.34 um, 2,488,918 um2)
+[[goal]]
+figure = "die_area_um2"
+max    = 2489000

@@ -101,3 +101,10 @@ max    = 1008000
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 6
+
+# revision A's outline less a full-width south strip of 9 % of its
+# free area (2,488,918 - 0.09 x 1,637,266 um2), the room that the
+# downlink block needs, so the strip may be larger but not smaller
+[[goal]]
+figure = "die_area_um2"
+max    = 2341600
