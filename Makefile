@@ -15,7 +15,8 @@ include tools/tools.mk
 
 .PHONY: all synth layout floorplan pins scan grid place stitch detail \
         cts groute route eco final gds handoff power_sources clock_report \
-        check_floorplan picture routed_picture early eq_layout ci signoff check_floorplan_final clean_layout FORCE
+        check_floorplan picture routed_picture floorplan_picture congestion_picture run_pictures \
+        early eq_layout ci signoff check_floorplan_final clean_layout FORCE
 
 all: gds handoff power_sources
 
@@ -176,6 +177,33 @@ routed_picture: $(REV_DIR)/12_final.odb
 	PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_NAME=routed QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl \
 	    >$(REV_DIR)/logs/routed_picture.log 2>&1 || { tail -n 20 $(REV_DIR)/logs/routed_picture.log; exit 1; }
+
+# floorplan at detailed placement and congestion at global route, each
+# 2000 px wide with a 1000 px copy
+PICTURE_DIR  := $(REV_DIR)/pictures
+PICTURE_RUN  ?=
+PICTURE_ARGS := --rev $(REV) --lef-dir $(SRAM_DIR)/lef --width 2000 --small-width 1000 \
+                $(if $(PICTURE_RUN),--run $(PICTURE_RUN))
+
+floorplan_picture: $(REV_DIR)/7_detail.odb scripts/layout_picture.py
+	python3 scripts/layout_picture.py floorplan $(PICTURE_ARGS) --settings $(SETTINGS) \
+	    --def $(REV_DIR)/7_detail.def --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    --out $(PICTURE_DIR)/floorplan.png
+
+# the router's capacity and usage per gcell, as the global route stage stored them
+$(PICTURE_DIR)/gcell_usage.txt: $(REV_DIR)/9_groute.odb flow/gcell_usage.tcl
+	@mkdir -p $(@D) $(REV_DIR)/logs
+	$(PNR_RUN) flow/gcell_usage.tcl >$(REV_DIR)/logs/gcell_usage.log 2>&1 \
+	    || { tail -n 20 $(REV_DIR)/logs/gcell_usage.log; exit 1; }
+
+congestion_picture: $(PICTURE_DIR)/gcell_usage.txt scripts/layout_picture.py
+	python3 scripts/layout_picture.py congestion $(PICTURE_ARGS) --def $(REV_DIR)/9_groute.def \
+	    --usage $(PICTURE_DIR)/gcell_usage.txt --out $(PICTURE_DIR)/congestion.png
+
+# the 1000 px copies kept in runs/
+run_pictures: floorplan_picture congestion_picture
+	cp $(PICTURE_DIR)/floorplan_small.png runs/$(REV)_floorplan.png
+	cp $(PICTURE_DIR)/congestion_small.png runs/$(REV)_congestion.png
 
 # insertion delay, skew and SRAM clock advance of the last stage
 clock_report: $(REV_DIR)/11_eco.odb
