@@ -9,12 +9,11 @@ include flow/reva.mk
 # Outline
 # ----------------------------------------------------------------------
 
-# Revision A less a full-width south strip of 20 rows (75.60 um), 8.6 % of
-# the area that macros and halos leave free. Whole row pairs of 8.6 % and
-# 9.4 % lie equally near the wanted 9 %, and the smaller one keeps the
-# utilization under 56 %. Pins and macros keep their places measured from
-# the north-west corner.
-DIE_HEIGHT         = 1258.74
+# Revision A less a full-width south strip of 21 rows (79.38 um), the
+# fewest whole rows that remove 9 % of the area that macros and halos
+# leave free (147,354 um2 of 1,637,266). Pins and macros keep their places
+# measured from the north-west corner.
+DIE_HEIGHT         = 1254.96
 
 # revision whose pins these must match
 PIN_REFERENCE      = reva

@@ -51,19 +51,20 @@ def main():
     height = rows * ROW_HEIGHT
     free = width * height - blocked
 
-    # revision B: whole row pairs nearest the wanted share of the free area
-    pairs = max(1, round(args.strip_share * free / width / (2 * ROW_HEIGHT)))
-    strip = pairs * 2 * ROW_HEIGHT
-
     die_width = width + 2 * settings["CORE_MARGIN_X"]
     die_height = height + 2 * settings["CORE_MARGIN_Y"]
+
+    # revision B: the fewest whole rows whose full-width strip removes at
+    # least the wanted share of the free area
+    strip_rows = math.ceil(args.strip_share * free / die_width / ROW_HEIGHT)
+    strip = strip_rows * ROW_HEIGHT
     print(f"cell area        {area:12.0f} um2")
     print(f"macros and halos {blocked:12.0f} um2")
     print(f"core             {width:.2f} x {height:.2f} um ({round(width / SITE_WIDTH)} sites, {rows} rows)")
     print(f"utilization      {100 * area / free:.1f} %")
     print(f"DIE_WIDTH  = {die_width:.2f}")
     print(f"DIE_HEIGHT = {die_height:.2f}")
-    print(f"revision B: strip {strip:.2f} um ({2 * pairs} rows, {100 * strip * width / free:.1f} % of the free area), "
+    print(f"revision B: strip {strip:.2f} um ({strip_rows} rows, {100 * strip * die_width / free:.2f} % of the free area), "
           f"DIE_HEIGHT = {die_height - strip:.2f}, utilization {100 * area / (free - strip * width):.1f} %")
 
 
