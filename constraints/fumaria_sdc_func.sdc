@@ -39,6 +39,10 @@ if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
     set_case_analysis 0 [get_ports scan_en]
     # test mode is off in normal operation
     set_case_analysis 0 [get_ports test_mode]
+} else {
+    # The scan enable only switches in shift mode, where its setup is timed
+    # at 20 MHz. Its hold stays timed here for the shift paths.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------

@@ -103,13 +103,46 @@ proc um {value} {
 # Parasitics and timing summaries
 # ----------------------------------------------------------------------
 
-# Extraction of a routed stage into NAME.spef beside its database. The
-# database is written before this, as the extraction drops the router's
-# patches from it.
+# Extraction of a routed stage into NAME.spef beside its database, at
+# nominal RC, with copies at maximum and minimum RC. The database is
+# written before this, as the extraction drops the router's patches.
 proc extract_stage_parasitics {name} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $::rev_dir/$name.spef
-    read_spef $::rev_dir/$name.spef
+    write_corner_parasitics $name
+    read_corner_parasitics $name
+}
+
+# The kit's rules are nominal. Its corners are taken as the nominal
+# capacitance scaled by RC_SPREAD, by the unit of the copy, as sign-off
+# takes them.
+proc write_corner_parasitics {name} {
+    set source [open $::rev_dir/$name.spef]
+    set text [read $source]
+    close $source
+    foreach {extreme spread} [list max [lindex $::env(RC_SPREAD) 0] min [lindex $::env(RC_SPREAD) 1]] {
+        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $spread PF" scaled]} {
+            error "$name.spef has no capacitance unit of 1 PF"
+        }
+        set copy [open $::rev_dir/${name}_$extreme.spef w]
+        puts -nonewline $copy $scaled
+        close $copy
+    }
+}
+
+# maximum RC at the slow corner, minimum at the fast one, nominal at the
+# typical one
+proc read_corner_parasitics {name} {
+    set extremes {slow max fast min typ {}}
+    if {[llength $::corners] == 1} {
+        set extreme [dict get $extremes [lindex $::corners 0]]
+        read_spef $::rev_dir/$name[expr {$extreme eq "" ? "" : "_$extreme"}].spef
+        return
+    }
+    foreach corner $::corners {
+        set extreme [dict get $extremes $corner]
+        read_spef -corner $corner $::rev_dir/$name[expr {$extreme eq "" ? "" : "_$extreme"}].spef
+    }
 }
 
 # a stage's own extraction once its nets are routed in detail, else
@@ -127,10 +160,10 @@ proc stage_parasitics {name} {
             set guided 1
         }
     }
-    if {$routed && [file exists $::rev_dir/$name.spef]} {
-        read_spef $::rev_dir/$name.spef
+    if {$routed && [file exists $::rev_dir/${name}_max.spef]} {
+        read_corner_parasitics $name
     } elseif {$routed} {
-        error "$name is routed but has no extraction $name.spef"
+        error "$name is routed but has no extraction ${name}_max.spef"
     } elseif {$guided} {
         estimate_parasitics -global_routing
     } else {

@@ -40,6 +40,8 @@ clock_tree_synthesis \
     -sink_clustering_size     $::env(CTS_CLUSTER_SIZE) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -buf_list                 $::env(CTS_BUFFERS) \
+    -sink_clustering_buffer   $::env(CTS_LEAF_BUFFERS) \
+    -max_slew                 $::env(CTS_MAX_SLEW) \
     -root_buf                 $::env(CTS_ROOT_BUFFER)
 
 # port budgets now count from the mean arrival at the registers
@@ -108,101 +110,162 @@ proc centre_um {box} {
 }
 
 # Each SRAM clock pin gets a buffer of its own beside it, fed from the
-# tap of its clock's tree whose arrival comes nearest SRAM_CLOCK_ADVANCE
-# ahead of the registers' mean at the slow corner, where the SRAM hold
-# needs are largest. A tap is kept only where the advance lies between
-# 0 and SRAM_CLOCK_LIMIT at every corner.
+# tap of its clock's tree within SRAM_TAP_REACH whose arrival comes
+# nearest SRAM_CLOCK_ADVANCE ahead of the registers' mean at the slow
+# corner, where the SRAM hold needs are largest. A tap is kept only where
+# the advance lies between 0 and SRAM_CLOCK_LIMIT at every corner.
 set target    $::env(SRAM_CLOCK_ADVANCE)
 set limit     $::env(SRAM_CLOCK_LIMIT)
-set reach     [expr {2 * $::env(CTS_BUF_DISTANCE)}]
+set reach     $::env(SRAM_TAP_REACH)
 set fanout    $::env(MAX_FANOUT)
 set buffer    [$db findMaster $::env(SRAM_CLOCK_BUFFER)]
-set report    [open $rev_dir/reports/sram_clocks.txt w]
-set index     0
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set halo      [um $::env(MACRO_HALO)]
 
+# SRAM clock buffers: {macro root buffer}
+set sram_taps {}
+set index 0
 foreach {macro root} $held {
-    set clock [clock_of_net $root]
-    foreach corner $::corners {
-        dict set mean $corner [register_mean_latency $clock $corner]
-    }
     set pin [$macro findITerm A_CLK]
     lassign [centre_um [$pin getBBox]] pin_x pin_y
-
-    set name sram_clock_buffer_$index
-    set tap_inst [odb::dbInst_create $block $buffer $name]
+    set tap_inst [odb::dbInst_create $block $buffer sram_clock_buffer_$index]
     set local [odb::dbNet_create $block sram_clock_$index]
     [$tap_inst findITerm X] connect $local
     $pin connect $local
-    $tap_inst setLocation [um $pin_x] [um $pin_y]
+
+    # first row outside the halo on the pin's side, where the legalizer
+    # leaves the buffer, so that the tap is chosen on its real wire
+    set macro_box [$macro getBBox]
+    if {[um $pin_y] < ([$macro_box yMin] + [$macro_box yMax]) / 2} {
+        set buffer_y [expr {[$macro_box yMin] - $halo - $row_height}]
+    } else {
+        set buffer_y [expr {[$macro_box yMax] + $halo}]
+    }
+    $tap_inst setLocation [um $pin_x] $buffer_y
     $tap_inst setPlacementStatus PLACED
-    set sta_pin [get_pins [$macro getName]/A_CLK]
-
-    # taps within reach that have room for one more load, by arrival
-    set candidates {}
-    foreach inst [tree_buffers $root] {
-        if {[string match sram_clock_buffer_* [$inst getName]]} continue
-        set out [$inst findITerm X]
-        if {[loads_of [$out getNet]] >= $fanout} continue
-        lassign [centre_um [$inst getBBox]] x y
-        if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} continue
-        lappend candidates [list $inst [pin_latency [get_pins [$inst getName]/X] $clock slow]]
-    }
-    if {![llength $candidates]} {
-        error "no tap of $clock within $reach um of [$macro getName]"
-    }
-
-    # the delay from tap to pin is the mean of the tries so far
-    set stage_delay 0.0
-    set delays {}
-    set chosen {}
-    set tried 0
-    while {$tried < 12 && [llength $candidates]} {
-        set wanted [expr {[dict get $mean slow] - $target - $stage_delay}]
-        set candidates [lsort -real -index 2 [lmap item $candidates {
-            lassign $item inst arrival
-            list $inst $arrival [expr {abs($arrival - $wanted)}]
-        }]]
-        lassign [lindex $candidates 0] inst arrival
-        set candidates [lrange $candidates 1 end]
-        incr tried
-
-        set input [$tap_inst findITerm A]
-        if {[$input getNet] ne "NULL"} {
-            $input disconnect
-        }
-        $input connect [[$inst findITerm X] getNet]
-        estimate_parasitics -placement
-
-        set advances {}
-        set fits 1
-        foreach corner $::corners {
-            set advance [expr {[dict get $mean $corner] - [pin_latency $sta_pin $clock $corner]}]
-            dict set advances $corner $advance
-            if {$advance < 0.0 || $advance > $limit} {
-                set fits 0
-            }
-        }
-        puts [format "%s: tap %s at %.3f ns, advance %s" [$macro getName] [$inst getName] $arrival \
-            [join [lmap {corner advance} $advances {format "%s %.3f" $corner $advance}]]]
-        lappend delays [expr {[dict get $mean slow] - [dict get $advances slow] - $arrival}]
-        set stage_delay [mean_of $delays]
-        set miss [expr {abs([dict get $advances slow] - $target)}]
-        if {$fits && ($chosen eq "" || $miss < [lindex $chosen 1])} {
-            set chosen [list $inst $miss $advances]
-        }
-        if {$fits && $miss < 0.05} break
-    }
-    if {$chosen eq ""} {
-        error "no tap gives [$macro getName] an advance between 0 and $limit ns"
-    }
-
-    lassign $chosen inst miss advances
-    set input [$tap_inst findITerm A]
-    $input disconnect
-    $input connect [[$inst findITerm X] getNet]
-    puts $report [format "%-40s tap %-28s %s" [$macro getName] [$inst getName] \
-        [join [lmap {corner advance} $advances {format "%s %.3f" $corner $advance}]]]
+    lappend sram_taps [list $macro $root $tap_inst]
     incr index
+}
+
+# advance of an SRAM at each corner, and whether all lie in the window
+proc sram_advances {macro clock mean} {
+    set advances {}
+    set fits 1
+    foreach corner $::corners {
+        set advance [expr {[dict get $mean $corner] - [pin_latency [get_pins [$macro getName]/A_CLK] $clock $corner]}]
+        dict set advances $corner $advance
+        if {$advance < 0.0 || $advance > $::env(SRAM_CLOCK_LIMIT)} {
+            set fits 0
+        }
+    }
+    list $fits $advances
+}
+
+proc format_advances {advances} {
+    join [lmap {corner advance} $advances {format "%s %.3f" $corner $advance}]
+}
+
+# A tap high in the tree that drives a long wire to one SRAM delays every
+# branch below it, other SRAMs' taps included. Taps are chosen in turn,
+# and those that a later choice pushed out of the window are chosen again.
+set pending $sram_taps
+for {set pass 1} {$pass <= 3 && [llength $pending]} {incr pass} {
+    foreach item $pending {
+        lassign $item macro root tap_inst
+        set clock [clock_of_net $root]
+        set mean {}
+        foreach corner $::corners {
+            dict set mean $corner [register_mean_latency $clock $corner]
+        }
+        lassign [centre_um [[$macro findITerm A_CLK] getBBox]] pin_x pin_y
+
+        # taps within reach that have room for one more load, by arrival
+        set candidates {}
+        foreach inst [tree_buffers $root] {
+            if {[string match sram_clock_buffer_* [$inst getName]]} continue
+            set out [$inst findITerm X]
+            if {[loads_of [$out getNet]] >= $fanout && [$out getNet] ne [[$tap_inst findITerm A] getNet]} continue
+            lassign [centre_um [$inst getBBox]] x y
+            if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} continue
+            lappend candidates [list $inst [pin_latency [get_pins [$inst getName]/X] $clock slow]]
+        }
+        if {![llength $candidates]} {
+            error "no tap of $clock within $reach um of [$macro getName]"
+        }
+
+        # the delay from tap to pin is the mean of the tries so far
+        set stage_delay 0.0
+        set delays {}
+        set chosen {}
+        set tried 0
+        while {$tried < 12 && [llength $candidates]} {
+            set wanted [expr {[dict get $mean slow] - $target - $stage_delay}]
+            set candidates [lsort -real -index 2 [lmap candidate $candidates {
+                lassign $candidate inst arrival
+                list $inst $arrival [expr {abs($arrival - $wanted)}]
+            }]]
+            lassign [lindex $candidates 0] inst arrival
+            set candidates [lrange $candidates 1 end]
+            incr tried
+
+            set input [$tap_inst findITerm A]
+            if {[$input getNet] ne "NULL"} {
+                $input disconnect
+            }
+            $input connect [[$inst findITerm X] getNet]
+            estimate_parasitics -placement
+
+            lassign [sram_advances $macro $clock $mean] fits advances
+            puts [format "pass %d, %s: tap %s at %.3f ns, advance %s" $pass [$macro getName] [$inst getName] \
+                $arrival [format_advances $advances]]
+            lappend delays [expr {[dict get $mean slow] - [dict get $advances slow] - $arrival}]
+            set stage_delay [mean_of $delays]
+            set miss [expr {abs([dict get $advances slow] - $target)}]
+            if {$fits && ($chosen eq "" || $miss < [lindex $chosen 1])} {
+                set chosen [list $inst $miss]
+            }
+            if {$fits && $miss < 0.05} break
+        }
+        if {$chosen eq ""} {
+            error "no tap gives [$macro getName] an advance between 0 and $limit ns"
+        }
+        set input [$tap_inst findITerm A]
+        $input disconnect
+        $input connect [[[lindex $chosen 0] findITerm X] getNet]
+    }
+
+    estimate_parasitics -placement
+    set pending {}
+    foreach item $sram_taps {
+        lassign $item macro root tap_inst
+        set clock [clock_of_net $root]
+        set mean {}
+        foreach corner $::corners {
+            dict set mean $corner [register_mean_latency $clock $corner]
+        }
+        lassign [sram_advances $macro $clock $mean] fits advances
+        if {!$fits} {
+            puts "pass $pass: [$macro getName] out of the window, [format_advances $advances]"
+            lappend pending $item
+        }
+    }
+}
+
+# Setup repair may resize or move tree cells where slack is near, so each
+# tap and its buffer are kept as chosen.
+set report [open $rev_dir/reports/sram_clocks.txt w]
+foreach item $sram_taps {
+    lassign $item macro root tap_inst
+    set tap [[[[$tap_inst findITerm A] getNet] getFirstOutput] getInst]
+    $tap setDoNotTouch 1
+    $tap_inst setDoNotTouch 1
+    set clock [clock_of_net $root]
+    set mean {}
+    foreach corner $::corners {
+        dict set mean $corner [register_mean_latency $clock $corner]
+    }
+    lassign [sram_advances $macro $clock $mean] fits advances
+    puts $report [format "%-40s tap %-28s %s" [$macro getName] [$tap getName] [format_advances $advances]]
 }
 close $report
 puts [exec cat $rev_dir/reports/sram_clocks.txt]

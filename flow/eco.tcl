@@ -34,7 +34,7 @@ proc failures {name drc_report} {
     dict for {corner values} [report_corner_timing $name] {
         lassign $values setup setup_total hold hold_total
         if {$setup < 0} { lappend failed "setup $corner [format %.3f $setup]" }
-        if {$hold < 0} { lappend failed "hold $corner [format %.3f $hold]" }
+        if {$hold < $::env(HOLD_FLOOR)} { lappend failed "hold $corner [format %.3f $hold]" }
     }
     set limits [report_limit_violations $name]
     if {$limits > 0} {
@@ -73,8 +73,10 @@ if {![llength $failed]} {
     puts "eco: the routed database meets timing, limits and the router's rules"
     write_summary 0 {}
     report_clock_trees $reports/clock_eco.txt
-    foreach extension {odb def spef} {
-        file copy -force $rev_dir/10_route.$extension $rev_dir/11_eco.$extension
+    # copies are dated now, so that make sees the stage as done
+    foreach file {.odb .def .spef _max.spef _min.spef} {
+        file copy -force $rev_dir/10_route$file $rev_dir/11_eco$file
+        file mtime $rev_dir/11_eco$file [clock seconds]
     }
     exit
 }
@@ -100,11 +102,10 @@ global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -skip_pin_swap
 
-# Hold is repaired on the global routes' estimates. In a test round with
-# the clocks tightened by a fifth, hold repair on the extraction put 1,355
-# delay cells in front of 58 endpoints, and on the estimates 44.
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Hold is repaired on the extraction, up to the floor only. The global
+# routes' estimates had passed these endpoints at the full margin, and a
+# repair at that margin on the extraction reaches hundreds of endpoints.
+repair_timing -hold -hold_margin $::env(HOLD_FLOOR)
 
 # only new and resized cells move; the others are locked meanwhile
 set locked {}

@@ -100,12 +100,19 @@ CTS_CLUSTER_SIZE   = 8
 CTS_BUF_DISTANCE   = 300
 CTS_BUFFERS        = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_ROOT_BUFFER    = sg13g2_buf_16
+# The leaves drive at most 8 pins over short wires, so they may be small.
+# The tree builder's own aim of 84 ps at the registers had made half of
+# them buf_8, where the sign-off limit is 150 ps at the typical corner.
+CTS_LEAF_BUFFERS   = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+CTS_MAX_SLEW       = 0.15
 
 # The SRAM clock pins may be reached up to 0.4 ns before the registers,
 # which eases their input hold and their read paths; never later.
 SRAM_CLOCK_ADVANCE = 0.3
 SRAM_CLOCK_LIMIT   = 0.4
 SRAM_CLOCK_BUFFER  = sg13g2_buf_4
+# taps are sought up to two spacings of the tree's cells from the pin
+SRAM_TAP_REACH     = 600
 
 # placed setup slack kept in hand for that advance on the SRAM input paths
 SRAM_CLOCK_MARGIN  = 0.4
@@ -114,6 +121,14 @@ SRAM_CLOCK_MARGIN  = 0.4
 # after the tree keeps some in hand. SRAM inputs need a hold margin.
 CTS_SETUP_MARGIN   = 0.3
 HOLD_MARGIN        = 0.1
+
+# Routed hold slack below this floor, on the flow's extraction, takes the
+# routed database through an ECO round. Sign-off's fast corner with
+# minimum RC read within 5 ps of the flow's figure.
+HOLD_FLOOR         = 0.04
+
+# capacitance of the maximum and minimum RC corners against nominal
+RC_SPREAD          = 1.12 0.88
 
 # Sign-off extracts the slow corner with maximum RC, about 11 % over the
 # flow's nominal rules, so the repairs keep that much of each limit free.
