@@ -121,20 +121,40 @@ $(FINAL_DIR)/$(TOP).gds: $(REV_DIR)/12_final.odb scripts/merge_gds.py
 
 gds: $(FINAL_DIR)/$(TOP).gds
 
-# timing models of three corners, one session each, and both modes' constraints
+# Hand-off views: the layout, abstract and netlist as built, parasitics at
+# maximum and minimum RC, a timing model of each corner and the constraints
+# of each mode. The models are written one corner a session, and the delay
+# arcs then get the derates that the constraints time the block with.
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
-HANDOFF_VIEWS   := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).spef \
+MODEL_DIR       := $(REV_DIR)/model
+HANDOFF_SPEF    := $(HANDOFF_DIR)/$(TOP)_max.spef $(HANDOFF_DIR)/$(TOP)_min.spef
+MODEL_SPEF      := $(MODEL_DIR)/$(TOP)_nominal.spef
+HANDOFF_VIEWS   := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v) $(HANDOFF_SPEF) \
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
                    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
 
-$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).spef: $(REV_DIR)/12_final.odb
+$(HANDOFF_DIR)/$(TOP).lef: $(REV_DIR)/12_final.odb
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(REV_DIR)/12_final.odb flow/handoff.tcl $(SDC)
+$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).v: $(FINAL_DIR)/$(TOP).v
+	cp $< $@
+
+# parasitics by the open extractor, as sign-off extracts them
+$(HANDOFF_SPEF) $(MODEL_SPEF) &: $(FINAL_DIR)/$(TOP).def flow/extract.tcl
+	@mkdir -p $(MODEL_DIR)
+	EXTRACT_NOMINAL=$(MODEL_SPEF) openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl \
+	    >$(REV_DIR)/logs/handoff_spef.log 2>&1 || { tail -n 20 $(REV_DIR)/logs/handoff_spef.log; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(REV_DIR)/12_final.odb $(HANDOFF_SPEF) $(MODEL_SPEF) flow/handoff.tcl scripts/derate_model.py $(SDC)
 	HANDOFF_VIEW=liberty HANDOFF_CORNER=$* HANDOFF_MODE=func $(PNR_RUN) flow/handoff.tcl \
 	    >$(REV_DIR)/logs/handoff_$*.log 2>&1 || { tail -n 20 $(REV_DIR)/logs/handoff_$*.log; exit 1; }
+	python3 scripts/derate_model.py --sdc $(MODEL_DIR)/model_func_$*.sdc --out $@ $(MODEL_DIR)/$(TOP)_$*.lib \
+	    >>$(REV_DIR)/logs/handoff_$*.log 2>&1 || { tail -n 5 $(REV_DIR)/logs/handoff_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/$(TOP)_%.sdc: $(REV_DIR)/12_final.odb flow/handoff.tcl constraints/$(TOP)_%.sdc
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(REV_DIR)/12_final.odb $(HANDOFF_SPEF) flow/handoff.tcl constraints/$(TOP)_%.sdc
 	HANDOFF_VIEW=sdc HANDOFF_CORNER=slow HANDOFF_MODE=$* $(PNR_RUN) flow/handoff.tcl \
 	    >$(REV_DIR)/logs/handoff_$*.log 2>&1 || { tail -n 20 $(REV_DIR)/logs/handoff_$*.log; exit 1; }
 

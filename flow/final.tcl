@@ -33,5 +33,5 @@ write_verilog -remove_cells $::env(FILL_CELLS) $final_dir/$top.v
 # chip routes over the block only on TopMetal2.
 write_abstract_lef -bloat_occupied_layers $handoff_dir/$top.lef
 
+# nominal parasitics, which the corner views are scaled from
 extract_stage_parasitics 12_final
-file copy -force $rev_dir/12_final.spef $handoff_dir/$top.spef
