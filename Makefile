@@ -14,7 +14,7 @@ EQ_LAYOUT_NETLIST ?= $(BUILD_DIR)/$(REV)/$(TOP)_placed.v
 include tools/tools.mk
 
 .PHONY: all synth layout floorplan pins scan grid place stitch detail \
-        cts groute route eco final gds handoff power_sources clock_report \
+        cts groute route eco final gds handoff check_views power_sources clock_report \
         check_floorplan picture routed_picture early eq_layout ci signoff check_floorplan_final clean_layout FORCE
 
 all: gds handoff power_sources
@@ -159,6 +159,15 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc: $(REV_DIR)/12_final.odb $(HANDOFF_SPEF) flow/handof
 	    >$(REV_DIR)/logs/handoff_$*.log 2>&1 || { tail -n 20 $(REV_DIR)/logs/handoff_$*.log; exit 1; }
 
 handoff: $(HANDOFF_VIEWS)
+
+# Reads every view back as it stands and holds it to the netlist's ports;
+# revision B's pins are also held to revision A's.
+VIEWS_DIR       ?= $(HANDOFF_DIR)
+VIEWS_CHECK_DIR ?= $(REV_DIR)/checks/views
+
+check_views:
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --top $(TOP) --timer '$(STA_RUN)' \
+	    --out $(VIEWS_CHECK_DIR) $(if $(PIN_REFERENCE),--pins-of $(BUILD_DIR)/$(PIN_REFERENCE)/handoff/$(TOP).lef)
 
 # ----------------------------------------------------------------------
 # Sign-off supply feed points

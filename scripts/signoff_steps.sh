@@ -23,6 +23,9 @@ for rev in reva revb; do
     step floorplan_$rev   make check_floorplan_final REV=$rev
     step scan_shift_$rev  make check_scan REV=$rev SCAN_NETLIST=build/$rev/final/fumaria_sdc.v
     step clocks_$rev      make clock_report REV=$rev
+
+    # hand-off views read back, and the timing models against sign-off
+    step views_$rev       make check_views REV=$rev
 done
 
 step unknowns make check_xprop
