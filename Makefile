@@ -14,7 +14,7 @@ EQ_LAYOUT_NETLIST ?= $(BUILD_DIR)/$(REV)/$(TOP)_placed.v
 include tools/tools.mk
 
 .PHONY: all synth layout floorplan pins scan grid place stitch detail \
-        cts groute route eco final gds handoff check_views power_sources clock_report \
+        cts groute route eco final gds handoff check_views model_check power_sources clock_report \
         check_floorplan picture routed_picture early eq_layout ci signoff check_floorplan_final clean_layout FORCE
 
 all: gds handoff power_sources
@@ -168,6 +168,25 @@ VIEWS_CHECK_DIR ?= $(REV_DIR)/checks/views
 check_views:
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --top $(TOP) --timer '$(STA_RUN)' \
 	    --out $(VIEWS_CHECK_DIR) $(if $(PIN_REFERENCE),--pins-of $(BUILD_DIR)/$(PIN_REFERENCE)/handoff/$(TOP).lef)
+
+# Each corner's model against the block's own timing at that corner, from
+# the parasitics of the last sign-off run where it timed this layout, and
+# else from the hand-off views'. The corners pair the model, sign-off's
+# name and the hand-off parasitics. The tolerance in ns covers the models'
+# table interpolation, which leaves up to 2 ps.
+MODEL_VIEWS_DIR ?= $(HANDOFF_DIR)
+MODEL_CHECK_DIR ?= $(REV_DIR)/checks/model
+MODEL_TOLERANCE ?= 0.005
+SIGNOFF_OUT     ?= $(BUILD_DIR)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+MODEL_CORNERS   := slow:slow_1p08V_125C:$(HANDOFF_DIR)/$(TOP)_max.spef \
+                   typ:typ_1p20V_25C:$(MODEL_SPEF) \
+                   fast:fast_1p32V_m40C:$(HANDOFF_DIR)/$(TOP)_min.spef
+
+model_check: $(FINAL_DIR)/$(TOP).v $(HANDOFF_SPEF) $(MODEL_SPEF)
+	python3 scripts/compare_model.py --timer '$(STA_RUN)' --top $(TOP) --netlist $(FINAL_DIR)/$(TOP).v \
+	    --def $(FINAL_DIR)/$(TOP).def --sdc $(SDC) --signoff $(SIGNOFF_OUT) --models $(MODEL_VIEWS_DIR) \
+	    --tolerance $(MODEL_TOLERANCE) --out $(MODEL_CHECK_DIR) \
+	    $(foreach corner,$(MODEL_CORNERS),--corner $(subst :, ,$(corner)))
 
 # ----------------------------------------------------------------------
 # Sign-off supply feed points

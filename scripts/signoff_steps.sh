@@ -26,6 +26,7 @@ for rev in reva revb; do
 
     # hand-off views read back, and the timing models against sign-off
     step views_$rev       make check_views REV=$rev
+    step model_$rev       make model_check REV=$rev
 done
 
 step unknowns make check_xprop
