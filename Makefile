@@ -14,7 +14,7 @@ EQ_LAYOUT_NETLIST ?= $(BUILD_DIR)/$(REV)/$(TOP)_placed.v
 include tools/tools.mk
 
 .PHONY: all synth layout floorplan pins scan grid place stitch detail \
-        cts groute route eco final gds handoff power_sources clock_report \
+        cts groute route eco final gds handoff check_views model_check power_sources clock_report \
         check_floorplan picture routed_picture floorplan_picture congestion_picture run_pictures \
         early eq_layout ci signoff check_floorplan_final clean_layout FORCE
 
@@ -122,24 +122,72 @@ $(FINAL_DIR)/$(TOP).gds: $(REV_DIR)/12_final.odb scripts/merge_gds.py
 
 gds: $(FINAL_DIR)/$(TOP).gds
 
-# timing models of three corners, one session each, and both modes' constraints
+# Hand-off views: the layout, abstract and netlist as built, parasitics at
+# maximum and minimum RC, a timing model of each corner and the constraints
+# of each mode. The models are written one corner a session, and the delay
+# arcs then get the derates that the constraints time the block with.
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
-HANDOFF_VIEWS   := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).spef \
+MODEL_DIR       := $(REV_DIR)/model
+HANDOFF_SPEF    := $(HANDOFF_DIR)/$(TOP)_max.spef $(HANDOFF_DIR)/$(TOP)_min.spef
+MODEL_SPEF      := $(MODEL_DIR)/$(TOP)_nominal.spef
+HANDOFF_VIEWS   := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v) $(HANDOFF_SPEF) \
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
                    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
 
-$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).spef: $(REV_DIR)/12_final.odb
+$(HANDOFF_DIR)/$(TOP).lef: $(REV_DIR)/12_final.odb
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(REV_DIR)/12_final.odb flow/handoff.tcl $(SDC)
+$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).v: $(FINAL_DIR)/$(TOP).v
+	cp $< $@
+
+# parasitics by the open extractor, as sign-off extracts them
+$(HANDOFF_SPEF) $(MODEL_SPEF) &: $(FINAL_DIR)/$(TOP).def flow/extract.tcl
+	@mkdir -p $(MODEL_DIR)
+	EXTRACT_NOMINAL=$(MODEL_SPEF) openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl \
+	    >$(REV_DIR)/logs/handoff_spef.log 2>&1 || { tail -n 20 $(REV_DIR)/logs/handoff_spef.log; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(REV_DIR)/12_final.odb $(HANDOFF_SPEF) $(MODEL_SPEF) flow/handoff.tcl scripts/derate_model.py $(SDC)
 	HANDOFF_VIEW=liberty HANDOFF_CORNER=$* HANDOFF_MODE=func $(PNR_RUN) flow/handoff.tcl \
 	    >$(REV_DIR)/logs/handoff_$*.log 2>&1 || { tail -n 20 $(REV_DIR)/logs/handoff_$*.log; exit 1; }
+	python3 scripts/derate_model.py --sdc $(MODEL_DIR)/model_func_$*.sdc --out $@ $(MODEL_DIR)/$(TOP)_$*.lib \
+	    >>$(REV_DIR)/logs/handoff_$*.log 2>&1 || { tail -n 5 $(REV_DIR)/logs/handoff_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/$(TOP)_%.sdc: $(REV_DIR)/12_final.odb flow/handoff.tcl constraints/$(TOP)_%.sdc
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(REV_DIR)/12_final.odb $(HANDOFF_SPEF) flow/handoff.tcl constraints/$(TOP)_%.sdc
 	HANDOFF_VIEW=sdc HANDOFF_CORNER=slow HANDOFF_MODE=$* $(PNR_RUN) flow/handoff.tcl \
 	    >$(REV_DIR)/logs/handoff_$*.log 2>&1 || { tail -n 20 $(REV_DIR)/logs/handoff_$*.log; exit 1; }
 
 handoff: $(HANDOFF_VIEWS)
+
+# Reads every view back as it stands and holds it to the netlist's ports;
+# revision B's pins are also held to revision A's.
+VIEWS_DIR       ?= $(HANDOFF_DIR)
+VIEWS_CHECK_DIR ?= $(REV_DIR)/checks/views
+
+check_views:
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --top $(TOP) --timer '$(STA_RUN)' \
+	    --out $(VIEWS_CHECK_DIR) $(if $(PIN_REFERENCE),--pins-of $(BUILD_DIR)/$(PIN_REFERENCE)/handoff/$(TOP).lef)
+
+# Each corner's model against the block's own timing at that corner, from
+# the parasitics of the last sign-off run where it timed this layout, and
+# else from the hand-off views'. The corners pair the model, sign-off's
+# name and the hand-off parasitics. The tolerance in ns covers the models'
+# table interpolation, which leaves up to 2 ps.
+MODEL_VIEWS_DIR ?= $(HANDOFF_DIR)
+MODEL_CHECK_DIR ?= $(REV_DIR)/checks/model
+MODEL_TOLERANCE ?= 0.005
+SIGNOFF_OUT     ?= $(BUILD_DIR)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+MODEL_CORNERS   := slow:slow_1p08V_125C:$(HANDOFF_DIR)/$(TOP)_max.spef \
+                   typ:typ_1p20V_25C:$(MODEL_SPEF) \
+                   fast:fast_1p32V_m40C:$(HANDOFF_DIR)/$(TOP)_min.spef
+
+model_check: $(FINAL_DIR)/$(TOP).v $(HANDOFF_SPEF) $(MODEL_SPEF)
+	python3 scripts/compare_model.py --timer '$(STA_RUN)' --top $(TOP) --netlist $(FINAL_DIR)/$(TOP).v \
+	    --def $(FINAL_DIR)/$(TOP).def --sdc $(SDC) --signoff $(SIGNOFF_OUT) --models $(MODEL_VIEWS_DIR) \
+	    --tolerance $(MODEL_TOLERANCE) --out $(MODEL_CHECK_DIR) \
+	    $(foreach corner,$(MODEL_CORNERS),--corner $(subst :, ,$(corner)))
 
 # ----------------------------------------------------------------------
 # Sign-off supply feed points
