@@ -14,7 +14,7 @@ EQ_LAYOUT_NETLIST ?= $(BUILD_DIR)/$(REV)/$(TOP)_placed.v
 include tools/tools.mk
 
 .PHONY: all synth layout floorplan pins scan grid place stitch detail \
-        cts groute route eco final gds handoff power_sources clock_report \
+        cts groute route eco final gds handoff power_sources ir_pitch clock_report \
         check_floorplan picture routed_picture early eq_layout ci signoff check_floorplan_final clean_layout FORCE
 
 all: gds handoff power_sources
@@ -152,6 +152,22 @@ $(POWER_SOURCES): $(REV_DIR)/4_grid.odb scripts/power_sources.py
 	signoff validate $(SIGNOFF_CONFIG)
 
 power_sources: $(POWER_SOURCES)
+
+# IR check of the final layout with the chip's straps at PITCH um per net.
+# It reads the built DEF as it stands, so that no stage is rebuilt.
+PITCH         ?= 200
+PITCH_SOURCES := $(BUILD_DIR)/ir_pitch/$(REV)/power_$(PITCH).toml
+PITCH_CONFIG  := $(SIGNOFF_CONFIG:.toml=_pitch.toml)
+PITCH_OUT     := $(BUILD_DIR)/signoff/ir_$(REV)_$(PITCH)
+
+ir_pitch:
+	@mkdir -p $(dir $(PITCH_SOURCES))
+	python3 scripts/power_sources.py --feeds $(REV_DIR)/grid/feeds.txt --rev $(REV) \
+	    --layer $(FEED_LAYER) --nets $(SUPPLY_NETS) --def $(FINAL_DIR)/$(TOP).def \
+	    --pitch $(PITCH) --offset $(CHIP_STRAP_OFFSET) --flow-pitch $(CHIP_STRAP_PITCH) --out $(PITCH_SOURCES)
+	signoff run $(PITCH_CONFIG) -D pitch=$(PITCH) --only ir --out $(PITCH_OUT) -j $(THREADS); status=$$?; \
+	python3 scripts/ir_drops.py --report $(PITCH_OUT)/report.json --goals signoff/$(TOP)_common.toml \
+	    --nets $(SUPPLY_NETS) --label "$(REV) $(PITCH) um" && exit $$status
 
 # ----------------------------------------------------------------------
 # Checks and pictures

@@ -1,0 +1,11 @@
+# ----------------------------------------------------------------------
+# fumaria_sdc_revb_pitch.toml
+# Revision B fed at another chip strap pitch
+# ----------------------------------------------------------------------
+
+# Feed points from make ir_pitch REV=revb PITCH=<pitch>
+include = ["signoff/fumaria_sdc_revb.limits.toml", "signoff/fumaria_sdc_common.toml", "build/ir_pitch/$rev/power_$pitch.toml"]
+
+[vars]
+rev   = "revb"
+pitch = "200"
