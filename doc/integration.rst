@@ -7,11 +7,27 @@
 Fumaria-SDC Integration Notes
 =============================
 
+Fumaria-SDC is delivered as one flat hard macro on IHP SG13G2, with ten
+SRAMs inside, two clock ports, 442 signal pins and its supply on TopMetal1
+straps. Revision A and revision B are two layouts of the same netlist. They
+differ only in the height of the outline, and their west, north and east pins
+sit at the same positions measured from the north-west corner. The chip uses
+one of the two revisions with the views built for it.
+
 1 Clocks
 ========
 
-Fumaria-SDC is delivered as one flat hard macro with two clock ports. The
-chip divides the core clock by two outside the block and drives the result
+The block has the two clocks in the following table. Both are defined at
+their ports, and no clock is generated inside the block.
+
+==============  ======================  ===============  =====================
+Port            ``func``                ``shift``        Registers
+==============  ======================  ===============  =====================
+``clk``         8.695 ns (115 MHz)      50 ns (20 MHz)   all but the bus slave
+``s_axi_aclk``  17.39 ns (57.5 MHz)     50 ns (20 MHz)   bus slave and ``irq``
+==============  ======================  ===============  =====================
+
+The chip divides the core clock by two outside the block and drives the result
 into ``s_axi_aclk``, so that every rising edge of ``s_axi_aclk`` falls on a
 rising edge of ``clk``. The two rising edges must arrive at the block's pins
 within 0.2 ns of each other. The block's constraints include this 0.2 ns as
@@ -26,48 +42,70 @@ because all resets are synchronous.
 
 Each revision has its own clock trees, so the insertion delays of ``clk`` and
 ``s_axi_aclk`` differ between revision A and revision B. The chip must read
-them from the hand-off Liberty views of the revision that it uses, at each
-corner (the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
-two clock pins), and must not carry one revision's figures over to the
-other.
+them from the Liberty view of the revision that it uses, at each corner (the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the two clock
+pins), and must not carry one revision's figures over to the other.
 
-2 Port drivers and loads
-========================
+2 Port budgets, drivers and loads
+=================================
 
-The block is timed with the drivers and loads in the following table, and
-with the port delays of Fumaria-SDC Design Specification, section 8. The
-chip's drivers must be at least as strong and its loads no larger. The
-deframer that drives the ingress ports sits next to the west edge, and the
-framer that takes the egress ports is across the die.
+The block is closed against the port budgets, drivers and loads of ``func``
+in the following table. An input delay is the time after the clock edge at
+which the chip delivers the input, and an output delay is the time that the
+chip needs after the block's output is valid. Every minimum delay is 0 ns.
 
-==================================================  ============  =====
-Ports                                               Driver        Load
-==================================================  ============  =====
-``clk``, ``s_axi_aclk`` (both modes)                sg13g2_buf_8
-``ingress_valid``, ``ingress_data``                 sg13g2_buf_2
-``egress_valid``, ``egress_data``                                 20 fF
-``s_axi_*`` inputs, ``s_axi_aresetn``               sg13g2_buf_2
-``s_axi_*`` outputs, ``irq``                                      10 fF
-``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``  sg13g2_buf_2
-``scan_out``                                                      10 fF
-every other port in ``shift``                       sg13g2_buf_2  10 fF
-==================================================  ============  =====
+==================================================  ==============  =======  ========  ============  =====
+Ports                                               Clock           In (ns)  Out (ns)  Driver        Load
+==================================================  ==============  =======  ========  ============  =====
+``clk``, ``s_axi_aclk``                                                                sg13g2_buf_8
+``ingress_valid``, ``ingress_data``                 ``clk``         3.5                sg13g2_buf_2
+``egress_valid``, ``egress_data``                   ``clk``                  4.3                     20 fF
+``s_axi_*`` inputs, ``s_axi_aresetn``               ``s_axi_aclk``  9.6                sg13g2_buf_2
+``s_axi_*`` outputs, ``irq``                        ``s_axi_aclk``           9.6                     10 fF
+``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``  ``clk``         3.5                sg13g2_buf_2
+``scan_out``                                        ``clk``                  4.3                     10 fF
+==================================================  ==============  =======  ========  ============  =====
+
+In ``shift`` every input and output has 20 ns against the scan clock, with
+the same drivers and loads. The chip's drivers must be at least as strong and
+its loads no larger. The deframer that drives the ingress ports
+sits next to the west edge, and the framer that takes the egress ports is
+across the die.
+
+The block's constraints count each delay from the mean arrival of its clock
+at the block's registers, not from the clock pin. The chip therefore meets
+these budgets when its own clock tree is balanced to the block's registers,
+with the insertion delay of the Liberty view of section 7. The Liberty view
+states the resulting setup, hold and clock-to-output figures at the pins.
 
 3 Reset sequencing
 ==================
 
-Each reset is driven from a register on its own clock, so that it meets the
-port budgets like any other input. At power-up both resets are asserted
-together while both clocks run, and they may be released in either order.
-Either reset may also be asserted alone at any time. Each assertion must last
-at least the minimum length given in Fumaria-SDC Design Specification,
-section 2.3. ``s_axi_aresetn`` is asserted together with the reset of the bus
-master, because a transfer in progress during a bus reset gets no response.
+Each reset is synchronous to its own clock at the pin and is driven from a
+register on that clock, so that it meets the port budgets like any other
+input. Both resets are active low. Their minimum lengths are given in the
+following table.
 
-After the core reset ends, the block accepts bus transfers once its READY
-outputs rise, and it accepts ingress groups after the delay of its reset
-stages. Both are specified in Fumaria-SDC Design Specification, section 2.2,
-and the outcomes of a reset of one domain alone in section 2.4.
+=================  ==============  ===========================  ==========================
+Reset              Clock           Minimum length               Entry
+=================  ==============  ===========================  ==========================
+``rst_n``          ``clk``         16 core cycles               three register stages
+``s_axi_aresetn``  ``s_axi_aclk``  8 bus cycles (16 core)       one register stage
+=================  ==============  ===========================  ==========================
+
+At power-up both resets are asserted together while both clocks run, and they
+may be released in either order. Either reset may also be asserted alone at
+any time. The logic behind a reset stays in reset for as long as the pin is
+low, because the entry stages delay both edges alike. ``s_axi_aresetn`` is
+asserted together with the reset of the bus master, because a transfer in
+progress during a bus reset gets no response.
+
+The bus slave lowers every READY output within two core cycles of the first
+``rst_n`` sample and raises them again only after the core reset has been
+seen released at a bus edge. Ingress groups are accepted from the third core
+cycle after the first clock edge that samples ``rst_n`` high. The outcomes of
+a reset of one domain alone are specified in Fumaria-SDC Design
+Specification, section 2.4.
 
 4 Pins
 ======
@@ -93,81 +131,214 @@ centred on the gap between the two capture banks. From west to east it holds
 the scan inputs, ``scan_en`` and ``test_mode``, the write channels, the clock
 and reset pins in its middle, the read channels, ``irq`` and the scan outputs.
 
-The die is 1865.28 x 1334.34 um in revision A. Revision B leaves out a
-full-width strip of 75.60 um along the south edge, so its die is 1865.28 x
-1258.74 um. West and east pins stay out of the lowest 110 um of revision
-A's edges, and the lowest of them is 142.80 um above revision A's south edge.
+The outlines of the two revisions are given in the following table.
+Revision B is revision A less a full-width strip of 21 rows along the south
+edge, which is 9.0 % of the area that revision A's macros and halos leave
+free.
+
+============================================  ==================  ==================
+Figure                                        Revision A          Revision B
+============================================  ==================  ==================
+die (um)                                      1865.28 x 1334.34   1865.28 x 1254.96
+strip cut from the south edge                                     79.38 um (21 rows)
+lowest west or east pin above the south edge  142.80 um           63.42 um
+============================================  ==================  ==================
+
 Pin positions are identical in both revisions for the west, north and east
-edges, measured from the north-west corner. The exact pin shapes are given by
-the LEF view of each revision (section 7).
+edges, measured from the north-west corner. A chip that changes revision and
+keeps the block's north-west corner in place therefore keeps every connection
+to the block. The exact pin shapes and the supply straps are given by the LEF
+view of each revision, which is the source for the chip's abstract.
 
 5 Power
 =======
 
-The block's supply pins are its TopMetal1 straps, which run north-south over
-the whole block in VDD and VSS pairs, at the positions given by the LEF view.
-The straps are 2.2 um wide at a pitch of 75.6 um per net. The 25 VDD straps
-are centred from 18.40 um to 1832.80 um east of the west edge, and each of the
-24 full-height VSS straps lies 37.8 um east of a VDD strap. One shorter VSS
-strap is centred at 557.78 um, between the two columns of the delay block.
-The straps have the same x positions in both revisions. TopMetal2 belongs to
-the chip, and the block uses no layer above TopMetal1.
+5.1 Block grid
+--------------
 
-The block's IR check assumes the chip's TopMetal2 straps run east-west over
-the block at a pitch of 100 um per net, with VDD and VSS alternating every
-50 um. VDD straps are centred 25 um below the block's north edge and VSS
-straps 75 um below it, so the straps keep their positions in both revisions.
-The feed points of the check are the crossings of a chip strap with a block
-strap of the same net, one every 100 um along each block strap, and the chip
-must connect its straps to the block's at every such crossing. These are 350
-VDD and 320 VSS points in revision A and 325 VDD and 295 VSS points in
-revision B.
+The block's supply pins are its TopMetal1 straps, which run north-south over
+the whole block in VDD and VSS pairs. The layers of the grid are given in the
+following table.
+
+=================  ===========  ==========  ==================  ==========================
+Layer              Direction    Width (um)  Pitch per net (um)  Place
+=================  ===========  ==========  ==================  ==========================
+Metal1 rails       east-west    0.44        every row           row edges
+Metal5 straps      east-west    1.2         98.28 (26 rows)     core grid
+Metal5 macro grid  east-west    2.0         40                  over each SRAM
+TopMetal1 straps   north-south  2.2         75.6                whole block, supply pins
+=================  ===========  ==========  ==================  ==========================
+
+The 25 VDD straps are centred from 18.40 um to 1832.80 um east of the west
+edge, and each of the 24 full-height VSS straps lies 37.8 um east of a VDD
+strap. One shorter VSS strap is centred at 557.78 um, between the two columns
+of the delay block. The straps have the same x positions in both revisions.
+TopMetal2 belongs to the chip, and the block uses no layer above TopMetal1.
+
+5.2 Chip straps and feed points
+-------------------------------
+
+The block's IR check assumes that the chip's TopMetal2 straps run east-west
+over the block at a pitch of 100 um per net, with VDD and VSS alternating
+every 50 um. VDD straps are centred 25 um below the block's north edge and
+VSS straps 75 um below it, so the straps keep their positions in both
+revisions. The feed points of the check are the crossings of a chip strap
+with a block strap of the same net, and the chip must connect its straps to
+the block's at every such crossing. At 100 um these are 350 VDD and 320 VSS
+points in revision A.
+
+A chip with sparser straps keeps the first VDD strap 25 um below the north
+edge and the first VSS strap half a pitch further south. The feed points of
+any such pitch are derived from the routed layout by ``make ir_pitch REV=<rev>
+PITCH=<um>``, which also runs the sign-off IR check on them and prints the
+worst drop of each net. A chip whose straps lie elsewhere must re-run the
+block's IR check with its own feed points.
+
+5.3 Drop budget
+---------------
 
 Static IR drop adds over the two levels, so the specification's 3 % per rail
 is shared out. The block's drop from the feed points to any cell is held to
 2 % (a goal in the sign-off configuration of each revision), and the chip's
 drop from its supply down to the feed points must stay within 1 %. The locked
-limit of the block's sign-off stays 3 %. A chip whose straps differ from
-these positions or this pitch must re-run the block's IR check with its own
-feed points.
+limit of the block's sign-off stays 3 %.
+
+The worst drop of each net at several chip strap pitches is given in the
+following table. Each row is a sign-off IR check (``make ir_pitch``) at the
+workload's power, and its run name is the output folder under
+``build/signoff/``. Revision A was checked on the routed database of run s02.
+Revision B was checked on the routed database of run s03, in its earlier
+outline of 1865.28 x 1258.74 um, and its rows are to be repeated on the
+outline of section 4.
+
+===  ==========  ==========  ==========  ========  ========  ============
+Rev  Pitch (um)  VDD points  VSS points  VDD drop  VSS drop  Run
+===  ==========  ==========  ==========  ========  ========  ============
+A    100         350         320         0.073 %   0.099 %   ir_reva_100
+A    200         175         172         0.086 %   0.101 %   ir_reva_200
+A    400         100         74          0.109 %   0.138 %   ir_reva_400
+A    800         50          49          0.272 %   0.225 %   ir_reva_800
+A    1600        25          25          1.184 %   0.271 %   ir_reva_1600
+A    2400        25          25          1.184 %   0.608 %   ir_reva_2400
+B    100         325         295         0.072 %   0.077 %   ir_revb_100
+B    200         175         148         0.077 %   0.086 %   ir_revb_200
+B    400         100         74          0.122 %   0.112 %   ir_revb_400
+B    800         50          49          0.224 %   0.245 %   ir_revb_800
+B    1600        25          25          1.177 %   0.314 %   ir_revb_1600
+B    2400        25          25          1.177 %   0.747 %   ir_revb_2400
+===  ==========  ==========  ==========  ========  ========  ============
+
+Every pitch up to 2400 um keeps the block within its 2 %. From 1600 um on,
+each block strap has exactly one crossing per net, VDD at its north end. At
+2400 um the VSS crossings move to within about 110 um (A) and 34 um (B) of
+the south edge, so the two nets are fed from opposite ends, and the worst
+rail drops 1.18 %. A pitch above about 2450 um leaves the VSS straps of
+revision B without a crossing, so 2400 um is the coarsest pitch of this
+pattern, and it keeps the block within its share. The drop grows slowly up
+to 800 um and steeply beyond it, because at 1600 um each VDD strap carries
+its current over about 1300 um of TopMetal1 from its one crossing.
 
 6 Scan
 ======
 
 The block has full scan with 16 chains. Chain ``i`` runs from ``scan_in[i]``
-to ``scan_out[i]``. Chain 0 holds the bus domain alone and chains 1 to 15 hold
-the core domain, so no chain crosses between the two clock trees and the
-block has no lockup latches. A chip that joins chain 0 to a core chain must
-add a lockup latch of its own.
+to ``scan_out[i]``, and no chain is inverted. Chain 0 holds the bus domain
+alone and chains 1 to 15 hold the core domain, so no chain crosses between the
+two clock trees and the block has no lockup latches. A chip that joins chain 0
+to a core chain must add a lockup latch of its own.
 
-Shift mode holds ``scan_en`` and ``test_mode`` high. In ``func`` both are held
-low. The chains are stitched by location after the first global placement,
-so their order and lengths come from the layout and are recorded with each
-run. The SRAM outputs are observed through the registers next to the macros,
-and the SRAMs' BIST inputs are tied inactive.
+The chains are stitched by location after the first global placement, so
+their order comes from the layout of each revision and is listed by the
+stitch stage in ``build/<rev>/stitch/chains.txt``. The core flip-flops are cut
+into 15 bands of equal count, so the lengths in the following table hold for
+both revisions. They were read from the scan shift check of the final
+netlists of run c01.
+
+=============  ======  ================  ======================
+Chains         Domain  Flip-flops each   Flip-flops in all
+=============  ======  ================  ======================
+0              bus     96                96
+1 to 15        core    526 or 527        7,898
+=============  ======  ================  ======================
+
+A shift holds ``scan_en`` and ``test_mode`` high and both resets released,
+and drives the same scan clock into both clock ports. The chip applies a new
+``scan_in`` bit while the scan clock is low, and each flip-flop takes its
+scan input at the rising edge. ``scan_out[i]`` changes after a rising edge
+and is read before the next one, so a chain of L flip-flops returns the bit
+applied in cycle t in cycle t + L. Outside a shift, ``scan_en`` and
+``test_mode`` are held low. The
+SRAM outputs are observed through the registers next to the macros, and the
+SRAMs' BIST inputs are tied inactive.
 
 7 Hand-off views
 ================
 
+7.1 Files
+---------
+
 Each revision is built from the repository to the views in the following
 table by ``make all REV=<rev>``, where ``<rev>`` is ``reva`` or ``revb``.
+Every file lies in ``build/<rev>/handoff/``.
 
-=======  =================================================  =====================================
-View     File                                               Content
-=======  =================================================  =====================================
-GDS      ``build/<rev>/final/fumaria_sdc.gds``              layout with the cell and SRAM layouts
-                                                            merged in
-DEF      ``build/<rev>/final/fumaria_sdc.def``              routed and filled layout
-Netlist  ``build/<rev>/final/fumaria_sdc.v``                routed netlist with the scan chains,
-                                                            without fill cells
-LEF      ``build/<rev>/handoff/fumaria_sdc.lef``            abstract with pins and supply straps
-Liberty  ``build/<rev>/handoff/fumaria_sdc_<corner>.lib``   timing model of ``func`` at the
-                                                            corners ``slow``, ``typ`` and ``fast``
-SPEF     ``build/<rev>/handoff/fumaria_sdc.spef``           parasitics of the routed block, kit's
-                                                            nominal extraction rules
-SDC      ``build/<rev>/handoff/fumaria_sdc_<mode>.sdc``     constraints of ``func`` and ``shift``
-=======  =================================================  =====================================
+============================  =============================================
+File                          Content
+============================  =============================================
+``fumaria_sdc.gds``           layout with the cell and SRAM layouts merged in
+``fumaria_sdc.lef``           abstract with pins, supply straps and an
+                              obstruction on every layer up to TopMetal1
+``fumaria_sdc.v``             final netlist with the scan chains
+``fumaria_sdc_slow.lib``      timing model of ``func``, slow corner
+``fumaria_sdc_typ.lib``       timing model of ``func``, typical corner
+``fumaria_sdc_fast.lib``      timing model of ``func``, fast corner
+``fumaria_sdc_max.spef``      parasitics at maximum RC
+``fumaria_sdc_min.spef``      parasitics at minimum RC
+``fumaria_sdc_func.sdc``      constraints of ``func``
+``fumaria_sdc_shift.sdc``     constraints of ``shift``
+============================  =============================================
 
 The abstract blocks every layer that the layout occupies, so the chip routes
 over the block on TopMetal2 only. The Liberty views carry the insertion
 delays of section 1.
+
+7.2 Corners
+-----------
+
+Each view serves the corners and checks in the following table.
+
+==================================================  ===============  ===================
+View                                                Corner           Use
+==================================================  ===============  ===================
+``fumaria_sdc_slow.lib``, ``fumaria_sdc_max.spef``  slow_1p08V_125C  setup and hold
+``fumaria_sdc_fast.lib``, ``fumaria_sdc_min.spef``  fast_1p32V_m40C  hold
+``fumaria_sdc_typ.lib``                             typ_1p20V_25C    power and estimates
+==================================================  ===============  ===================
+
+The block was signed off at the slow and fast corners with 5 % OCV, early and
+late, on cells and nets. The SRAMs' fast views are taken at fast_1p32V_m55C,
+the nearest that the kit provides. The typical view is not signed off, and
+its figures are estimates.
+
+8 Outside the block's sign-off
+==============================
+
+The sign-off command checks the block as a whole, and the following are left
+to the chip or to other checks.
+
+* The SRAMs are black boxes in DRC and LVS. Their layouts are the kit's and
+  are not checked inside.
+* Metal density is not checked at the block level. Fill and density belong to
+  the chip.
+* The layout stages extract on the kit's nominal RC rules. Sign-off derives
+  its maximum and minimum RC from the same nominal rules, with the
+  capacitance scaled by 1.12 and 0.88.
+* The IR check is static, with ideal supplies at the feed points of
+  section 5.2. Dynamic drop and current density are not judged, and the drop
+  in the chip's TopMetal2 straps belongs to the chip's 1 %.
+* Power comes from a simulation without cell delays, so glitch power is left
+  out.
+* Equivalence of the final netlist with the RTL is proved with ``scan_en``
+  and ``test_mode`` low. The chains themselves are checked by a scan shift
+  simulation of the final netlist through every chain.
+* Capture cycles with ``scan_en`` low in a scan session are not timed by a
+  mode of their own.
