@@ -42,7 +42,8 @@
       "+test=bus",
       "+test=reset_core",
       "+test=reset_bus",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=race"
     ]
   },
   "spec": "doc/plan.rst",

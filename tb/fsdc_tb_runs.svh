@@ -1300,3 +1300,590 @@
     src_mode = SRC_IDLE;
     wait_cycles(20);
   endtask
+
+  // ----------------------------------------------------------------------
+  // Run: race
+  // ----------------------------------------------------------------------
+
+  // A sweep holds one bus request at a fixed bus edge and moves the event
+  // that it races by one core cycle per point. The bench sees only the
+  // ports, so a point is judged by its outcome: the request meets the
+  // event in the same core cycle at the point where the outcome changes,
+  // provided the request keeps its handshake and response cycles at every
+  // point. Where the table gives the same-cycle case an outcome of its own,
+  // that outcome must appear at exactly one point.
+
+  localparam int RACE_CLEAR_MISSING = 0;
+  localparam int RACE_CLEAR_OVERRUN = 1;
+  localparam int RACE_IRQ_MISSING   = 2;
+  localparam int RACE_IRQ_OVERRUN   = 3;
+  localparam int RACE_READ_FLAGS    = 4;
+  localparam int RACE_READ_IRQ      = 5;
+
+  localparam int RACE_STREAM     = 2;
+  localparam int RACE_BUS_DELAY  = 4;
+  localparam int RACE_FLAG_STEPS = 16;
+
+  typedef struct {
+    int          step;
+    longint      request_cycle;
+    longint      response_cycle;
+    int          status;
+    logic [31:0] data;
+    logic [31:0] flags;
+    logic [31:0] irq_status;
+    int          stage;
+  } race_point_t;
+
+  longint race_ar_cycle = -1;
+
+  always @(posedge s_axi_aclk) begin
+    if (s_axi_arvalid && s_axi_arready) race_ar_cycle = cyc;
+  end
+
+  function automatic string race_kind_name(input int kind);
+    case (kind)
+      RACE_CLEAR_MISSING: return "race_clear_missing";
+      RACE_CLEAR_OVERRUN: return "race_clear_overrun";
+      RACE_IRQ_MISSING:   return "race_irq_missing";
+      RACE_IRQ_OVERRUN:   return "race_irq_overrun";
+      RACE_READ_FLAGS:    return "race_read_flags";
+      default:            return "race_read_irq";
+    endcase
+  endfunction
+
+  function automatic string race_kind_text(input int kind);
+    case (kind)
+      RACE_CLEAR_MISSING: return "W1C of STREAM_FLAGS.MISSING against its MISSING event";
+      RACE_CLEAR_OVERRUN: return "W1C of STREAM_FLAGS.OVERRUN against its OVERRUN event";
+      RACE_IRQ_MISSING:   return "W1C of IRQ_STATUS.MISSING against a MISSING event";
+      RACE_IRQ_OVERRUN:   return "W1C of IRQ_STATUS.OVERRUN against an OVERRUN event";
+      RACE_READ_FLAGS:    return "read of STREAM_FLAGS against a MISSING and an OVERRUN event";
+      default:            return "read of IRQ_STATUS against a MISSING and an OVERRUN event";
+    endcase
+  endfunction
+
+  // Stage 0: the request came after the event, 2: before it, 1: the
+  // table's same-cycle outcome. Reads count the changes they missed.
+  function automatic int race_flag_stage(input int kind, input race_point_t point);
+    logic [31:0] stream_bit;
+    bit          flag;
+    bit          raised;
+    stream_bit = 32'h1 << RACE_STREAM;
+    case (kind)
+      RACE_CLEAR_MISSING, RACE_CLEAR_OVERRUN: begin
+        flag = (kind == RACE_CLEAR_MISSING) ? point.flags[RACE_STREAM] : point.flags[8];
+        raised = (kind == RACE_CLEAR_MISSING) ? point.irq_status[2] : point.irq_status[3];
+        if ((point.flags & ~(stream_bit | 32'h100)) != 0 || (point.irq_status & 32'hFFFF_FFF2) != 0) return -1;
+        if (flag && raised) return 2;
+        if (flag) return 1;
+        if (!raised) return 0;
+        return -1;
+      end
+      RACE_IRQ_MISSING, RACE_IRQ_OVERRUN: begin
+        flag = (kind == RACE_IRQ_MISSING) ? point.flags[RACE_STREAM] : point.flags[8];
+        raised = (kind == RACE_IRQ_MISSING) ? point.irq_status[2] : point.irq_status[3];
+        if (!flag || (point.irq_status & 32'hFFFF_FFF2) != 0) return -1;
+        return raised ? 2 : 0;
+      end
+      RACE_READ_FLAGS: begin
+        if (point.data == 32'h0) return 2;
+        if (point.data == stream_bit) return 1;
+        if (point.data == (stream_bit | 32'h100)) return 0;
+        return -1;
+      end
+      default: begin
+        if ((point.data & 32'hFFFF_FFF2) != 0) return -1;
+        if (point.data[3:2] == 2'b00) return 2;
+        if (point.data[3:2] == 2'b01) return 1;
+        if (point.data[3:2] == 2'b11) return 0;
+        return -1;
+      end
+    endcase
+  endfunction
+
+  task automatic race_flag_event(input int kind);
+    logic [7:0] missing_valid;
+    missing_valid = ~(8'h1 << RACE_STREAM);
+    case (kind)
+      RACE_CLEAR_MISSING, RACE_IRQ_MISSING: queue_group(1, missing_valid, random_group_data(3000));
+      RACE_CLEAR_OVERRUN, RACE_IRQ_OVERRUN: begin
+        queue_group(1, 8'hFF, random_group_data(3000));
+        queue_group(1, 8'hFF, random_group_data(3000));
+      end
+      default: begin
+        queue_group(1, missing_valid, random_group_data(3000));
+        queue_group(1, 8'hFF, random_group_data(3000));
+      end
+    endcase
+  endtask
+
+  task automatic race_flag_point(input int kind, input int step, output race_point_t point);
+    logic [31:0] data;
+    int          status;
+    longint      base;
+
+    // flags before the request
+    case (kind)
+      RACE_CLEAR_MISSING, RACE_IRQ_MISSING: queue_group(4, ~(8'h1 << RACE_STREAM), random_group_data(3000));
+      RACE_CLEAR_OVERRUN, RACE_IRQ_OVERRUN: begin
+        queue_group(4, 8'hFF, random_group_data(3000));
+        queue_group(1, 8'hFF, random_group_data(3000));
+      end
+      default: ;
+    endcase
+    wait_queue_empty();
+    case (kind)
+      RACE_CLEAR_MISSING: wr(REG_IRQ_STATUS, IRQ_MISSING);
+      RACE_CLEAR_OVERRUN: wr(REG_IRQ_STATUS, IRQ_OVERRUN);
+      RACE_IRQ_MISSING:   wr(REG_STREAM_FLAGS, 32'h1 << RACE_STREAM);
+      RACE_IRQ_OVERRUN:   wr(REG_STREAM_FLAGS, 32'h100, 4'h2);
+      default: ;
+    endcase
+    wait_cycles(20);
+
+    // request at a fixed bus edge, event `step` core cycles after that edge
+    @(posedge s_axi_aclk);
+    base = cyc;
+    last_aw_cycle = -1;
+    last_b_cycle = -1;
+    race_ar_cycle = -1;
+    last_r_cycle = -1;
+    data = '0;
+    fork
+      begin
+        repeat (RACE_BUS_DELAY) @(posedge clk);
+        case (kind)
+          RACE_CLEAR_MISSING: axi_write(REG_STREAM_FLAGS, 32'h1 << RACE_STREAM, 4'h1, status);
+          RACE_CLEAR_OVERRUN: axi_write(REG_STREAM_FLAGS, 32'h100, 4'h2, status);
+          RACE_IRQ_MISSING:   axi_write(REG_IRQ_STATUS, IRQ_MISSING, 4'h1, status);
+          RACE_IRQ_OVERRUN:   axi_write(REG_IRQ_STATUS, IRQ_OVERRUN, 4'h1, status);
+          RACE_READ_FLAGS:    axi_read(REG_STREAM_FLAGS, data, status);
+          default:            axi_read(REG_IRQ_STATUS, data, status);
+        endcase
+      end
+      begin
+        repeat (step) @(posedge clk);
+        #(DRIVE_DELAY);
+        race_flag_event(kind);
+      end
+    join
+    wait_queue_empty();
+
+    point.step = step;
+    point.status = status;
+    point.data = data;
+    if (kind == RACE_READ_FLAGS || kind == RACE_READ_IRQ) begin
+      point.request_cycle = race_ar_cycle - base;
+      point.response_cycle = last_r_cycle - base;
+    end else begin
+      point.request_cycle = last_aw_cycle - base;
+      point.response_cycle = last_b_cycle - base;
+    end
+    rd(REG_STREAM_FLAGS, point.flags);
+    rd(REG_IRQ_STATUS, point.irq_status);
+    point.stage = race_flag_stage(kind, point);
+
+    // every flag clear again, the bench's flag model with it
+    wr(REG_STREAM_FLAGS, 32'h1FF);
+    wr(REG_IRQ_STATUS, 32'hF);
+  endtask
+
+  function automatic string race_point_text(input race_point_t point);
+    return $sformatf("step %0d: %s, request at +%0d, response at +%0d, data %08h, STREAM_FLAGS %08h, IRQ_STATUS %08h",
+                     point.step, resp_text(point.status), point.request_cycle, point.response_cycle, point.data,
+                     point.flags, point.irq_status);
+  endfunction
+
+  // Common judgement of a sweep: legal outcomes, OKAY, fixed port timing,
+  // one pass from stage 0 to stage 2. Returns the first step of stage 2.
+  function automatic int race_judge(input string check_name, input string what, input race_point_t points [$],
+                                    input int stage_one_count);
+    int  first_late;
+    int  ones;
+    bit  ordered;
+    first_late = -1;
+    ones = 0;
+    ordered = 1'b1;
+    foreach (points[i]) begin
+      check(check_name, points[i].status == RESP_OKAY,
+            $sformatf("%s, %s: response not OKAY", what, race_point_text(points[i])));
+      check(check_name, points[i].stage >= 0,
+            $sformatf("%s, %s: outcome not in the table", what, race_point_text(points[i])));
+      check(check_name, points[i].request_cycle == points[0].request_cycle
+            && points[i].response_cycle == points[0].response_cycle && points[i].request_cycle >= 0,
+            $sformatf("%s, %s: the request moved against step 0 (+%0d, +%0d), so the steps do not move the meeting by one cycle",
+                      what, race_point_text(points[i]), points[0].request_cycle, points[0].response_cycle));
+      if (i > 0 && points[i].stage < points[i - 1].stage) ordered = 1'b0;
+      if (points[i].stage == 1) ones++;
+      if (points[i].stage == 2 && first_late < 0) first_late = points[i].step;
+    end
+    check(check_name, ordered, $sformatf("%s: outcomes do not follow the order of the events", what));
+    check(check_name, points[0].stage == 0 && points[points.size() - 1].stage == 2,
+          $sformatf("%s: the sweep does not reach from a request after the event (step 0 stage %0d) to one before it (last stage %0d)",
+                    what, points[0].stage, points[points.size() - 1].stage));
+    check(check_name, ones == stage_one_count,
+          $sformatf("%s: %0d points with the same-cycle outcome, expected %0d", what, ones, stage_one_count));
+    if (!ordered || ones != stage_one_count || first_late < 0) begin
+      foreach (points[i]) note($sformatf("%s, %s, stage %0d", what, race_point_text(points[i]), points[i].stage));
+    end
+    return first_late;
+  endfunction
+
+  task automatic race_flag_sweep(input int kind, input int calibrated, output int meeting_step);
+    race_point_t points [$];
+    race_point_t point;
+    string       check_name;
+    int          first_late;
+    check_name = (kind == RACE_READ_FLAGS || kind == RACE_READ_IRQ) ? "check_race_read_change" : "check_race_w1c_event";
+    for (int step = 0; step < RACE_FLAG_STEPS; step++) begin
+      race_flag_point(kind, step, point);
+      points.push_back(point);
+    end
+    case (kind)
+      RACE_CLEAR_MISSING, RACE_CLEAR_OVERRUN, RACE_READ_FLAGS, RACE_READ_IRQ:
+        first_late = race_judge(check_name, race_kind_text(kind), points, 1);
+      default:
+        first_late = race_judge(check_name, race_kind_text(kind), points, 0);
+    endcase
+    meeting_step = (kind == RACE_IRQ_MISSING || kind == RACE_IRQ_OVERRUN) ? first_late : first_late - 1;
+
+    // The W1C of IRQ_STATUS has no outcome of its own in the same cycle, so
+    // its meeting is placed by the STREAM_FLAGS sweep of the same event and
+    // request timing, whose same-cycle point is unique.
+    if (kind == RACE_IRQ_MISSING || kind == RACE_IRQ_OVERRUN) begin
+      check(check_name, calibrated >= 0 && first_late == calibrated,
+            $sformatf("%s: IRQ_STATUS stays set from step %0d on, but the same request meets the event at step %0d",
+                      race_kind_text(kind), first_late, calibrated));
+    end
+    figure({race_kind_name(kind), "_points"}, points.size());
+    figure({race_kind_name(kind), "_meeting_step"}, meeting_step);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Race sweeps at the solver's offset write
+  // ----------------------------------------------------------------------
+
+  // The workload's delays give the solver OFFSET2 21 and OFFSET6 58 from
+  // working offsets of 0. Each point repeats that estimate with its
+  // snapshot one core cycle later, so the solver's write and the group
+  // after it move by one cycle against bus requests held at fixed edges.
+  localparam int          RACE_SOLVER_STEPS  = 8;
+  localparam int          RACE_BUS_STREAM    = 6;
+  localparam int          RACE_LATE_STREAM   = 2;
+  localparam logic [7:0]  RACE_BUS_OFFSET    = 8'd90;
+  localparam logic [7:0]  RACE_LATE_OFFSET   = 8'd100;
+  localparam int          RACE_SNAP_GROUPS   = 520;
+
+  // bus write of OFFSET6 against the solver, then APPLY against the group
+  // that takes the solver's load, then OFFSET2 before the group after it
+  localparam int RACE_WRITE_LEAD = 6;
+  localparam int RACE_APPLY_GAP  = 16;
+  localparam int RACE_GROUP_LEAD = 0;
+  localparam int RACE_LATE_GAP   = 16;
+  localparam int RACE_NEXT_GAP   = 24;
+
+  typedef struct {
+    int          step;
+    longint      done_rise;
+    longint      write_request;
+    longint      write_response;
+    longint      apply_request;
+    longint      apply_response;
+    int          write_status;
+    int          apply_status;
+    int          late_status;
+    logic [31:0] offset [8];
+    logic [31:0] fit;
+    int          offset_stage;
+    int          apply_stage;
+  } race_solver_point_t;
+
+  logic [31:0] race_solver_offsets [8];
+  logic [31:0] race_egress [longint];
+  longint      race_egress_next = 0;
+
+  always @(posedge clk) begin
+    if (core_in_reset) begin
+      race_egress_next = 0;
+    end else if (egress_valid) begin
+      race_egress[race_egress_next] = egress_data;
+      race_egress_next++;
+    end
+  end
+
+  task automatic race_wait_edge(input longint target);
+    do @(posedge clk); while (cyc < target);
+  endtask
+
+  task automatic race_group_at(input longint target, output longint group);
+    race_wait_edge(target);
+    #(DRIVE_DELAY);
+    group = grp_next;
+    queue_group(1, 8'hFF, random_group_data(4000));
+  endtask
+
+  function automatic path_cfg_t race_cfg(input logic [31:0] offset [8]);
+    path_cfg_t cfg;
+    for (int k = 0; k < STREAMS; k++) cfg.offsets[8*k +: 8] = offset[k][7:0];
+    cfg.mask = rk_stream_enable & rk_fit;
+    cfg.shift = rk_sum_shift;
+    return cfg;
+  endfunction
+
+  // One estimate. The calibration point sends no racing request and gives
+  // the DONE timing and the solver's offsets.
+  task automatic race_solver_point(input int step, input bit calibrate, input longint done_lead,
+                                   output race_solver_point_t point);
+    int          zero [8];
+    int          rises;
+    longint      base;
+    longint      first_group;
+    longint      load_group;
+    longint      next_group;
+    longint      load_edge;
+    int          first_id;
+    int          next_id;
+    logic [31:0] at_load [8];
+    path_cfg_t   load_cfg;
+    path_cfg_t   final_cfg;
+    logic [31:0] seen;
+    logic [31:0] one_load;
+    logic [31:0] two_loads;
+    point.step = step;
+    point.write_status = RESP_OKAY;
+    point.apply_status = RESP_OKAY;
+    point.late_status = RESP_OKAY;
+    point.write_request = -1;
+    point.write_response = -1;
+    point.apply_request = -1;
+    point.apply_response = -1;
+
+    // working offsets 0, then shadows that no load may take
+    src_mode = SRC_GEN;
+    src_pause = 1'b0;
+    zero = '{0, 0, 0, 0, 0, 0, 0, 0};
+    write_shadows(zero);
+    wr(REG_CTRL, CTRL_AUTO_APPLY | CTRL_APPLY, 4'hF, RESP_OKAY, "apply");
+    wait_cycles(40);
+    src_pause = 1'b1;
+    wr(offset_reg(RACE_LATE_STREAM), 32'd7);
+    wr(offset_reg(RACE_BUS_STREAM), 32'd9);
+    wait_cycles(40);
+
+    // START, and the snapshot `step` cycles later than at step 0
+    @(posedge s_axi_aclk);
+    base = cyc;
+    rises = irq_rises;
+    fork
+      wr(REG_CTRL, CTRL_START | CTRL_AUTO_APPLY);
+      begin
+        race_wait_edge(base + 16 + step);
+        #(DRIVE_DELAY);
+        first_group = grp_next;
+        src_pause = 1'b0;
+        while (grp_next < first_group + RACE_SNAP_GROUPS) @(posedge clk);
+        #(DRIVE_DELAY);
+        src_pause = 1'b1;
+      end
+    join
+    src_mode = SRC_QUEUE;
+
+    if (calibrate) begin
+      while (irq_rises == rises && cyc < base + estimate_budget() + 8000) @(posedge clk);
+      load_edge = irq_rise_cycle + 20;
+    end else begin
+      // OFFSET6 against the solver's write
+      race_wait_edge(base + done_lead - RACE_WRITE_LEAD);
+      last_aw_cycle = -1;
+      last_b_cycle = -1;
+      axi_write(offset_reg(RACE_BUS_STREAM), 32'(RACE_BUS_OFFSET), 4'hF, point.write_status);
+      point.write_request = last_aw_cycle - base;
+      point.write_response = last_b_cycle - base;
+
+      // APPLY against the group that takes the solver's load
+      fork
+        begin
+          race_wait_edge(base + done_lead - RACE_WRITE_LEAD + RACE_APPLY_GAP);
+          last_aw_cycle = -1;
+          last_b_cycle = -1;
+          axi_write(REG_CTRL, CTRL_AUTO_APPLY | CTRL_APPLY, 4'hF, point.apply_status);
+          point.apply_request = last_aw_cycle - base;
+          point.apply_response = last_b_cycle - base;
+        end
+        begin
+          load_edge = base + done_lead - RACE_WRITE_LEAD + RACE_APPLY_GAP + RACE_GROUP_LEAD + step;
+          first_id = sb_open("race_solver_load", latest_cfg(), 1'b0, load_edge);
+          sb_close(first_id, load_edge + 4);
+          race_group_at(load_edge, load_group);
+        end
+      join
+    end
+    if (calibrate) begin
+      first_id = sb_open("race_solver_load", latest_cfg(), 1'b0, load_edge);
+      sb_close(first_id, load_edge + 4);
+      race_group_at(load_edge, load_group);
+    end
+
+    // OFFSET2 before the next group, which takes it only if a load is left
+    race_wait_edge(load_edge + RACE_LATE_GAP - step);
+    if (!calibrate) axi_write(offset_reg(RACE_LATE_STREAM), 32'(RACE_LATE_OFFSET), 4'hF, point.late_status);
+    race_wait_edge(load_edge + RACE_LATE_GAP - step + RACE_NEXT_GAP);
+    next_id = sb_open("race_next_group", latest_cfg(), 1'b0, cyc);
+    sb_close(next_id, cyc + 4);
+    #(DRIVE_DELAY);
+    next_group = grp_next;
+    queue_group(1, 8'hFF, random_group_data(4000));
+    queue_group(4, 8'hFF, random_group_data(4000));
+    queue_group(4, 8'hFF, random_group_data(4000));
+    wait_queue_empty();
+    while (irq_rises == rises && cyc < base + estimate_budget() + 8000) @(posedge clk);
+    point.done_rise = (irq_rises == rises + 1) ? irq_rise_cycle - base : -1;
+
+    // registers, and the configurations that each group may have used
+    for (int k = 0; k < STREAMS; k++) rd(offset_reg(k), point.offset[k]);
+    rd(REG_FIT, point.fit);
+    rk_fit = point.fit[7:0];
+    for (int k = 0; k < STREAMS; k++) begin
+      at_load[k] = point.offset[k];
+      rk_shadow[k] = point.offset[k][7:0];
+      rk_working[k] = point.offset[k][7:0];
+    end
+    if (!calibrate) at_load[RACE_LATE_STREAM] = race_solver_offsets[RACE_LATE_STREAM];
+    load_cfg = race_cfg(at_load);
+    final_cfg = race_cfg(point.offset);
+    sb_resolve(first_id, load_cfg);
+
+    // the group after the solver's write loads the shadows present then
+    seen = race_egress.exists(load_group) ? race_egress[load_group] : 32'hxxxx_xxxx;
+    check("check_race_apply_load", seen === predict(load_group, load_cfg),
+          $sformatf("step %0d: group %0d left %08h, the shadows at its address edge give %08h (%s)", step,
+                    load_group, seen, predict(load_group, load_cfg), cfg_text(load_cfg)));
+
+    // the next group shows whether the APPLY left a second load
+    seen = race_egress.exists(next_group) ? race_egress[next_group] : 32'hxxxx_xxxx;
+    one_load = predict(next_group, load_cfg);
+    two_loads = predict(next_group, final_cfg);
+    if (calibrate) point.apply_stage = (seen === one_load) ? 2 : -1;
+    else if (one_load == two_loads) point.apply_stage = -2;
+    else if (seen === one_load) point.apply_stage = 2;
+    else if (seen === two_loads) point.apply_stage = 0;
+    else point.apply_stage = -1;
+    sb_resolve(next_id, (point.apply_stage == 2) ? load_cfg : final_cfg);
+
+    // OFFSET6 holds the solver's value unless the bus wrote it later
+    if (calibrate) point.offset_stage = 2;
+    else if (point.offset[RACE_BUS_STREAM] == race_solver_offsets[RACE_BUS_STREAM]) point.offset_stage = 2;
+    else if (point.offset[RACE_BUS_STREAM] == 32'(RACE_BUS_OFFSET)) point.offset_stage = 0;
+    else point.offset_stage = -1;
+    wr(REG_IRQ_STATUS, 32'hF);
+  endtask
+
+  function automatic string race_solver_text(input race_solver_point_t point);
+    return $sformatf("step %0d: DONE seen at +%0d, OFFSET6 write %s at +%0d..+%0d, APPLY %s at +%0d..+%0d, OFFSET6 %0d, OFFSET2 %0d, FIT %08h",
+                     point.step, point.done_rise, resp_text(point.write_status), point.write_request,
+                     point.write_response, resp_text(point.apply_status), point.apply_request, point.apply_response,
+                     point.offset[RACE_BUS_STREAM], point.offset[RACE_LATE_STREAM], point.fit);
+  endfunction
+
+  task automatic race_solver_sweep();
+    race_solver_point_t calibration;
+    race_solver_point_t point;
+    race_point_t        offset_points [$];
+    race_point_t        apply_points [$];
+    race_point_t        item;
+    int                 first_late;
+
+    race_solver_point(0, 1'b1, 0, calibration);
+    for (int k = 0; k < STREAMS; k++) race_solver_offsets[k] = calibration.offset[k];
+    check("check_race_offset_write", calibration.done_rise > 0
+          && race_solver_offsets[RACE_BUS_STREAM] != 0 && race_solver_offsets[RACE_LATE_STREAM] != 0
+          && race_solver_offsets[RACE_BUS_STREAM] != 32'(RACE_BUS_OFFSET)
+          && race_solver_offsets[RACE_LATE_STREAM] != 32'(RACE_LATE_OFFSET),
+          $sformatf("calibration estimate: %s", race_solver_text(calibration)));
+    check("check_race_apply_load", calibration.apply_stage == 2,
+          $sformatf("calibration estimate: the group after the solver's load shows a second load (%s)",
+                    race_solver_text(calibration)));
+
+    for (int step = 0; step < RACE_SOLVER_STEPS; step++) begin
+      race_solver_point(step, 1'b0, calibration.done_rise, point);
+      note(race_solver_text(point));
+
+      // the solver's write and DONE move with the snapshot, one cycle a step
+      check("check_race_offset_write", point.done_rise >= calibration.done_rise + step - 1
+            && point.done_rise <= calibration.done_rise + step + 1,
+            $sformatf("%s: DONE did not move with the snapshot (+%0d at step 0 of the calibration)",
+                      race_solver_text(point), calibration.done_rise));
+      for (int k = 0; k < STREAMS; k++) begin
+        if (k == RACE_BUS_STREAM || k == RACE_LATE_STREAM) continue;
+        check("check_race_offset_write", point.offset[k] == race_solver_offsets[k],
+              $sformatf("%s: OFFSET%0d %0d, the solver gives %0d", race_solver_text(point), k, point.offset[k],
+                        race_solver_offsets[k]));
+      end
+      check("check_race_offset_write", point.offset[RACE_LATE_STREAM] == 32'(RACE_LATE_OFFSET) && point.late_status == RESP_OKAY,
+            $sformatf("%s: OFFSET2 write after DONE not stored", race_solver_text(point)));
+
+      item.step = step;
+      item.request_cycle = point.write_request;
+      item.response_cycle = point.write_response;
+      item.status = point.write_status;
+      item.data = point.offset[RACE_BUS_STREAM];
+      item.flags = '0;
+      item.irq_status = '0;
+      item.stage = point.offset_stage;
+      offset_points.push_back(item);
+      item.request_cycle = point.apply_request;
+      item.response_cycle = point.apply_response;
+      item.status = point.apply_status;
+      item.data = point.offset[RACE_LATE_STREAM];
+      item.stage = point.apply_stage;
+      apply_points.push_back(item);
+    end
+
+    // case 1: one step has the bus write in the solver's write cycle, and
+    // there the solver's value is stored, the same as for any earlier write
+    first_late = race_judge("check_race_offset_write", "bus write of OFFSET6 against the solver's write",
+                            offset_points, 0);
+    figure("race_offset_points", offset_points.size());
+    figure("race_offset_meeting_step", first_late);
+
+    // case 5: one load while the APPLY comes before the group's acceptance
+    first_late = race_judge("check_race_apply_load", "APPLY against the group that takes the solver's load",
+                            apply_points, 0);
+    figure("race_apply_points", apply_points.size());
+    figure("race_apply_meeting_step", first_late);
+  endtask
+
+  task automatic run_race();
+    int meeting [6];
+    int tau [8];
+    bench_start(60000, RACE_SOLVER_STEPS + 1);
+    require_check("check_race_w1c_event");
+    require_check("check_race_read_change");
+    require_check("check_race_offset_write");
+    require_check("check_race_apply_load");
+    require_check("egress_model");
+    src_mode = SRC_QUEUE;
+
+    // case 18, then case 19 on the same events
+    race_flag_sweep(RACE_CLEAR_MISSING, -1, meeting[RACE_CLEAR_MISSING]);
+    race_flag_sweep(RACE_CLEAR_OVERRUN, -1, meeting[RACE_CLEAR_OVERRUN]);
+    race_flag_sweep(RACE_IRQ_MISSING, meeting[RACE_CLEAR_MISSING], meeting[RACE_IRQ_MISSING]);
+    race_flag_sweep(RACE_IRQ_OVERRUN, meeting[RACE_CLEAR_OVERRUN], meeting[RACE_IRQ_OVERRUN]);
+    race_flag_sweep(RACE_READ_FLAGS, -1, meeting[RACE_READ_FLAGS]);
+    race_flag_sweep(RACE_READ_IRQ, -1, meeting[RACE_READ_IRQ]);
+    check_flags("after the flag sweeps", "check_race_w1c_event");
+
+    // cases 1 and 5 at the solver's offset write
+    tau = '{0, 17, -33, 60, -5, 50, -70, 25};
+    set_delayed(tau, 8'h00);
+    src_amplitude = 5000;
+    src_noise = 300;
+    src_spacing = 4;
+    src_pause = 1'b1;
+    src_mode = SRC_GEN;
+    wr(REG_IRQ_ENABLE, IRQ_DONE);
+    race_solver_sweep();
+    src_mode = SRC_IDLE;
+    wait_cycles(40);
+  endtask

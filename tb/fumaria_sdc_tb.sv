@@ -1873,6 +1873,7 @@ module fumaria_sdc_tb;
       "reset_core": run_reset_core();
       "reset_bus":  run_reset_bus();
       "reset_both": run_reset_both();
+      "race":       run_race();
       default: fail({"unknown run ", test_name});
     endcase
     finish_run();
