@@ -17,8 +17,8 @@ Fumaria-SDC Ports and Registers. The following table lists the first review's
 findings as R1 to R11 and the second review's as S1 to S6, each with the test
 or run that covers it. A test is a testbench run (``+test=NAME``) with the
 named check in it, and a run is recorded in ``runs/``. The covering tests
-belong to the ten testbench runs, which are run by the bench check of the
-sign-off command, and all ten pass. The fix of S2 changed the architecture.
+belong to the testbench runs, which are run by the bench check of the
+sign-off command, and all of them pass. The fix of S2 changed the architecture.
 The lanes shift out Re and Im, the peak tracker forms the strength
 Re^2 + Im^2, and the change was reviewed in the same way as the plan.
 
@@ -129,3 +129,59 @@ S6   The sign-off configurations judged    medium    Both revisions' sign-off   
      leave the chip 0.1 %.                           the strap crossings.
 ===  ====================================  ========  ==================================  ====================================
 
+2 Later cases
+=============
+
+Later work met the cases in the following table, each with its failing case
+and the test or run that covers it. T1 to T4 are cases of the simultaneous
+requests of Fumaria-SDC Ports and Registers, section 5, that a bench run now
+aims at. Each sweep moves the event one core cycle at a time against a bus
+request held at one bus edge, and checks every point against the table. The
+ports give the cycle on which each request landed, because the request's
+handshake and response cycles stay the same at every point and the outcome
+changes at exactly one point. A probe inside the design is not used, since
+the bench must also run on the netlists.
+
+===  ====================================  ========  ==================================  ====================================
+Id   Failing case                          Severity  Fix or outcome                      Covered by
+===  ====================================  ========  ==================================  ====================================
+T1   Case 1: a bus write of OFFSETk meets  medium    The solver's value is stored and    test=race check_race_offset_write
+     the solver's write of OFFSETk in the            the write is OKAY, at the meeting   (8 estimates, one meeting). The
+     same core cycle.                                point. No change to the design.     ports can't tell a stored solver
+                                                                                         value at the meeting from one more
+                                                                                         bus cycle of latency.
+
+T2   Case 5: APPLY and a solver load       medium    One load, of the shadows present    test=race check_race_apply_load
+     request with AUTO_APPLY come before             at the group's address edge. APPLY  (8 points)
+     the same group.                                 at the group's acceptance or
+                                                     address edge leaves its load to
+                                                     the next group. No change.
+
+T3   Case 18: a W1C of an IRQ_STATUS or    medium    The bit stays set, and an event     test=race check_race_w1c_event
+     STREAM_FLAGS bit in the cycle of the            that meets a clear of its set       (4 sweeps of 16 points, one
+     MISSING or OVERRUN event that sets              STREAM_FLAGS bit does not set       meeting each). The DONE event is
+     it. The table did not say what a                IRQ_STATUS. A clear of a clear bit  not swept, because each point
+     clear of a bit that is already                  changes nothing, which the table    costs an estimate.
+     clear does.                                     now states.
+
+T4   Case 19: a read in the core cycle in  low       The read returns a value that the   test=race check_race_read_change
+     which the register changes.                     register held, one change at a      (2 sweeps of 16 points, 4
+                                                     time. The order is free at the      meetings)
+                                                     ports.
+
+T5   Revision B cut by 20 rows removes     high      21 rows, the fewest that remove     run r04 (floorplan check, 442 pins
+     8.6 % of the free area, so the                  9 %. The die is 1865.28 x 1254.96   equal to A's), run s04 (die-area
+     downlink block south of it is 3.8               um, 2,340,833 um2.                  goal)
+     um short of its room.
+
+T6   At 21 rows the flow routed revision   medium    Clock leaves from buf_2 at a 150    run r04 (55.5 %), run s04
+     B at 56.2 %, above the 56 % of the              ps aim, no setup repair of
+     specification.                                  scan_en at the functional clock.
+
+T7   The timing models written from the    high      Models from maximum and minimum RC  ``make model_check`` in ``make
+     nominal extraction gave egress                  extracted as sign-off extracts,     signoff``; runs s04 and s05
+     clock-to-output 365 ps kinder than              and the 5 % derates put on the
+     the block's sign-off at the slow                clock-to-output and tree arcs.
+     corner, which would hide misses at
+     the chip.
+===  ====================================  ========  ==================================  ====================================

@@ -290,8 +290,11 @@ Case  Requests                                    Outcome
                                                   so a snapshot may hold both values
 18    W1C of a bit in the same cycle as the       the bit stays set (IRQ_STATUS and
       event that sets it                          STREAM_FLAGS), and a MISSING or OVERRUN
-                                                  event that meets a clear of its
-                                                  STREAM_FLAGS bit does not set IRQ_STATUS
+                                                  event that meets a clear of its set
+                                                  STREAM_FLAGS bit does not set IRQ_STATUS;
+                                                  a clear of a bit that is already clear
+                                                  changes nothing, so the event sets
+                                                  IRQ_STATUS as in section 4
 19    read of a register in the cycle it changes  the read returns the value before the
                                                   change, and the order is free relative to
                                                   the bus latency
