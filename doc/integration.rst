@@ -185,7 +185,7 @@ VSS straps 75 um below it, so the straps keep their positions in both
 revisions. The feed points of the check are the crossings of a chip strap
 with a block strap of the same net, and the chip must connect its straps to
 the block's at every such crossing. At 100 um these are 350 VDD and 320 VSS
-points in revision A.
+points in revision A and 325 VDD and 295 VSS points in revision B.
 
 A chip with sparser straps keeps the first VDD strap 25 um below the north
 edge and the first VSS strap half a pitch further south. The feed points of
@@ -206,37 +206,36 @@ limit of the block's sign-off stays 3 %.
 The worst drop of each net at several chip strap pitches is given in the
 following table. Each row is a sign-off IR check (``make ir_pitch``) at the
 workload's power, and its run name is the output folder under
-``build/signoff/``. Revision A was checked on the routed database of run s02.
-Revision B was checked on the routed database of run s03, in its earlier
-outline of 1865.28 x 1258.74 um, and its rows are to be repeated on the
-outline of section 4.
+``build/signoff/``. Revision A was checked on the routed database of run s05
+and revision B on that of run s04.
 
 ===  ==========  ==========  ==========  ========  ========  ============
 Rev  Pitch (um)  VDD points  VSS points  VDD drop  VSS drop  Run
 ===  ==========  ==========  ==========  ========  ========  ============
-A    100         350         320         0.073 %   0.099 %   ir_reva_100
-A    200         175         172         0.086 %   0.101 %   ir_reva_200
-A    400         100         74          0.109 %   0.138 %   ir_reva_400
-A    800         50          49          0.272 %   0.225 %   ir_reva_800
-A    1600        25          25          1.184 %   0.271 %   ir_reva_1600
-A    2400        25          25          1.184 %   0.608 %   ir_reva_2400
-B    100         325         295         0.072 %   0.077 %   ir_revb_100
-B    200         175         148         0.077 %   0.086 %   ir_revb_200
-B    400         100         74          0.122 %   0.112 %   ir_revb_400
-B    800         50          49          0.224 %   0.245 %   ir_revb_800
-B    1600        25          25          1.177 %   0.314 %   ir_revb_1600
-B    2400        25          25          1.177 %   0.747 %   ir_revb_2400
+A    100         350         320         0.082 %   0.072 %   ir_reva_100
+A    200         175         172         0.085 %   0.078 %   ir_reva_200
+A    400         100         74          0.126 %   0.130 %   ir_reva_400
+A    800         50          49          0.290 %   0.225 %   ir_reva_800
+A    1600        25          25          1.184 %   0.276 %   ir_reva_1600
+A    2400        25          25          1.184 %   0.601 %   ir_reva_2400
+B    100         325         295         0.081 %   0.079 %   ir_revb_100
+B    200         175         148         0.091 %   0.088 %   ir_revb_200
+B    400         100         74          0.121 %   0.102 %   ir_revb_400
+B    800         50          49          0.220 %   0.229 %   ir_revb_800
+B    1600        25          25          1.109 %   0.290 %   ir_revb_1600
+B    2400        25          25          1.109 %   0.697 %   ir_revb_2400
 ===  ==========  ==========  ==========  ========  ========  ============
 
 Every pitch up to 2400 um keeps the block within its 2 %. From 1600 um on,
-each block strap has exactly one crossing per net, VDD at its north end. At
-2400 um the VSS crossings move to within about 110 um (A) and 34 um (B) of
-the south edge, so the two nets are fed from opposite ends, and the worst
-rail drops 1.18 %. A pitch above about 2450 um leaves the VSS straps of
-revision B without a crossing, so 2400 um is the coarsest pitch of this
-pattern, and it keeps the block within its share. The drop grows slowly up
-to 800 um and steeply beyond it, because at 1600 um each VDD strap carries
-its current over about 1300 um of TopMetal1 from its one crossing.
+each block strap has exactly one crossing per net, VDD at its north end, and
+the worst rail drops 1.18 % in revision A and 1.11 % in revision B. At 2400
+um the VSS crossings move to within about 110 um (A) and 30 um (B) of the
+south edge, so the two nets are fed from opposite ends. A pitch above about
+2450 um leaves the VSS straps of revision B without a crossing, so 2400 um
+is the coarsest pitch of this pattern, and it keeps the block within its
+share. The drop grows slowly up to 800 um and steeply beyond it, because at
+1600 um each VDD strap carries its current over about 1300 um of TopMetal1
+from its one crossing.
 
 6 Scan
 ======
@@ -316,8 +315,57 @@ View                                                Corner           Use
 
 The block was signed off at the slow and fast corners with 5 % OCV, early and
 late, on cells and nets. The SRAMs' fast views are taken at fast_1p32V_m55C,
-the nearest that the kit provides. The typical view is not signed off, and
-its figures are estimates.
+the nearest that the kit provides. Sign-off times the typical corner as
+well, at nominal RC, but it is not a sign-off corner of the specification.
+
+7.3 Timing models against sign-off
+----------------------------------
+
+The Liberty view of each corner is written from the routed block in a
+session that loads that corner alone, with the parasitics of the corner
+(maximum RC at ``slow``, nominal at ``typ``, minimum RC at ``fast``) and the
+``func`` constraints without their driving cells. The parasitics are
+extracted as sign-off extracts them, with the kit's rules and the
+capacitance scaled by 1.12 for maximum and 0.88 for minimum RC. The model
+writer leaves the 5 % derates out of the clock-to-output and clock tree
+arcs, so these arcs are scaled by 1.05 (late) and 0.95 (early) afterwards.
+The setup and hold arcs carry the derates already. No arc holds clock
+uncertainty, so the chip must apply at least the block's own uncertainty
+(0.26 ns setup, 0.05 ns hold) to both clocks.
+
+``make model_check`` times the routed netlist at each corner with the
+parasitics of the block's sign-off run and reads the same figures off the
+model's arcs, at the slews and loads that sign-off had at the ports. A
+margin is the model's figure less the block's (the block's less the model's
+for the earliest clock-to-output), with the block's clock uncertainty taken
+out, so a negative margin means a kinder model. The check fails below -5
+ps, which covers the models' table interpolation. For inputs the late
+figure is setup and the early one hold, and for outputs they are the latest
+and earliest clock-to-output. The worst margins of each port group, in ps,
+are given in the following table for the databases of runs s04 and s05.
+
+======  ===============  =======  ========  =======  ========
+Corner  Ports            A, late  A, early  B, late  B, early
+======  ===============  =======  ========  =======  ========
+slow    ``ingress_*``    -2       +1        -2       +2
+slow    ``s_axi_*`` in   0        -1        0        -1
+slow    ``egress_*``     +2       -2        +2       -2
+slow    ``s_axi_*`` out  +1       -1        0        0
+slow    ``irq``          +1       0         +1       -1
+typ     ``ingress_*``    -1       +1        -1       +1
+typ     ``s_axi_*`` in   -1       0         -1       -1
+typ     ``egress_*``     +2       -1        +2       -1
+typ     ``s_axi_*`` out  0        0         0        0
+typ     ``irq``          +1       +1        +1       -1
+fast    ``ingress_*``    -1       0         -1       0
+fast    ``s_axi_*`` in   -1       0         -1       0
+fast    ``egress_*``     0        0         +1       0
+fast    ``s_axi_*`` out  0        0         0        0
+fast    ``irq``          0        0         +1       0
+======  ===============  =======  ========  =======  ========
+
+The ``shift`` mode has no timing model. Its constraints are handed off for
+the chip's own timing of the scan paths.
 
 8 Outside the block's sign-off
 ==============================
@@ -329,9 +377,10 @@ to the chip or to other checks.
   are not checked inside.
 * Metal density is not checked at the block level. Fill and density belong to
   the chip.
-* The layout stages extract on the kit's nominal RC rules. Sign-off derives
-  its maximum and minimum RC from the same nominal rules, with the
-  capacitance scaled by 1.12 and 0.88.
+* The kit's RC rules are nominal only. Sign-off, the routed layout stages
+  and the hand-off parasitics take maximum and minimum RC as the nominal
+  extraction with the capacitance scaled by 1.12 and 0.88, and the
+  resistance unchanged.
 * The IR check is static, with ideal supplies at the feed points of
   section 5.2. Dynamic drop and current density are not judged, and the drop
   in the chip's TopMetal2 straps belongs to the chip's 1 %.

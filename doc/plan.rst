@@ -566,35 +566,41 @@ estimate had been about 1,785 x 1,275 um. This outline is frozen with the RTL.
 --------------
 
 Revision B keeps the same netlist and pins. Its outline is revision A's minus
-a full-width strip along the south edge, sized to 9 % of revision A's free
-area of 1,637,266 um2, which is 79.41 um over the core width. Rows are cut in
-whole pairs, so the strip has 20 or 22 rows, which are compared in the
-following table.
+a full-width strip along the south edge. The strip is the room that the
+downlink block south of it needs, so it removes at least 9 % of revision A's
+free area of 1,637,266 um2, which is 147,354 um2 or 79.00 um over the die
+width. The strip is cut in whole rows of 3.78 um, and 21 rows are the fewest
+that reach the share. The rows of the core are laid anew from the new south
+edge and alternate their supply from there, and the Metal5 straps are placed
+from the same edge, so an odd row count needs no other change. The figures are
+given in the following table.
 
-=====================================================  ============  ============
-Figure                                                 20 rows       22 rows
-=====================================================  ============  ============
-strip height                                           75.60 um      83.16 um
-strip area                                             140,289 um2   154,318 um2
-share of revision A's free area                        8.57 %        9.43 %
-utilization at 833,771 um2 of cells                    55.7 %        56.2 %
-=====================================================  ============  ============
+=====================================================  ====================
+Figure                                                 Revision B
+=====================================================  ====================
+strip height, 21 rows                                  79.38 um
+strip area over the die width                          148,066 um2
+share of revision A's free area (over the core width)  9.0 %
+die                                                    1865.28 x 1254.96 um
+die area                                               2,340,833 um2
+free area of the core                                  1,489,962 um2
+=====================================================  ====================
 
-The two lie almost equally near 9 %, and the smaller strip was taken because
-it keeps the utilization under 56 %. Revision B's die is 1865.28 x 1258.74 um
-(2,347,903 um2), and its routed utilization is 55.8 % (run r03).
+The routed utilization of revision B is 55.5 % (run r04), below the 56 %
+that the specification accepts for die cost. Run s03 had cut 20 rows, which
+left the strip 3.8 um short.
 
 West, north and east pins keep their positions measured from the north-west
 corner, so revision B keeps revision A's coordinates with the lower edge
-raised by 75.60 um. The floorplan check of revision B compares every pin with
+raised by 79.38 um. The floorplan check of revision B compares every pin with
 revision A's from that corner. West and east pins stay out of the lowest 110
 um of revision A's edges. The lowest of them is 142.80 um above revision A's
-south edge, 67.20 um above revision B's.
+south edge, 63.42 um above revision B's.
 
-All macros and their halos sit above the 110 um line in revision A. Revision
-B keeps every macro on the 6.9 um macro grid (section 7.4), so the delay block
-is lowered by 69.00 um and the capture banks, which are placed from the north
-edge, by 75.90 um. The rows are placed anew.
+All macros and their halos sit above the 110 um line in revision A, so none
+lies in the strip. Revision B keeps every macro on the 6.9 um macro grid
+(section 7.4), so all ten macros are lowered by 75.90 um, 3.48 um less than
+the strip. The rows are placed anew.
 
 7.4 Floorplan
 -------------
@@ -694,7 +700,12 @@ The core clock enters at the north centre. The router's tree builder builds
 its tree with IHP's fanout limit of 8, clusters of 8 sinks and tree buffers at
 most 300 um apart. At 150 um, the smallest distance that the tree builder
 takes, the tree was 25 levels deep with 3.5 ns of latency (run r02). The bus
-clock has its own small tree from the pin next to it.
+clock has its own small tree from the pin next to it. The trunk is built from
+buf_4 to buf_16, and the leaves, which drive at most 8 clock pins over short
+wires, from buf_2 to buf_8. The tree aims at a slew of 150 ps at the registers
+at the slow corner, which the kit's sign-off limit of 150 ps at the typical
+corner allows. The tree builder's own aim of 84 ps had made half the leaves
+buf_8, and the tree took 33,200 um2 in revision B (run r04).
 
 The clock pins of all ten SRAMs are skewed early, by up to 0.4 ns, and not
 late. At the slow corner each live SRAM input needs its hold time (section 6)
@@ -708,10 +719,17 @@ data, at most 0.5 ns on the enables), whose drivers are the address logic of
 the t+2 stage. A late skew would raise the hold need and shorten the read
 path.
 
-As built, the SRAM clock pins are reached 0.27 ns to 0.38 ns before the mean
-of the registers at the slow corner, and never late (run r02). Run r02, at 24
-lanes, placed 213 hold cells in front of SRAM inputs in revision A and 193 in
-revision B.
+Each SRAM clock pin has a buffer of its own beside the pin, fed from the tap
+of the tree within 600 um whose arrival gives the advance nearest 0.3 ns. A
+tap high in the tree that drives a long wire to one SRAM delays every branch
+below it, the taps of other SRAMs included. The taps are therefore chosen in
+turn, and those that a later choice pushed outside 0 to 0.4 ns are chosen
+again. The chosen taps and buffers are then kept out of the repairs.
+
+As built, the SRAM clock pins are reached 0.19 ns to 0.36 ns before the mean
+of the registers at the slow corner in revision A and 0.24 ns to 0.39 ns in
+revision B, and never late (run r04). The clock stage places 127 hold cells
+in front of SRAM inputs in revision A and 148 in revision B.
 
 7.7 Power grid and IR drop
 --------------------------
