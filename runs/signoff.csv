@@ -18,16 +18,32 @@ fumaria_sdc,wire_length_um,2.76528e+06
 fumaria_sdc_revb,bench_estimate_cycles,49366
 fumaria_sdc_revb,bench_lanes,19
 fumaria_sdc_revb,bench_latency_cycles,5
-fumaria_sdc_revb,cell_area_um2,836897
-fumaria_sdc_revb,core_area_um2,2.32179e+06
-fumaria_sdc_revb,die_area_um2,2.3479e+06
+fumaria_sdc_revb,bench_race_apply_meeting_step,4
+fumaria_sdc_revb,bench_race_apply_points,8
+fumaria_sdc_revb,bench_race_clear_missing_meeting_step,6
+fumaria_sdc_revb,bench_race_clear_missing_points,16
+fumaria_sdc_revb,bench_race_clear_overrun_meeting_step,5
+fumaria_sdc_revb,bench_race_clear_overrun_points,16
+fumaria_sdc_revb,bench_race_irq_missing_meeting_step,6
+fumaria_sdc_revb,bench_race_irq_missing_points,16
+fumaria_sdc_revb,bench_race_irq_overrun_meeting_step,5
+fumaria_sdc_revb,bench_race_irq_overrun_points,16
+fumaria_sdc_revb,bench_race_offset_meeting_step,3
+fumaria_sdc_revb,bench_race_offset_points,8
+fumaria_sdc_revb,bench_race_read_flags_meeting_step,5
+fumaria_sdc_revb,bench_race_read_flags_points,16
+fumaria_sdc_revb,bench_race_read_irq_meeting_step,5
+fumaria_sdc_revb,bench_race_read_irq_points,16
+fumaria_sdc_revb,cell_area_um2,827423
+fumaria_sdc_revb,core_area_um2,2.31478e+06
+fumaria_sdc_revb,die_area_um2,2.34085e+06
 fumaria_sdc_revb,estimate_lane_cycles,937954
 fumaria_sdc_revb,excepted_endpoints,0
 fumaria_sdc_revb,exceptions,4
-fumaria_sdc_revb,hold_slack_ns,0.050165
+fumaria_sdc_revb,hold_slack_ns,0.073417
 fumaria_sdc_revb,period_ns,8.695
-fumaria_sdc_revb,power_mw,43.8198
-fumaria_sdc_revb,setup_slack_ns,0.846854
+fumaria_sdc_revb,power_mw,41.4922
+fumaria_sdc_revb,setup_slack_ns,0.579596
 fumaria_sdc_revb,synth_cells,33721
 fumaria_sdc_revb,timed_endpoints,33692
-fumaria_sdc_revb,wire_length_um,2.64494e+06
+fumaria_sdc_revb,wire_length_um,2.68554e+06
