@@ -109,22 +109,24 @@ proc um {value} {
 proc extract_stage_parasitics {name} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $::rev_dir/$name.spef
-    write_corner_parasitics $name
+    write_corner_parasitics $::rev_dir/$name.spef $::rev_dir/$name
     read_corner_parasitics $name
 }
 
-# The kit's rules are nominal. Its corners are taken as the nominal
-# capacitance scaled by RC_SPREAD, by the unit of the copy, as sign-off
-# takes them.
-proc write_corner_parasitics {name} {
-    set source [open $::rev_dir/$name.spef]
+# The kit calibrates its rules at nominal only. Its uncalibrated minimum
+# and maximum rules put capacitance about 12 % below and above nominal, so
+# the corners take the nominal extraction with its capacitance unit scaled
+# by RC_SPREAD and the resistance kept, as sign-off builds its corners.
+# Writes PREFIX_max.spef and PREFIX_min.spef.
+proc write_corner_parasitics {nominal prefix} {
+    set source [open $nominal]
     set text [read $source]
     close $source
-    foreach {extreme spread} [list max [lindex $::env(RC_SPREAD) 0] min [lindex $::env(RC_SPREAD) 1]] {
+    foreach extreme {max min} spread $::env(RC_SPREAD) {
         if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $spread PF" scaled]} {
-            error "$name.spef has no capacitance unit of 1 PF"
+            error "$nominal has no capacitance unit of 1 PF"
         }
-        set copy [open $::rev_dir/${name}_$extreme.spef w]
+        set copy [open ${prefix}_$extreme.spef w]
         puts -nonewline $copy $scaled
         close $copy
     }

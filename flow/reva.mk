@@ -81,8 +81,8 @@ CHIP_STRAP_OFFSET  = 25.0
 PLACE_DENSITY      = 0.62
 UTILIZATION_TARGET = 51.0
 UTILIZATION_BAND   = 3.0
-# The clock tree, hold and repair cells add about 3 points after detailed
-# placement (48.4 to 51.2 % in revision A, 53.0 to 55.9 % in revision B)
+# The clock tree, hold and repair cells add 2 to 3 points after detailed
+# placement (48.4 to 50.7 % in revision A, 53.3 to 55.5 % in revision B)
 UTILIZATION_GROWTH = 3.0
 SCAN_CHAINS        = 16
 DONT_USE           = sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
@@ -123,15 +123,15 @@ CTS_SETUP_MARGIN   = 0.3
 HOLD_MARGIN        = 0.1
 
 # Routed hold slack below this floor, on the flow's extraction, takes the
-# routed database through an ECO round. Sign-off's fast corner with
-# minimum RC read within 5 ps of the flow's figure.
+# routed database through an ECO round. The flow's fast corner at minimum
+# RC read hold within 20 ps of sign-off's (run r04).
 HOLD_FLOOR         = 0.04
 
 # capacitance of the maximum and minimum RC corners against nominal
 RC_SPREAD          = 1.12 0.88
 
-# Sign-off extracts the slow corner with maximum RC, about 11 % over the
-# flow's nominal rules, so the repairs keep that much of each limit free.
+# The repairs before routing estimate nominal RC, 12 % under sign-off's
+# maximum, so they keep a fifth of each limit free.
 SLEW_MARGIN        = 20
 CAP_MARGIN         = 20
 
