@@ -46,19 +46,19 @@ Figure                                      B, 20 rows    B, 21 rows    A
 die                                         1865.28 x     1865.28 x     1865.28 x
                                             1258.74 um    1254.96 um    1334.34 um
 die area (goal 2,341,600 um2 for B)         2,347,903     2,340,833     2,488,918
-standard-cell area                          836,897 um2   827,423 um2   see s05
+standard-cell area                          836,897 um2   827,423 um2   829,725 um2
 utilization (specification's definition)    55.9 %        55.5 %        50.7 %
-setup slack, func, slow corner              +0.847 ns     +0.580 ns     see s05
-hold slack, func, fast corner               +0.050 ns     +0.073 ns     see s05
-setup slack, shift, slow corner             +26.52 ns     +26.23 ns     see s05
-clock skew (registers)                      0.301 ns      0.292 ns      see s05
-clock slew at the registers                 n/a           96 ps         see s05
-port skew                                   0.155 ns      0.072 ns      see s05
-static drop, worst rail                     0.077 %       0.081 %       see s05
-power, workload                             43.8 mW       41.5 mW       see s05
+setup slack, func, slow corner              +0.847 ns     +0.580 ns     +1.232 ns
+hold slack, func, fast corner               +0.050 ns     +0.073 ns     +0.053 ns
+setup slack, shift, slow corner             +26.52 ns     +26.23 ns     +26.54 ns
+clock skew (registers)                      0.301 ns      0.292 ns      0.321 ns
+clock slew at the registers                 n/a           96 ps         96 ps
+port skew                                   0.155 ns      0.072 ns      0.061 ns
+static drop, worst rail                     0.077 %       0.081 %       0.082 %
+power, workload                             43.8 mW       41.5 mW       42.5 mW
 hold cells at SRAM inputs                   125           148           127
-wire length                                 2.645 m       2.686 m       see s05
-DRC markers, LVS                            0, clean      0, clean      see s05
+wire length                                 2.645 m       2.686 m       2.752 m
+DRC markers, LVS                            0, clean      0, clean      0, clean
 ==========================================  ============  ============  ============
 
 The worst setup path runs from the bypass select of delay line 2 into the

@@ -2,19 +2,35 @@ name,figure,value
 fumaria_sdc,bench_estimate_cycles,49366
 fumaria_sdc,bench_lanes,19
 fumaria_sdc,bench_latency_cycles,5
-fumaria_sdc,cell_area_um2,838975
+fumaria_sdc,bench_race_apply_meeting_step,4
+fumaria_sdc,bench_race_apply_points,8
+fumaria_sdc,bench_race_clear_missing_meeting_step,6
+fumaria_sdc,bench_race_clear_missing_points,16
+fumaria_sdc,bench_race_clear_overrun_meeting_step,5
+fumaria_sdc,bench_race_clear_overrun_points,16
+fumaria_sdc,bench_race_irq_missing_meeting_step,6
+fumaria_sdc,bench_race_irq_missing_points,16
+fumaria_sdc,bench_race_irq_overrun_meeting_step,5
+fumaria_sdc,bench_race_irq_overrun_points,16
+fumaria_sdc,bench_race_offset_meeting_step,3
+fumaria_sdc,bench_race_offset_points,8
+fumaria_sdc,bench_race_read_flags_meeting_step,5
+fumaria_sdc,bench_race_read_flags_points,16
+fumaria_sdc,bench_race_read_irq_meeting_step,5
+fumaria_sdc,bench_race_read_irq_points,16
+fumaria_sdc,cell_area_um2,829725
 fumaria_sdc,core_area_um2,2.46208e+06
 fumaria_sdc,die_area_um2,2.48892e+06
 fumaria_sdc,estimate_lane_cycles,937954
 fumaria_sdc,excepted_endpoints,0
 fumaria_sdc,exceptions,4
-fumaria_sdc,hold_slack_ns,0.048191
+fumaria_sdc,hold_slack_ns,0.05317
 fumaria_sdc,period_ns,8.695
-fumaria_sdc,power_mw,43.2853
-fumaria_sdc,setup_slack_ns,1.1126
+fumaria_sdc,power_mw,42.505
+fumaria_sdc,setup_slack_ns,1.23213
 fumaria_sdc,synth_cells,33721
 fumaria_sdc,timed_endpoints,33692
-fumaria_sdc,wire_length_um,2.76528e+06
+fumaria_sdc,wire_length_um,2.75188e+06
 fumaria_sdc_revb,bench_estimate_cycles,49366
 fumaria_sdc_revb,bench_lanes,19
 fumaria_sdc_revb,bench_latency_cycles,5
