@@ -33,9 +33,19 @@ s02    19     A    sign-off     +1.113     0      +0.048     0         0      83
 s03    19     B    sign-off     +0.847     0      +0.050     0         0      836,897 (55.9 %)
 c01    19     A    sign-off     +1.113     0      +0.048     0         0      838,975 (51.2 %)
 c01    19     B    sign-off     +0.847     0      +0.050     0         0      836,897 (55.9 %)
+r04    19     B    routed       n/a        0      n/a        0         0      838,033 (56.2 %)
+r04    19     A    try          +0.077     0      +0.030     0         0      829,985 (50.7 %)
+r04    19     A    try          +1.232     0      +0.053     0         0      829,725 (50.7 %)
+r04    19     B    try          +0.580     0      +0.073     0         0      827,423 (55.5 %)
+s04    19     B    sign-off     +0.580     0      +0.073     0         0      827,423 (55.5 %)
+s05    19     A    sign-off     +1.232     0      +0.053     0         0      829,725 (50.7 %)
 =====  =====  ===  ===========  =========  =====  =========  ========  =====  ======================
 
 The first row of r01 is the placement before its fix, the second after it.
+The rows of r04 are revision B at 21 rows before the area recovery, and
+tries whose slack, clock and electrical checks were run by the sign-off
+command after it, the first with buf_2 in the clock trunk. Runs from r04 on
+are at 21 rows in revision B.
 The overflow of r01 comes from a trial global route outside the flow. The
 routed runs r02 and r03 were judged at global route before detailed routing
 started, with no overflow and timing met.
@@ -50,7 +60,16 @@ started, with no overflow and timing met.
 - s02_reva_signoff.rst, whole sign-off of revision A (passed)
 - s03_revb_signoff.rst, whole sign-off of revision B and how it closed
 - c01_clean_signoff.rst, ``make signoff`` from a clean checkout
+- r04_revb_strip_area.rst, revision B at 21 rows and the area recovery
+- s04_revb_signoff.rst, whole sign-off of revision B at 21 rows and how it
+  closed (passed)
+- s05_reva_signoff.rst, whole sign-off of revision A after the area
+  recovery (passed)
 
-The layout pictures are reva_routed.png and revb_routed.png, and short
-excerpts of the sign-off reports are in excerpts/. ``signoff.csv`` holds the
-figures that the sign-off command's record check compares against.
+The pictures of each revision are drawn from the databases of run r04 by
+``make run_pictures`` and ``make routed_picture``: the floorplan at detailed
+placement (reva_floorplan.png, revb_floorplan.png), the global router's
+usage per gcell (reva_congestion.png, revb_congestion.png) and the routed
+layout (reva_routed.png, revb_routed.png). Short excerpts of the sign-off
+reports are in excerpts/. ``signoff.csv`` holds the figures that the
+sign-off command's record check compares against.
