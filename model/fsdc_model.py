@@ -586,6 +586,96 @@ def lane_array(q, ref, lanes, preload_both_chains=True):
 
 
 # ----------------------------------------------------------------------
+# Estimate timing
+# ----------------------------------------------------------------------
+
+FIRST_PASS_CYCLES = 13
+RUN_CYCLES = 513
+FILL_FROM = 509
+START_AFTER_READ = 4
+LAST_PASS_CYCLES = 525
+SOLVER_CYCLES = 90
+DISCARD_CYCLES = 2
+
+
+def pass_chains(lanes, ref):
+    """(stream, lag of lane 0) of chain A, and of chain B in a spanning pass."""
+    chains = []
+    for pass_jobs in passes(lanes, ref):
+        first_stream, first_lag = pass_jobs[0]
+        chain = [(first_stream, first_lag)]
+        for lane, (stream, lag) in enumerate(pass_jobs):
+            if stream != first_stream:
+                chain.append((stream, lag - lane))
+                break
+        chains.append(chain)
+    return chains
+
+
+def chain_words(lanes, stream, lag):
+    """Capture words that hold samples lag .. lag + lanes - 1 of a stream."""
+    return ((lag + stream) % 8 + lanes - 1) // 8 + 1
+
+
+def last_word_distance(phase):
+    """Cycles between the last two word changes of a queue in a pass."""
+    return phase if phase else 8
+
+
+def pass_gap(lanes, ref, previous, current):
+    """Cycles from the start of one pass to the start of the next.
+
+    Each queue that both passes use asks for the next pass's two words,
+    the first once its second-to-last word of this pass is used up and
+    the second after the last count. The chain preload words of the next
+    pass take the cycles that no queue asks for, from count 508 on. One
+    read is issued a cycle, the reference first and the preload last.
+    """
+    distances = [last_word_distance(ref)]
+    for chain in range(min(len(previous), len(current))):
+        stream, lag = previous[chain]
+        distances.append(last_word_distance((lag + lanes - 1 + stream) % 8))
+    fills = sum(chain_words(lanes, stream, lag) for stream, lag in current)
+    issued = [0] * len(distances)
+    last_read = 0
+    cycle = FILL_FROM - 8
+    while fills or min(issued) < 2:
+        asking = [q for q, distance in enumerate(distances)
+                  if (issued[q] == 0 and cycle >= RUN_CYCLES - distance)
+                  or (issued[q] == 1 and cycle >= RUN_CYCLES)]
+        if asking:
+            issued[asking[0]] += 1
+            last_read = cycle
+        elif fills and cycle >= FILL_FROM:
+            fills -= 1
+            last_read = cycle
+        cycle += 1
+    return max(RUN_CYCLES, last_read + START_AFTER_READ)
+
+
+def correlation_cycles(lanes, ref):
+    """Cycles from the start of the correlation to its hand-off to the solver."""
+    chains = pass_chains(lanes, ref)
+    stream, lag = chains[0][0]
+    total = FIRST_PASS_CYCLES + chain_words(lanes, stream, lag)
+    for previous, current in zip(chains, chains[1:]):
+        total += pass_gap(lanes, ref, previous, current)
+    last_jobs = len(jobs(ref)) - (len(chains) - 1) * lanes
+    return total + LAST_PASS_CYCLES + 2 * last_jobs
+
+
+def solver_cycles(discarded=False):
+    return DISCARD_CYCLES if discarded else SOLVER_CYCLES
+
+
+def estimate_cycles(lanes, ref, discarded=False, wait=0):
+    """EST_CYCLES of an estimate whose correlation starts `wait` cycles
+    after the estimate's start (0 in continuous mode with the other bank
+    full)."""
+    return wait + correlation_cycles(lanes, ref) + solver_cycles(discarded)
+
+
+# ----------------------------------------------------------------------
 # Offset solver
 # ----------------------------------------------------------------------
 

@@ -121,6 +121,36 @@ def test_peak_tie_goes_to_lower_lag():
     assert model.pick_peak(np.zeros(model.LAG_COUNT)) == 0
 
 
+# Periods in continuous mode at 19 lanes, as the testbench reads them
+# from EST_CYCLES for REF_SEL 0, 3, 5 and 7.
+@pytest.mark.parametrize("ref, cycles", [(0, 49365), (3, 49439), (5, 49377), (7, 49365)])
+def test_estimate_cycles_at_19_lanes(ref, cycles):
+    assert model.estimate_cycles(19, ref) == cycles
+
+
+def test_estimate_cycles_parts():
+    assert model.solver_cycles() == 90 and model.solver_cycles(discarded=True) == 2
+    assert model.estimate_cycles(19, 0, discarded=True) == 49277
+    assert model.estimate_cycles(19, 3, wait=1925) == 1925 + 49439
+
+    # the first pass of REF_SEL 0 preloads samples -128..-110 of stream 1
+    # from three words, and the last of 95 passes holds 13 jobs
+    chains = model.pass_chains(19, 0)
+    assert len(chains) == 95 and chains[0] == [(1, -128)]
+    assert model.chain_words(19, 1, -128) == 3
+    assert chains[13] == [(1, 119), (2, -138)]
+    gaps = [model.pass_gap(19, 0, a, b) for a, b in zip(chains, chains[1:])]
+    assert min(gaps) == 518 and max(gaps) == 521
+    assert sorted(set(gaps[p - 1] for p in model.spanning_passes(19, 0))) == [520, 521]
+    assert model.correlation_cycles(19, 0) == 13 + 3 + sum(gaps) + 525 + 2 * 13
+
+
+def test_estimate_cycles_within_limit():
+    for lanes in range(16, 33):
+        for ref in range(STREAMS):
+            assert model.estimate_cycles(lanes, ref) * lanes <= 1_008_000
+
+
 @pytest.fixture(scope="module")
 def corr_a_snapshot():
     groups = gen_cases.build_groups(gen_cases.CORR_A)
