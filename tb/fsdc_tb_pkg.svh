@@ -135,6 +135,103 @@ package fsdc_tb_pkg;
   endfunction
 
   // ----------------------------------------------------------------------
+  // Estimate length
+  // ----------------------------------------------------------------------
+
+  localparam int LAG_COUNT      = 2 * MAX_LAG + 1;
+  localparam int JOBS           = 7 * LAG_COUNT;
+  localparam int SOLVER_CYCLES  = 90;
+  localparam int DISCARD_CYCLES = 2;
+
+  // lane 0 of chain A, and of chain B when the pass spans two remotes
+  function automatic void pass_chains(input int lanes, input int ref_stream, input int pass_index,
+                                      output int chains, output int stream [2], output int lag [2]);
+    int job;
+    int remote;
+    int index;
+    job = pass_index * lanes;
+    remote = job / LAG_COUNT;
+    index = job % LAG_COUNT;
+    stream[0] = remote + ((remote >= ref_stream) ? 1 : 0);
+    lag[0] = index - MAX_LAG;
+    chains = 1;
+    stream[1] = 0;
+    lag[1] = 0;
+    if (LAG_COUNT - index < lanes && remote < 6) begin
+      chains = 2;
+      stream[1] = remote + 1 + ((remote + 1 >= ref_stream) ? 1 : 0);
+      lag[1] = -MAX_LAG - (LAG_COUNT - index);
+    end
+  endfunction
+
+  // capture words that hold samples lag .. lag + lanes - 1 of a stream
+  function automatic int chain_words(input int lanes, input int stream, input int lag);
+    return (((lag + stream) & 7) + lanes - 1) / 8 + 1;
+  endfunction
+
+  function automatic int last_word_distance(input int phase);
+    return (phase == 0) ? 8 : phase;
+  endfunction
+
+  // Start of a pass to the start of the next. Each queue asks for two
+  // words of the next pass, the chain preload takes the cycles that no
+  // queue asks for from count 508 on, and one read issues a cycle.
+  function automatic int pass_gap(input int lanes, input int ref_stream, input int pass_index);
+    int previous_chains;
+    int previous_stream [2];
+    int previous_lag [2];
+    int current_chains;
+    int current_stream [2];
+    int current_lag [2];
+    int queues;
+    int distance [3];
+    int issued [3];
+    int fills;
+    int last_read;
+    int cycle;
+    int asking;
+    pass_chains(lanes, ref_stream, pass_index - 1, previous_chains, previous_stream, previous_lag);
+    pass_chains(lanes, ref_stream, pass_index, current_chains, current_stream, current_lag);
+    queues = (previous_chains < current_chains) ? previous_chains + 1 : current_chains + 1;
+    distance[0] = last_word_distance(ref_stream);
+    for (int c = 0; c < 2; c++)
+      distance[c + 1] = last_word_distance((previous_lag[c] + lanes - 1 + previous_stream[c]) & 7);
+    fills = 0;
+    for (int c = 0; c < current_chains; c++) fills += chain_words(lanes, current_stream[c], current_lag[c]);
+    for (int q = 0; q < 3; q++) issued[q] = (q < queues) ? 0 : 2;
+    last_read = 0;
+    cycle = 501;
+    while (fills > 0 || issued[0] < 2 || issued[1] < 2 || issued[2] < 2) begin
+      asking = -1;
+      for (int q = queues - 1; q >= 0; q--)
+        if ((issued[q] == 0 && cycle >= 513 - distance[q]) || (issued[q] == 1 && cycle >= 513)) asking = q;
+      if (asking >= 0) begin
+        issued[asking]++;
+        last_read = cycle;
+      end else if (fills > 0 && cycle >= 509) begin
+        fills--;
+        last_read = cycle;
+      end
+      cycle++;
+    end
+    return (last_read + 4 > 513) ? last_read + 4 : 513;
+  endfunction
+
+  // correlation start to its hand-off to the solver
+  function automatic longint correlation_cycles(input int lanes, input int ref_stream);
+    int     passes;
+    int     chains;
+    int     stream [2];
+    int     lag [2];
+    longint total;
+    passes = (JOBS + lanes - 1) / lanes;
+    pass_chains(lanes, ref_stream, 0, chains, stream, lag);
+    total = 13 + chain_words(lanes, stream[0], lag[0]);
+    for (int p = 1; p < passes; p++) total += pass_gap(lanes, ref_stream, p);
+    return total + 525 + 2 * (JOBS - (passes - 1) * lanes);
+  endfunction
+
+  // ----------------------------------------------------------------------
   // Pseudo-random numbers
   // ----------------------------------------------------------------------
 

@@ -89,6 +89,45 @@
   end
 
   // ----------------------------------------------------------------------
+  // Estimate length
+  // ----------------------------------------------------------------------
+
+  // core cycle at which each accepted group was sampled, by group number
+  longint group_cycle [65536];
+
+  always @(grp_next) if (grp_next > 0) group_cycle[int'((grp_next - 1) & 65535)] = cyc;
+
+  // A correlation starts 11 cycles after the last group of its snapshot
+  // is sampled, or at the previous DONE if that snapshot is already stored.
+  function automatic longint correlation_start(input longint snap_first, input longint previous_done);
+    longint stored;
+    stored = group_cycle[int'((snap_first + SNAPSHOT - 1) & 65535)] + 11;
+    return (stored > previous_done) ? stored : previous_done;
+  endfunction
+
+  // The DONE edge follows from the specification's estimate length. The
+  // monitor then first samples irq high at the first bus edge that is at
+  // least four core cycles later. EST_CYCLES counts from a cycle between
+  // count_low and count_high, both equal to the previous DONE edge in
+  // continuous mode.
+  function automatic longint check_estimate_length(input string tag, input longint begin_cycle, input int ref_stream,
+                                                   input bit discarded, input longint done_rise,
+                                                   input logic [31:0] est_cycles, input longint count_low,
+                                                   input longint count_high);
+    longint done_edge;
+    longint expected_rise;
+    done_edge = begin_cycle + correlation_cycles(lanes, ref_stream) + (discarded ? DISCARD_CYCLES : SOLVER_CYCLES);
+    expected_rise = done_edge + 4 + ((done_edge + 4) % 2);
+    check("estimate_length", done_rise == expected_rise,
+          $sformatf("%s: irq rose at cycle %0d, expected %0d for DONE at cycle %0d (REF_SEL %0d, correlation from %0d)",
+                    tag, done_rise, expected_rise, done_edge, ref_stream, begin_cycle));
+    check("estimate_length", longint'(est_cycles) >= done_edge - count_high && longint'(est_cycles) <= done_edge - count_low,
+          $sformatf("%s: EST_CYCLES %0d, expected %0d..%0d", tag, est_cycles, done_edge - count_high,
+                    done_edge - count_low));
+    return done_edge;
+  endfunction
+
+  // ----------------------------------------------------------------------
   // Run: workload
   // ----------------------------------------------------------------------
 
@@ -99,6 +138,8 @@
     longint         done_first;
     longint         done_second;
     longint         done_third;
+    longint         edge_first;
+    longint         edge_second;
     longint         start_group;
     longint         start_low;
     longint         start_high;
@@ -114,6 +155,7 @@
     require_check("workload_lags");
     require_check("workload_offsets");
     require_check("estimate_cycle_budget");
+    require_check("estimate_length");
 
     // eight delayed copies at 30.72 Msps
     tau = '{0, 17, -33, 60, -5, 50, -70, 25};
@@ -140,10 +182,16 @@
 
     wait_done(estimate_budget() + 8000, done_first);
     finish_estimate(done_first, -1, 0, 10, 1'b0, done_first - start_high - 8, done_first - start_low, first);
+    edge_first = check_estimate_length("first estimate", correlation_start(first.snap_start, -1), 0, 1'b0,
+                                       done_first, first.est_cycles, start_low + 1, start_high);
     wait_done(estimate_budget() + 8000, done_second);
     finish_estimate(done_second, -1, 0, 10, 1'b0, done_second - done_first - 3, done_second - done_first + 3, second);
+    edge_second = check_estimate_length("second estimate", edge_first, 0, 1'b0, done_second, second.est_cycles,
+                                        edge_first, edge_first);
     wait_done(estimate_budget() + 8000, done_third);
     finish_estimate(done_third, -1, 0, 10, 1'b0, done_third - done_second - 3, done_third - done_second + 3, third);
+    void'(check_estimate_length("third estimate", edge_second, 0, 1'b0, done_third, third.est_cycles,
+                                edge_second, edge_second));
 
     for (int k = 1; k < STREAMS; k++) begin
       check("workload_lags", first.peak[k][16] && $signed(first.peak[k][8:0]) == tau[k],
@@ -371,6 +419,8 @@
     wait_done(estimate_budget() + 8000, done);
     finish_estimate(done, first_group, int'(words[0][2:0]), int'(words[1][3:0]), 1'b0,
                     done - start_high - 8, done - start_low, regs);
+    void'(check_estimate_length(name, correlation_start(first_group, -1), int'(words[0][2:0]), 1'b0, done,
+                                regs.est_cycles, start_low + 1, start_high));
     src_mode = SRC_IDLE;
     check("estimate_registers", regs.status[1] == 1'b1,
           $sformatf("%s: STATUS %08h, the first estimate after reset uses bank 1", name, regs.status));
@@ -411,6 +461,7 @@
     require_check("check_narrowband_peak");
     require_check("bench_model_vs_vectors");
     require_check("estimate_registers");
+    require_check("estimate_length");
     foreach (names[i]) begin
       if (i > 0) begin
         core_reset_pulse(20);
@@ -556,6 +607,7 @@
   task automatic run_estimate();
     estimate_regs_t regs [4];
     longint         done [4];
+    longint         done_edge [3];
     longint         first_group;
     longint         fresh_group;
     longint         group_at_done;
@@ -578,6 +630,7 @@
     require_check("continuous_set_late");
     require_check("fit_reference_alone");
     require_check("estimate_registers");
+    require_check("estimate_length");
 
     tau_first = '{0, 30, -50, 7, -100, 90, 0, -12};
     set_delayed(tau_first, 8'h00);
@@ -605,6 +658,8 @@
     wait_done(estimate_budget() + 8000, done[0]);
     group_at_done = grp_next;
     finish_estimate(done[0], first_group, 0, 10, 1'b0, done[0] - start_high - 8, done[0] - start_low, regs[0]);
+    done_edge[0] = check_estimate_length("single START", correlation_start(first_group, -1), 0, 1'b0, done[0],
+                                         regs[0].est_cycles, start_low + 1, start_high);
     correlation_cycles = longint'(regs[0].est_cycles) - (capture_end - start_low);
 
     // the next snapshot is captured from that DONE on; STREAM_ENABLE changes
@@ -613,6 +668,8 @@
     wr(REG_STREAM_ENABLE, 32'hDF);
     wait_done(estimate_budget() + 8000, done[1]);
     finish_estimate(done[1], -1, 0, 10, 1'b0, done[1] - done[0] - 3, done[1] - done[0] + 3, regs[1]);
+    done_edge[1] = check_estimate_length("continuous, captured from DONE", correlation_start(regs[1].snap_start, done_edge[0]),
+                                         0, 1'b0, done[1], regs[1].est_cycles, done_edge[0], done_edge[0]);
     check("continuous_set_late", regs[1].snap_start >= group_at_done - 4 && regs[1].snap_start <= group_at_done + 2,
           $sformatf("snapshot of the estimate after CONTINUOUS was set starts at group %0d, DONE came at group %0d",
                     regs[1].snap_start, group_at_done));
@@ -650,6 +707,9 @@
     wait_done(estimate_budget() + 8000, done[2], rises);
     src_pause = 1'b0;
     finish_estimate(done[2], -1, 0, 10, 1'b1, done[2] - done[1] - 3, done[2] - done[1] + 3, regs[2]);
+    // its snapshot was stored while the second estimate correlated
+    done_edge[2] = check_estimate_length("continuous, discarded", done_edge[1], 0, 1'b1, done[2], regs[2].est_cycles,
+                                         done_edge[1], done_edge[1]);
     check("check_refsel_midestimate", regs[2].status[3] && regs[2].fit == regs[1].fit && regs[2].align == regs[1].align
           && regs[2].offset == regs[1].offset && regs[2].snap_group == regs[1].snap_group,
           $sformatf("discarded estimate: STATUS %08h FIT %08h ALIGN %08h SNAP_GROUP %0d", regs[2].status, regs[2].fit,
@@ -681,6 +741,8 @@
     wr(REG_CTRL, CTRL_START);
     wait_done(estimate_budget() + 8000, done[3]);
     finish_estimate(done[3], fresh_group, 3, 14, 1'b0, done[3] - start_high - 8, done[3] - start_low, regs[3]);
+    void'(check_estimate_length("single START at REF_SEL 3", correlation_start(fresh_group, -1), 3, 1'b0, done[3],
+                                regs[3].est_cycles, start_low + 1, start_high));
     check("check_start_fresh_snapshot", regs[3].snap_start == fresh_group,
           $sformatf("SNAP_GROUP %0d, first group after START %0d", regs[3].snap_group, fresh_group));
     for (int k = 0; k < STREAMS; k++) begin
