@@ -182,7 +182,11 @@ It is the accepted-group count since reset (16 bits, wrapping, the first
 accepted group being 0) of the snapshot's first group. EST_CYCLES is written
 at every DONE, discarded estimates included. It counts core cycles from the
 start of the estimate to its DONE, the start being the START write, or the
-previous DONE in continuous mode.
+previous DONE in continuous mode. After a START the count begins in the
+cycle after the one that performs the write, and in continuous mode it is
+the number of cycles between the two edges that set DONE. The length of an
+estimate is exact and is given in Fumaria-SDC Design Specification, section
+4.7.
 
 3.3 Flags
 ---------
@@ -219,7 +223,9 @@ unchanged.
 ``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)``, registered in the bus domain. It
 is a level, and it stays high until software clears every enabled status bit
 that is set. A write to IRQ_STATUS or IRQ_ENABLE is reflected on ``irq`` no
-later than one bus cycle after the write's BVALID rises. ``irq`` is low
+later than one bus cycle after the write's BVALID rises. After an event
+sets an enabled bit, ``irq`` rises at the first bus edge that comes two or
+more core cycles after the edge that sets it. ``irq`` is low
 during a bus reset, and it falls within three bus cycles after ``rst_n`` is
 sampled low.
 
@@ -282,7 +288,7 @@ Case  Requests                                    Outcome
                                                   group, and MISSING events take it from the
                                                   next group to reach the ingress register
 15    STREAM_ENABLE, SPREAD_FRACTION,             the solver uses the values present when it
-      MAX_OFFSET or PEAK_MIN changed during an    runs, and a change during its run (under 300
+      MAX_OFFSET or PEAK_MIN changed during an    runs, and a change during its run (the 90
       estimate                                    cycles after the correlation) is free
 16    SUM_SHIFT changed while streaming           takes effect from the next group to reach the
                                                   t+5 stage, never inside a group

@@ -398,34 +398,125 @@ which is four standard errors of 512 samples.
 4.7 Estimate duration
 ---------------------
 
-A pass takes 512 cycles plus the chain fill and a pipeline of at most 8
-cycles. After the last pass the results shift out and are squared in at most
-``LANES + 8`` cycles, and the solver adds under 300 cycles. The following
-table gives the calculated upper bound for the period between two estimates
-in continuous mode, which must keep the product of estimate cycles and
-``LANES`` at or below 1,008,000 (42,000 cycles at 24 lanes).
+An estimate waits for its snapshot, correlates it in ``C`` cycles and
+solves in ``S`` cycles. Each of these is fixed by ``LANES``, the latched
+reference and the times at which the groups arrive, so EST_CYCLES has one
+exact value for every estimate.
 
-=====  ======  ========  ==============  =========  ========  =======
-LANES  Passes  Pass      Spanning reads  Last       Estimate  Product
-               (cycles)                  shift-out
-=====  ======  ========  ==============  =========  ========  =======
-16     113     524       18              24         59,554    952,864
-19     95      525       24              27         50,226    954,294
-24     75      525       24              32         39,731    953,544
-32     57      526       30              40         30,352    971,264
-=====  ======  ========  ==============  =========  ========  =======
+In continuous mode the next snapshot is normally stored long before the
+current estimate ends, because a capture at 30.72 Msps takes about 1,915
+cycles. The next correlation then starts at the edge that sets DONE, and
+EST_CYCLES is ``C + S``. After a START, or when the other bank is still
+filling at DONE, the correlation starts 11 cycles after the edge that samples
+the snapshot's last group, and EST_CYCLES adds the cycles from the start of
+the count (Fumaria-SDC Ports and Registers, section 3.2) to the start of the
+correlation. DONE is set ``C + S`` cycles after the correlation starts.
 
-The testbench prints ``FIGURE estimate_cycles N`` for that period,
-``FIGURE lanes N`` from the ID register and ``FIGURE latency_cycles N`` for
-the combining path. At 19 lanes an estimate has 95 passes, and the testbench
-measures 49,366 core cycles between two estimates in continuous mode (run
-r03). The product is 937,954 lane-cycles against the limit of 1,008,000.
+``S`` is 90 cycles (section 5). It is 2 cycles for an estimate that a
+REF_SEL change discarded before its correlation ended, because the solver
+then goes straight to its commit step. A change that lands while the solver
+runs also discards the estimate, but ``S`` stays 90.
+
+The correlation length follows from the passes, as the following formula
+shows.
+
+::
+
+   C  = F + 518 (P - 1) + E + 525 + 2 J
+   P  = ceil(1799 / LANES)              passes
+   J  = 1799 - (P - 1) LANES            jobs of the last pass
+   F  = 13 + w                          start of the first pass
+   w  = floor(((L0 + k) mod 8 + LANES - 1) / 8) + 1
+
+``w`` is the number of capture words that hold a chain's preload, for
+stream ``k`` with lane 0 at lag ``L0``. The first pass has one chain, the
+first remote at lag -128, so ``F`` is 16 at 19 lanes for every REF_SEL. The
+last pass makes its 512 counts, and its ``2 J`` result words then shift out
+to the peak tracker, which gives ``525 + 2 J``. ``E`` is the sum over the
+later passes of the cycles by which a pass starts later than 518 cycles
+after the pass before.
+
+A pass starts 4 cycles after the last read that it needs is issued, and no
+earlier than 513 cycles after the previous pass started, when that pass has
+made its counts. Each queue that both passes read needs two words of the
+new pass, and the chain preload needs ``w`` words for each chain of the new
+pass. One read is issued a cycle, the reference queue first, then chain A,
+chain B and the preload. The reads fall due at the cycles in the following
+table, counted from the start of the previous pass.
+
+===================================  =========================================
+Read                                 Due from cycle
+===================================  =========================================
+queue's first word                   ``513 - d``
+queue's second word                  513, one cycle after the first at least
+chain preload words                  509, in cycles in which no queue read is
+                                     due
+===================================  =========================================
+
+``d`` is the distance in counts between the last two word changes of a
+queue in the previous pass. It is ``phi``, or 8 when ``phi`` is 0, where
+``phi`` is the byte position of the sample that the queue delivers at count
+0 (section 4.2). For the reference queue ``phi`` is REF_SEL, and for chain A
+it is ``(L0 + LANES - 1 + k) mod 8`` with the lag and stream of the previous
+pass's chain A. Chain B of a spanning pass is read
+while the pass before runs, because two spanning passes never follow each
+other (a remote has 257 jobs, more than ``2 x 32``). When no reads meet, the
+second word of chain A is issued at cycle 514, after that of the reference,
+and the pass starts at 518.
+
+At 19 lanes the passes and lengths for each REF_SEL are given in the
+following table.
+
+=======  =====================  ====  ======  ==========  =========
+REF_SEL  Passes later than 518  E     C       EST_CYCLES  Discarded
+                                              continuous
+=======  =====================  ====  ======  ==========  =========
+0        6                      16    49,275  49,365      49,277
+1        72                     89    49,348  49,438      49,350
+2        72                     89    49,348  49,438      49,350
+3        73                     90    49,349  49,439      49,351
+4        73                     91    49,350  49,440      49,352
+5        18                     28    49,287  49,377      49,289
+6        6                      16    49,275  49,365      49,277
+7        6                      16    49,275  49,365      49,277
+=======  =====================  ====  ======  ==========  =========
+
+The period in continuous mode must keep the product of estimate cycles and
+``LANES`` at or below 1,008,000 (42,000 cycles at 24 lanes). The following
+table gives the period over all REF_SEL values at four lane counts. Over the
+whole range of 16 to 32 lanes the largest product is 955,792, at 31 lanes.
+
+=====  ======  ==  ==================  =======================
+LANES  Passes  J   EST_CYCLES          Product, longest period
+                   continuous
+=====  ======  ==  ==================  =======================
+16     113     7   58,660 to 58,677    938,832
+19     95      13  49,365 to 49,440    939,360
+24     75      23  39,021 to 39,097    938,328
+32     57      7   29,678 to 29,788    953,216
+=====  ======  ==  ==================  =======================
+
+The testbench computes ``C`` and ``S`` by these rules. In its workload, corr
+and estimate runs it checks the core cycle at which ``irq`` rises for every
+DONE and the EST_CYCLES of every estimate, exactly in continuous mode and
+within the latency of the START write otherwise. These estimates cover
+REF_SEL 0, 3, 5 and 7, single START and continuous mode and a discarded
+estimate. The reference model gives the same lengths
+(``estimate_cycles``).
+
+The testbench prints ``FIGURE estimate_cycles N`` for the period between two
+DONE interrupts in continuous mode, ``FIGURE lanes N`` from the ID register
+and ``FIGURE latency_cycles N`` for the combining path. Because ``irq`` rises
+only at bus edges, the interrupts of an odd period lie one cycle more or less
+apart than EST_CYCLES. At 19 lanes and REF_SEL 0 they were 49,366 cycles
+apart (run r03), against the 49,365 of EST_CYCLES, and the product is
+937,954 lane-cycles against the limit of 1,008,000.
 
 5 Offset solver
 ===============
 
 The solver runs on ``corr_done`` of an estimate that is not discarded, in
-under 300 cycles, with the following rules. ``W = (SPREAD_FRACTION * 144) >> 8``
+90 cycles, with the following rules. ``W = (SPREAD_FRACTION * 144) >> 8``
 is the window width in samples, 144 samples being the normal cyclic prefix at
 30.72 Msps.
 
