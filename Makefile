@@ -225,3 +225,12 @@ check_scan: $(SCAN_NETLIST)
 check_xprop:
 	python3 scripts/check_xprop.py --simulator '$(SIM_CELLS_RUN)' --out $(BUILD_DIR)/xprop \
 	    $(if $(XPROP_NETLIST),--netlist $(XPROP_NETLIST)) $(if $(XPROP_BREAK),--break $(XPROP_BREAK))
+
+# stream queue invariants behind the two lag engine mutants that reach no port
+LAG_QUEUES_BREAK ?=
+
+.PHONY: check_lag_queues
+
+check_lag_queues:
+	python3 tests/lag_queues/check_lag_queues.py --simulator '$(SIM_RUN)' --out $(BUILD_DIR)/lag_queues \
+	    $(if $(LAG_QUEUES_BREAK),--break $(LAG_QUEUES_BREAK))
