@@ -26,5 +26,6 @@ step early_revb    make early REV=revb
 # own checks on the placed netlist and the RTL
 step scan_shift    make check_scan REV=reva
 step unknowns      make check_xprop
+step lag_queues    make check_lag_queues
 
 summary ci

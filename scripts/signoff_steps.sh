@@ -30,5 +30,6 @@ for rev in reva revb; do
 done
 
 step unknowns make check_xprop
+step lag_queues make check_lag_queues
 
 summary signoff
