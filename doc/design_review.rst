@@ -184,4 +184,23 @@ T7   The timing models written from the    high      Models from maximum and min
      the block's sign-off at the slow                clock-to-output and tree arcs.
      corner, which would hide misses at
      the chip.
+
+T8   The estimate length was only bounded  low       The exact length is specified       check estimate_length in
+     in the specification, so a mutant               (section 4.7), with the solver at   test=workload, test=corr and
+     that lengthened a pass (next_span               90 cycles, and the model computes   test=estimate; mutants 14 and 111
+     stuck at 1) or the solver (its                  it.                                 caught in the sign-off runs
+     search exit) passed the bench.
+
+T9   Mutant 104 inverts the reset          none      None needed. The queues are empty   ``make check_lag_queues``
+     constant of the feed A queue's tail             at every correlation start, and     (1,819,363 checks); the reasoning
+     flag in the lag engine.                         after a reset shorter than the      is given in the README
+                                                     specified 16 cycles nothing reads
+                                                     the flag until the next start
+                                                     clears it, so no port or register
+                                                     read can show it.
+
+T10  Mutant 107 loads the reference        none      None needed. It happens only at     ``make check_lag_queues`` (783
+     queue's head register when a pop                the last count of a pass, and the   emptyings at the last count, none
+     empties the queue.                              head is loaded again before the     earlier)
+                                                     next pass reads it.
 ===  ====================================  ========  ==================================  ====================================

@@ -3,9 +3,9 @@
 .. Whole sign-off of revision A after the area recovery
 .. ----------------------------------------------------------------------
 
-============================================
+=============================================
 Run s05: whole sign-off of revision A, passed
-============================================
+=============================================
 
 Revision A was rebuilt with the clock tree, repair and extraction changes of
 run r04 in its frozen outline of 1865.28 x 1334.34 um, and the whole sign-off
