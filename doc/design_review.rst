@@ -77,22 +77,21 @@ R9   Groups two cycles apart. One group's  medium    The bypass and zero-fill se
      cycle, so a load splits one of them             and the working offsets load at
      and a stale SRAM output is selected.            the address stage.
 
-R10  A late SRAM clock of 0.3 ns needs     medium    The SRAM clock pins are skewed      runs s02 and s03 (SRAM clocks
-     two delay cells on each of 344 live             early by up to 0.4 ns, and hold is  0.22 to 0.34 ns early at the slow
-     inputs and cuts the read path, and              budgeted from 0.90 and 1.05 ns.     corner in A, never late, 142 and
-     SRAM hold was taken below the kit's                                                 125 hold cells at SRAM inputs,
-     0.90 and 1.05 ns.                                                                   hold slack +0.048 and +0.050 ns
-                                                                                         at the fast corner); run r02 at
-                                                                                         24 lanes
+R10  A late SRAM clock of 0.3 ns needs     medium    The SRAM clock pins are skewed      runs r04 and c02 (SRAM clocks
+     two delay cells on each of 344 live             early by up to 0.4 ns, and hold is  0.19 to 0.39 ns early at the slow
+     inputs and cuts the read path, and              budgeted from 0.90 and 1.05 ns.     corner, never late, 127 and 148
+     SRAM hold was taken below the kit's                                                 hold cells at SRAM inputs in A
+     0.90 and 1.05 ns.                                                                   and B, hold slack +0.053 and
+                                                                                         +0.073 ns at the fast corner); run
+                                                                                         r02 at 24 lanes
 
 R11  The block was given the whole 3 %     medium    The block keeps 2 % from the        sign-off IR check of both
      from ideal sources at the strap                 crossings and the chip 1 %, with    revisions, fed at the chip strap
      crossings, while the chip's                     the locked limit at 3 %. The        crossings, against the 2 % goal on
      TopMetal2 drop above them adds to               integration notes give the split    ir_drop_pct in
      it.                                             and the strap pitch.                ``signoff/fumaria_sdc_common.toml``,
-                                                                                         which both revisions share; 0.099
-                                                                                         % in run s02 and 0.077 % in run
-                                                                                         s03
+                                                                                         which both revisions share; 0.082
+                                                                                         % (A) and 0.081 % (B) in run c02
 
 S1   A remote without a current peak       high      Only a remote that has a current    test=solver check_fit_rules
      (NO_PEAK, or no valid lag) had its              valid peak and cannot fit has its

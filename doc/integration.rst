@@ -251,7 +251,7 @@ their order comes from the layout of each revision and is listed by the
 stitch stage in ``build/<rev>/stitch/chains.txt``. The core flip-flops are cut
 into 15 bands of equal count, so the lengths in the following table hold for
 both revisions. They were read from the scan shift check of the final
-netlists of run c01.
+netlists of run c02.
 
 =============  ======  ================  ======================
 Chains         Domain  Flip-flops each   Flip-flops in all

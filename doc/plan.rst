@@ -856,9 +856,9 @@ drop down to the crossings. The locked limit stays the specification's 3 %.
 The feed points lie 100 um apart along each TopMetal1 strap, 350 for VDD and
 320 for VSS in revision A and 325 and 295 in revision B. The power grid stage
 lists them for every build, and the drop figure comes from the sign-off IR
-check at the workload's power. The worst rail dropped 0.099 % (1.19 mV) at
-42.9 mW in revision A (run s02) and 0.077 % (0.93 mV) at 43.8 mW in
-revision B (run s03), well inside the block's share.
+check at the workload's power. The worst rail dropped 0.082 % at 42.5 mW
+in revision A and 0.081 % (0.97 mV) at 41.5 mW in revision B (run c02),
+well inside the block's share.
 
 7.8 Scan
 --------

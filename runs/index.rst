@@ -39,6 +39,10 @@ r04    19     A    try          +1.232     0      +0.053     0         0      82
 r04    19     B    try          +0.580     0      +0.073     0         0      827,423 (55.5 %)
 s04    19     B    sign-off     +0.580     0      +0.073     0         0      827,423 (55.5 %)
 s05    19     A    sign-off     +1.232     0      +0.053     0         0      829,725 (50.7 %)
+c02    19     A    sign-off     +1.232     0      +0.053     0         0      829,725 (50.7 %)
+c02    19     B    sign-off     +0.580     0      +0.073     0         0      827,423 (55.5 %)
+v01    19     A    release      +1.232     0      +0.053     0         0      829,725 (50.7 %)
+v01    19     B    release      +0.580     0      +0.073     0         0      827,423 (55.5 %)
 =====  =====  ===  ===========  =========  =====  =========  ========  =====  ======================
 
 The first row of r01 is the placement before its fix, the second after it.
@@ -65,6 +69,9 @@ started, with no overflow and timing met.
   closed (passed)
 - s05_reva_signoff.rst, whole sign-off of revision A after the area
   recovery (passed)
+- c02_clean_signoff.rst, ``make signoff`` from a clean checkout of the
+  release candidate (passed)
+- v01_release.rst, the sign-off command's release runs of release 1.0
 
 The pictures of each revision are drawn from the databases of run r04 by
 ``make run_pictures`` and ``make routed_picture``: the floorplan at detailed

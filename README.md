@@ -18,92 +18,101 @@ a programmed share of the LTE cyclic prefix. Settings and results sit behind
 a 32-bit AXI4-Lite slave with one interrupt.
 
 The block is delivered in two outlines from one netlist. Revision A is the
-planned outline, and revision B is the same outline less a strip along the
-south edge, for the case that the downlink block south of it grows.
+planned outline, and revision B is the same outline less a 21-row strip along
+the south edge, for the case that the downlink block south of it grows.
 
-![Revision A, routed](runs/reva_routed.png)
-
-## Status
-
-Both revisions are signed off. The whole `signoff run` ended in
-SIGNOFF PASS for revision A (run s02, `signoff/fumaria_sdc.toml`) and for
-revision B (run s03, `signoff/fumaria_sdc_revb.toml`), each with 29 checks
-passed in the functional and scan shift modes at the slow, typical and fast
-corners, and nothing is pending. `make signoff` from a clean checkout
-(run c01) rebuilt both revisions from the RTL to GDS and ended in SIGNOFF
-PASS for each, with 30 checks passed including the record check, and the
-project's own checks of the routed designs passed (`signoff: 11 passed, 0
-failed`). `make ci` ends with `ci: 12 passed, 0 failed`. The block is
-implemented and timed flat, so sign-off's timing is the block's flat timing. The sign-off runs' excerpts
-are in `runs/excerpts/`.
-
-RTL freeze is declared at commit 09dce8e (19 lanes); the RTL has not changed
-since. The outline was then derived from the routed standard-cell area at
-51 % (run r03, and section 7 of the specification).
-
-Known weaknesses, none of which fails a check:
-
-- Four mutants survive the bench. Two (`fsdc_lag_engine.sv` queue head
-  load and reset constant of a queue flag) change nothing at the ports, and
-  two (`next_span` stuck at 1 and the solver's search exit) change only the
-  estimate period or the solver's length, within the limits that the
-  specification sets.
-- Same-cycle races of the interface document (a W1C meeting its event, a
-  bus and a solver write of an OFFSET in one cycle and the like) cannot be
-  aimed at from the ports, so the bench does not test them.
-- The fast-corner hold margin is 48 ps (A) and 50 ps (B) at sign-off.
-- `test_mode` has no function inside the block and is listed as an unread
-  input.
-- Revision B's strip is 8.6 % of the free area, not 9 %, because rows are
-  cut in whole pairs; its utilization is 55.9 %.
-- The layout stages extract on nominal RC, so their slack reads about
-  0.1 to 0.5 ns better than sign-off's.
+![Revision A at placement](runs/reva_floorplan.png)
 
 ## Targets and results
 
 The following table compares the specification's targets with the measured
-results. Every figure comes from the run named in its row (records in
-`runs/`), with the netlist of RTL freeze.
+results of both revisions. Every figure comes from the run named in its row
+(records in `runs/`). The runs built commit 47ab6f2, whose RTL is that of
+RTL freeze.
 
 | Target | Specification | Revision A | Revision B | Runs |
 |---|---|---|---|---|
-| Core clock | 115 MHz (8.695 ns), slow corner 1.08 V 125 C, 5 % OCV, 0.26 ns setup uncertainty | setup slack +1.113 ns | +0.847 ns | s02, s03 |
-| Bus clock | 57.5 MHz, related to the core clock | timed in the same runs, no exception | same | s02, s03 |
-| Hold | fast corner, 50 ps uncertainty | +0.048 ns | +0.050 ns | s02, s03 |
-| Scan shift | 20 MHz | setup +26.25 ns, hold +0.048 ns | +26.52 ns, +0.050 ns | s02, s03 |
-| Port budgets | ingress 3.5 ns in, egress 4.3 ns out, bus and irq 9.6 ns | sdc and constrained checks pass, port skew 0.108 ns | 0.155 ns | s02, s03 |
-| Modes | functional and scan shift, full scan, clock gating | 16 chains, 7,994 scan flip-flops, 159 clock gates | same netlist | s02, `make check_scan` |
-| Size | about 32,000 cells | 32,050 logic cells at 19 lanes (33,721 synthesized) | same netlist | r03, s02 |
-| Outline | about 1.4:1, 51 % utilization (A); 9 % strip, 56 % (B) | 1865.28 x 1334.34 um, 51.2 % | 1865.28 x 1258.74 um, 55.9 % | s02, s03 |
-| Pin edges | ingress west, egress east, bus and irq north, none south; B equal from the north-west corner | floorplan check passes | passes, 442 pins equal to A's | s02, s03 |
-| Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing check passes, no signal above Metal5 | same | s02, s03 |
-| Static IR drop | 3 % per rail (block share 2 %) | 0.099 % | 0.077 % | s02, s03 |
+| Core clock | 115 MHz (8.695 ns), slow corner 1.08 V 125 C, 5 % OCV, 0.26 ns setup uncertainty | setup slack +1.232 ns | +0.580 ns | c02 |
+| Bus clock | 57.5 MHz, related to the core clock | timed in the same runs, no exception | same | c02 |
+| Hold | fast corner, 50 ps uncertainty | +0.053 ns | +0.073 ns | c02 |
+| Scan shift | 20 MHz | setup +26.54 ns, hold +0.053 ns | +26.23 ns, +0.073 ns | c02 |
+| Port budgets | ingress 3.5 ns in, egress 4.3 ns out, bus and irq 9.6 ns | sdc and constrained checks pass, port skew 0.061 ns | 0.072 ns | c02 |
+| Modes | functional and scan shift, full scan, clock gating | 16 chains, 7,994 scan flip-flops, 159 clock gates | same netlist | c02, `make check_scan` |
+| Size | about 32,000 cells | 32,050 logic cells at 19 lanes (33,721 synthesized) | same netlist | r03, c02 |
+| Outline | about 1.4:1, 51 % utilization (A); 9 % strip, 56 % (B) | 1865.28 x 1334.34 um (2,488,918 um2 of at most 2,489,000), 50.7 % | 1865.28 x 1254.96 um (2,340,833 um2 of at most 2,341,600), 55.5 % | c02 |
+| Pin edges | ingress west, egress east, bus and irq north, none south; B equal from the north-west corner | floorplan check passes | passes, 442 pins and LEF pins equal to A's | c02 |
+| Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing check passes, no signal above Metal5 | same | c02 |
+| Static IR drop | 3 % per rail (block share 2 %) | 0.082 % | 0.081 % | c02 |
 | Latency | at most 6 cycles | 5 | 5 | bench |
-| Estimate | 42,000 cycles at 24 lanes, scaled inversely with the lanes | 49,366 cycles at 19 lanes (937,954 lane-cycles of 1,008,000) | same | bench |
-| DRC, LVS | none | 0 markers, clean | 0 markers, clean | s02, s03 |
-| Coverage, mutants | 90 % lines and branches; mutant bars 85 % and 70 % | 100 %, 100 %; 97 % and 85 % caught | same bench | c01 |
-| Power | | 42.9 mW on the workload | 43.8 mW | s02, s03 |
+| Estimate | 42,000 cycles at 24 lanes, scaled inversely with the lanes | 49,365 cycles at 19 lanes in EST_CYCLES, 49,366 between interrupts (937,954 lane-cycles of 1,008,000) | same | bench |
+| DRC, LVS | none | 0 markers, clean | 0 markers, clean | c02 |
+| Coverage, mutants | 90 % lines and branches; mutant bars 85 % and 70 % | 100 %, 100 %; 100 % and 90 % caught | same bench | c02 |
+| Timing models | not kinder than the block's sign-off | within 2 ps at every corner | within 2 ps | c02, `make model_check` |
+| Power | | 42.5 mW on the workload | 41.5 mW | c02 |
+
+## Status
+
+This is release 1.0 of Fumaria-SDC, tagged `v1.0`. Both revisions are
+signed off. `make signoff` from a clean checkout of commit 47ab6f2 with an
+empty build folder (run c02) rebuilt both revisions from the RTL to GDS and
+hand-off views, and the whole `signoff run` ended in SIGNOFF PASS for
+revision A (`signoff/fumaria_sdc.toml`) and for revision B
+(`signoff/fumaria_sdc_revb.toml`), each with 30 checks passed in the
+functional and scan shift modes at the slow, typical and fast corners, and
+nothing is pending. The project's own checks passed (`signoff: 16 passed, 0
+failed`), among them the read-back of the hand-off views and the timing
+models against sign-off. `signoff run --release` ended in SIGNOFF PASS for
+revision A and for revision B, with 30 checks passed each (run v01).
+`make ci` on the same commit ends with `ci: 13 passed, 0 failed`. The
+commits after 47ab6f2 change only documents and run records. The block is implemented and timed flat, so
+sign-off's timing is the block's flat timing. RTL freeze is declared at
+commit 09dce8e (19 lanes), and the RTL has not changed since.
+
+The following is open or listed, and none of it fails a check.
+
+- Two mutants survive the bench, both in `fsdc_lag_engine.sv`, and they
+  change nothing at the ports or in a register read. The queue head load
+  (mutant 107) fires only at a pass's last count, and the head is loaded
+  again before the next pass reads it. The inverted reset constant of a
+  queue flag (mutant 104) meets an empty queue at every correlation start,
+  and after a reset nothing reads the flag until the next start clears it.
+  `make check_lag_queues` checks the queue facts that both rest on; a formal
+  proof of them did not finish and is not kept.
+- The same-cycle cases of the interface document are swept from the ports
+  (run `race`). For cases 1 and 18 at IRQ_STATUS the ports can't tell the
+  same-cycle outcome from one more cycle of bus latency, and the DONE event
+  of case 18 is not swept.
+- Revision B's worst setup paths, from the delay-line bypass selects into
+  the combiner, are slew-dominated at maximum RC and meet timing by 0.58 ns.
+- `test_mode` has no function inside the block and is listed as an unread
+  input.
+- The timing models cover `func` only. The shift constraints are handed off
+  for the chip's own timing of the scan paths.
 
 ## Building
 
-The project needs the installed sign-off command `signoff`, the four tools
-listed in [tools/README.rst](tools/README.rst) (synthesis, place and route,
-four-state simulation and equivalence), OpenROAD, KLayout with its Python
-module, Verilator, Python 3 with numpy and pytest, and the IHP SG13G2 kit in
-`$PDK_ROOT`. Make `build/` a link to a folder outside the checkout before
-the first run.
+The project needs the installed sign-off command `signoff`, which is its
+sign-off, the four tools listed in [tools/README.rst](tools/README.rst)
+(synthesis, place and route, four-state simulation and equivalence),
+OpenROAD, KLayout with its Python module, Verilator, Python 3 with numpy and
+pytest, and the IHP SG13G2 kit in `$PDK_ROOT`. Make `build/` a link to a
+folder outside the checkout before the first run.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: locked limits, model tests, bench, coverage and mutants, both revisions through placement with their floorplan checks, early sign-off, equivalence of the placed netlist, scan shift and unknown-output checks; ends with `N passed, N failed` |
+| `make ci` | the test command: locked limits, model tests, bench, coverage and mutants, both revisions through placement with their floorplan checks, early sign-off, equivalence of the placed netlist, scan shift, unknown-output and lag-queue checks; ends with `N passed, N failed` |
 | `make all REV=reva` | revision A from RTL to GDS and hand-off views (`REV=revb` for revision B) |
-| `make signoff` | both revisions to GDS, the whole `signoff run` of each, and the project's own checks of the routed designs |
+| `make signoff` | both revisions to GDS, the whole `signoff run` of each, and the project's own checks of the routed designs and their views |
 | `make synth`, `layout`, `cts`, `groute`, `route`, `eco`, `final`, `gds`, `handoff` | single stages; each reruns only when the content of its inputs changes |
+| `make check_views`, `make model_check` | hand-off views read back against the netlist, and the timing models against the block's sign-off timing |
+| `make ir_pitch REV=reva PITCH=400` | the sign-off IR check with chip straps at another pitch |
+| `make run_pictures`, `make routed_picture` | floorplan, congestion and routed pictures of one revision |
 | `python3 -m pytest model` | reference model self-tests |
 
-Hand-off views of each revision are written to `build/<rev>/final/` (GDS,
-DEF, netlist) and `build/<rev>/handoff/` (LEF, Liberty per corner, SPEF,
-SDC per mode).
+The hand-off views of each revision are written to `build/<rev>/handoff/`:
+GDS, LEF, the final netlist with scan, Liberty at the slow, typical and fast
+corners, SPEF at maximum and minimum RC, and SDC of the functional and shift
+modes (Fumaria-SDC Integration Notes, section 7).
 
 ## Documents
 
@@ -124,7 +133,7 @@ SDC per mode).
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact Python reference model and its vector generator |
 | `tests/cases/` | vectors generated by the model |
-| `tests/scan/`, `tests/xprop/` | harnesses of the scan shift and unknown-output checks |
+| `tests/scan/`, `tests/xprop/`, `tests/lag_queues/` | harnesses of the scan shift, unknown-output and lag-queue checks |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | layout stages (OpenROAD Tcl) and the settings of each revision |
 | `scripts/` | floorplan, pin, feed-point, GDS and check scripts |
