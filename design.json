@@ -12,6 +12,7 @@
     "rtl/fsdc_peak_tracker.sv",
     "rtl/fsdc_lag_engine.sv",
     "rtl/fsdc_offset_solver.sv",
+    "rtl/fsdc_revision.sv",
     "rtl/fsdc_regs.sv",
     "rtl/fsdc_axil_slave.sv",
     "rtl/fumaria_sdc.sv"

@@ -85,7 +85,7 @@ module fsdc_regs #(
     localparam logic [6:0]  BANK_STRENGTH        = 7'h04;
 
     localparam logic [15:0] ID_CODE              = 16'hF5DC;
-    localparam logic [7:0]  ID_REVISION          = 8'h01;
+    localparam logic [7:0]  ID_REVISION          = 8'h02;
     localparam logic [7:0]  ID_LANES             = 8'(LANES);
 
     // ----------------------------------------------------------------------
@@ -124,6 +124,7 @@ module fsdc_regs #(
     logic        slverr;
     logic [31:0] read_data;
     logic [7:0]  reference_mask;
+    logic [7:0]  revision;
 
     assign address        = {req_addr[11:2], 2'b00};
     assign bank_select    = req_addr[11:5];
@@ -133,6 +134,13 @@ module fsdc_regs #(
     assign slverr         = !mapped || (req_write && !writable);
     assign reference_mask = 8'b1 << ref_sel;
 
+    // revision code, changed in metal alone
+    fsdc_revision #(
+        .CODE (ID_REVISION)
+    ) u_revision (
+        .code (revision)
+    );
+
     // read data, map and access
     always_comb begin
         read_data = 32'h0;
@@ -140,7 +148,7 @@ module fsdc_regs #(
         writable  = 1'b0;
         case (address)
             ADDR_ID: begin
-                read_data = {ID_CODE, ID_REVISION, ID_LANES};
+                read_data = {ID_CODE, revision, ID_LANES};
             end
             ADDR_CTRL: begin
                 read_data = {29'b0, auto_apply, continuous, 1'b0};

@@ -1633,7 +1633,7 @@ module fumaria_sdc_tb;
   // reset values; the reference stream (REF_SEL 0) reads VALID in PEAK0
   function automatic void reset_table(output register_expect_t list [$], input bit with_flags);
     list.delete();
-    list.push_back('{REG_ID, 32'hF5DC_0100, 32'hFFFF_FF00, "ID"});
+    list.push_back('{REG_ID, 32'hF5DC_0200, 32'hFFFF_FF00, "ID"});
     list.push_back('{REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL"});
     list.push_back('{REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS"});
     list.push_back('{REG_IRQ_STATUS, 32'h0, with_flags ? 32'hFFFF_FFFF : 32'hFFFF_FFF3, "IRQ_STATUS"});
