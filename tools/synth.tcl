@@ -73,6 +73,16 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# The revision code's tie cells stay, the unused one of each bit too, so
+# that a later revision can move the join in metal. Their outputs are kept
+# as nets, or the read logic would fold the code in as a constant.
+set ties [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*" *.u_revision.*]
+puts "revision tie cells held: [llength $ties]"
+if {[llength $ties] != 16} {
+    error "expected 16 revision tie cells, found [llength $ties]"
+}
+set_dont_touch $ties
+
 # ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------
