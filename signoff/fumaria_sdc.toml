@@ -4,6 +4,12 @@
 # ----------------------------------------------------------------------
 
 include = ["signoff/fumaria_sdc.limits.toml", "signoff/fumaria_sdc_common.toml", "signoff/fumaria_sdc_power_reva.toml"]
+design  = "design.json"
 
 [vars]
 rev = "reva"
+
+[files]
+synth = "build/synth/fumaria_sdc.v"
+def   = "build/$rev/final/fumaria_sdc.def"
+gds   = "build/$rev/final/fumaria_sdc.gds"

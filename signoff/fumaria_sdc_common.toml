@@ -3,13 +3,6 @@
 # Implementation settings shared by both revisions
 # ----------------------------------------------------------------------
 
-design = "design.json"
-
-[files]
-synth = "build/synth/fumaria_sdc.v"
-def   = "build/$rev/final/fumaria_sdc.def"
-gds   = "build/$rev/final/fumaria_sdc.gds"
-
 # ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------

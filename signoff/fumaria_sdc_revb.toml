@@ -4,6 +4,12 @@
 # ----------------------------------------------------------------------
 
 include = ["signoff/fumaria_sdc_revb.limits.toml", "signoff/fumaria_sdc_common.toml", "signoff/fumaria_sdc_power_revb.toml"]
+design  = "design.json"
 
 [vars]
 rev = "revb"
+
+[files]
+synth = "build/synth/fumaria_sdc.v"
+def   = "build/$rev/final/fumaria_sdc.def"
+gds   = "build/$rev/final/fumaria_sdc.gds"
