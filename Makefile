@@ -13,7 +13,7 @@ EQ_LAYOUT_NETLIST ?= $(BUILD_DIR)/$(REV)/$(TOP)_placed.v
 
 include tools/tools.mk
 
-.PHONY: all synth layout floorplan pins scan grid place stitch detail \
+.PHONY: all synth layout floorplan pins scan grid place stitch spares detail \
         cts groute route eco final gds handoff check_views model_check power_sources ir_pitch clock_report \
         check_floorplan picture routed_picture floorplan_picture congestion_picture run_pictures \
         early eq_layout ci signoff check_floorplan_final clean_layout FORCE
@@ -59,7 +59,8 @@ GEOMETRY      := scripts/layout_settings.py scripts/floorplan_geometry.py
 4_grid_INPUTS      := $(REV_DIR)/3_scan.odb flow/grid.tcl
 5_place_INPUTS     := $(REV_DIR)/4_grid.odb flow/place.tcl
 6_stitch_INPUTS    := $(REV_DIR)/5_place.odb flow/stitch.tcl
-7_detail_INPUTS    := $(REV_DIR)/6_stitch.odb flow/detail.tcl
+6_spares_INPUTS    := $(REV_DIR)/6_stitch.odb flow/spares.tcl
+7_detail_INPUTS    := $(REV_DIR)/6_spares.odb flow/detail.tcl
 8_cts_INPUTS       := $(REV_DIR)/7_detail.odb flow/cts.tcl flow/clock_report.tcl
 9_groute_INPUTS    := $(REV_DIR)/8_cts.odb flow/groute.tcl flow/clock_report.tcl
 10_route_INPUTS    := $(REV_DIR)/9_groute.odb flow/route.tcl flow/clock_report.tcl
@@ -88,6 +89,7 @@ $(eval $(call stage,3_scan,scan))
 $(eval $(call stage,4_grid,grid))
 $(eval $(call stage,5_place,place))
 $(eval $(call stage,6_stitch,stitch))
+$(eval $(call stage,6_spares,spares))
 $(eval $(call stage,7_detail,detail))
 $(eval $(call stage,8_cts,cts))
 $(eval $(call stage,9_groute,groute))
@@ -224,13 +226,13 @@ ir_pitch:
 
 check_floorplan: $(REV_DIR)/7_detail.odb
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --def $(REV_DIR)/7_detail.def --stage placed \
-	    --lef-dir $(SRAM_DIR)/lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    --lef-dir $(SRAM_DIR)/lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --spares-of $(REV_DIR)/6_spares.def \
 	    $(if $(PIN_REFERENCE),--pins-of $(BUILD_DIR)/$(PIN_REFERENCE)/7_detail.def)
 
 # the same targets held against the routed, filled design
 check_floorplan_final: $(FINAL_DIR)/$(TOP).def
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --def $(FINAL_DIR)/$(TOP).def \
-	    --lef-dir $(SRAM_DIR)/lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    --lef-dir $(SRAM_DIR)/lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --spares-of $(REV_DIR)/6_spares.def \
 	    $(if $(PIN_REFERENCE),--pins-of $(BUILD_DIR)/$(PIN_REFERENCE)/final/$(TOP).def)
 
 picture: $(REV_DIR)/7_detail.odb

@@ -44,6 +44,14 @@ clock_tree_synthesis \
     -max_slew                 $::env(CTS_MAX_SLEW) \
     -root_buf                 $::env(CTS_ROOT_BUFFER)
 
+# The spare flops are clock tree sinks, so they are kept from the repairs
+# only now.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # port budgets now count from the mean arrival at the registers
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

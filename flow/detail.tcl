@@ -5,7 +5,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-load_stage 6_stitch
+load_stage 6_spares
 
 set reports $rev_dir/reports
 file mkdir $reports

@@ -100,6 +100,14 @@ foreach line $plan_lines {
 # Tie cells
 # ----------------------------------------------------------------------
 
+# The revision field's tie cells keep their names and nets, so that a
+# metal change can find them.
+foreach inst [$block getInsts] {
+    if {[string match u_regs.u_revision.* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # One tie cell for each tied pin, named after its load, so that the ties of
 # the SRAM pins join their delay line's region below. Placement merges
 # neighbours later.

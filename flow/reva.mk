@@ -89,6 +89,25 @@ DONT_USE           = sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 
 FILL_CELLS         = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# Clusters on a square grid over the free rows, at the pitch nearest
+# SPARE_PITCH that gives SPARE_GRID_CLUSTERS in either outline, and one
+# beside each anchor: the registers under the listed prefixes, and the
+# pin edge of every SRAM. Inputs are tied low, eight to a tie cell.
+SPARE_GRID_CLUSTERS = 40
+SPARE_PITCH        = 190
+SPARE_GRID_CELLS   = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
+                     sg13g2_mux2_1 sg13g2_xor2_1
+SPARE_ANCHOR_CELLS = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
+                     sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_8 sg13g2_sdfrbpq_1
+SPARE_ANCHORS      = bus_slave u_axil. register_file u_regs. solver u_solver. combiner u_combiner.
+SPARE_TIE          = sg13g2_tielo
+# every register lies within this Manhattan distance of a cluster
+SPARE_REACH        = 250
+
+# ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
 

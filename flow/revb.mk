@@ -23,6 +23,8 @@ PIN_REFERENCE      = reva
 # ----------------------------------------------------------------------
 
 UTILIZATION_TARGET = 56.0
+# the high end accepted for die cost, spare cells counted
+UTILIZATION_CEILING = 56.0
 
 # ----------------------------------------------------------------------
 # Sign-off

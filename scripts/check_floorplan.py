@@ -20,6 +20,8 @@ PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOP = re.compile(r"^sg13g2_df")
 CLOCK_GATE = re.compile(r"gcp_")
+SPARE = re.compile(r"^spare_(\d+)_")
+REVISION_TIE = re.compile(r"^u_regs\.u_revision\.g_bit\[(\d)\]\.u_(high|low)$")
 
 # port groups and the edge that each belongs on
 PORT_EDGES = [
@@ -176,6 +178,7 @@ def main():
     parser.add_argument("--lef-dir", required=True, help="folder of the SRAM LEF files")
     parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--pins-of", help="placed DEF of the other revision, whose pins must match from the north-west corner")
+    parser.add_argument("--spares-of", help="DEF of the spare stage, whose spare and revision cells must not have moved")
     parser.add_argument("--stage", choices=["placed", "routed"], default="routed",
                         help="a placed design is held to the target less the growth that the later stages add")
     args = parser.parse_args()
@@ -281,6 +284,17 @@ def main():
     report.result(abs(utilization - target) <= band, "utilization",
                   f"{utilization:.1f} % ({area:.0f} um2 of {counted} cells over {free:.0f} um2 free), "
                   f"band {target - band:g} to {target + band:g} %")
+    spare_area = sum(cells[entry["master"]]["width"] * cells[entry["master"]]["height"]
+                     for name, entry in design["components"].items()
+                     if SPARE.match(name) and entry["master"] in cells)
+    spare_count = sum(1 for name in design["components"] if SPARE.match(name))
+    if args.stage == "routed" and "UTILIZATION_CEILING" in settings:
+        ceiling = settings["UTILIZATION_CEILING"]
+        report.result(utilization <= ceiling + 1e-9, "utilization_ceiling",
+                      f"{utilization:.2f} % with {spare_count} spare cells ({spare_area:.0f} um2) counted, "
+                      f"{100.0 * (area - spare_area) / free:.2f} % without, ceiling {ceiling:g} %")
+
+    check_spares(design, cells, settings, report, units, args.spares_of)
 
     # ------------------------------------------------------------------
     # pins
@@ -388,6 +402,141 @@ def main():
     sys.exit(1 if report.failed else 0)
 
 
+def spare_inputs(master, cells):
+    return sorted(pin for pin in cells[master]["inputs"] if pin != "CLK")
+
+
+def check_spares(design, cells, settings, report, units, spares_of):
+    components = design["components"]
+    pins_of = defaultdict(dict)
+    loads = defaultdict(list)
+    for net_name, net in design["nets"].items():
+        for inst, pin in net["pins"]:
+            pins_of[inst][pin] = net_name
+            if inst != "PIN" and pin not in cells.get(components.get(inst, {}).get("master"), {}).get("outputs", ()):
+                loads[net_name].append((inst, pin))
+
+    # the planned set: grid clusters, anchor clusters, a tie for every eight inputs
+    fanout = int(settings["MAX_FANOUT"])
+    grid = settings["SPARE_GRID_CELLS"].split()
+    anchor = settings["SPARE_ANCHOR_CELLS"].split()
+    anchor_count = len(settings["SPARE_ANCHORS"].split()) // 2 + 10
+    expected = defaultdict(int)
+    for masters, clusters in ((grid, int(settings["SPARE_GRID_CLUSTERS"])), (anchor, anchor_count)):
+        inputs = sum(len(spare_inputs(master, cells)) for master in masters)
+        for master in masters:
+            expected[master] += clusters
+        expected[settings["SPARE_TIE"]] += clusters * ((inputs + fanout - 1) // fanout)
+    found = defaultdict(int)
+    clusters = defaultdict(list)
+    for name, entry in components.items():
+        match = SPARE.match(name)
+        if match:
+            found[entry["master"]] += 1
+            clusters[int(match.group(1))].append(name)
+    report.result(dict(found) == dict(expected), "spare_set",
+                  f"{sum(found.values())} spare cells in {len(clusters)} clusters, "
+                  + ", ".join(f"{master[7:]} {count}" for master, count in sorted(found.items()))
+                  if dict(found) == dict(expected) else
+                  f"found {dict(found)}, planned {dict(expected)}")
+
+    # inputs on the cluster's own ties, outputs open, flops on a clock, all fixed
+    faults = []
+    for name, entry in components.items():
+        if not SPARE.match(name):
+            continue
+        master = entry["master"]
+        if entry["placed"] is None or entry["placed"][0] not in ("FIXED", "FIRM"):
+            faults.append(f"{name} not fixed")
+        cluster = SPARE.match(name).group(1)
+        for pin in cells[master]["outputs"]:
+            net = pins_of[name].get(pin)
+            if master == settings["SPARE_TIE"]:
+                if net is None or not loads[net]:
+                    faults.append(f"{name} drives nothing")
+                elif len(loads[net]) > fanout:
+                    faults.append(f"{name} drives {len(loads[net])} pins")
+                elif any(not (SPARE.match(inst) and SPARE.match(inst).group(1) == cluster) for inst, pin in loads[net]):
+                    faults.append(f"{name} drives a cell outside its cluster")
+            elif net is not None and loads[net]:
+                faults.append(f"{name}/{pin} is in use")
+        if master == settings["SPARE_TIE"]:
+            continue
+        for pin in spare_inputs(master, cells):
+            net = pins_of[name].get(pin)
+            driver = [inst for inst, other in design["nets"].get(net, {"pins": []})["pins"]
+                      if components.get(inst, {}).get("master") == settings["SPARE_TIE"]]
+            if not driver:
+                faults.append(f"{name}/{pin} is not tied")
+        if "CLK" in cells[master]["inputs"] and pins_of[name].get("CLK") is None:
+            faults.append(f"{name}/CLK is open")
+    report.result(not faults, "spare_connections",
+                  "every spare input tied within its cluster, eight a tie at most, outputs open, flops clocked, "
+                  "all fixed" if not faults else f"{len(faults)} faults, first {faults[:4]}")
+
+    # every register within reach of a cluster
+    centres = []
+    for members in clusters.values():
+        boxes = [placed_box(components[name], (cells[components[name]["master"]]["width"], 3.78), units)
+                 for name in members]
+        centres.append(((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                        (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
+    reach = float(settings["SPARE_REACH"])
+    worst = (0.0, None)
+    for name, entry in components.items():
+        if SPARE.match(name) or not (SCAN_FLOP.match(entry["master"]) or PLAIN_FLOP.match(entry["master"])):
+            continue
+        if entry["placed"] is None or not centres:
+            worst = (float("inf"), name)
+            break
+        x, y = entry["placed"][1] / units, entry["placed"][2] / units
+        nearest = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+        if nearest > worst[0]:
+            worst = (nearest, name)
+    report.result(worst[0] <= reach, "spare_reach",
+                  f"every register within {worst[0]:.0f} um (Manhattan) of a spare cluster, limit {reach:g} um"
+                  if worst[0] <= reach else f"{worst[1]} lies {worst[0]:.0f} um from the nearest cluster, limit {reach:g} um")
+
+    # the revision field: both ties of each bit, side by side, one in use
+    revision = defaultdict(dict)
+    for name, entry in components.items():
+        match = REVISION_TIE.match(name)
+        if match:
+            revision[int(match.group(1))][match.group(2)] = name
+    faults = []
+    for position in range(8):
+        pair = revision.get(position, {})
+        if set(pair) != {"high", "low"}:
+            faults.append(f"bit {position} has {sorted(pair)}")
+            continue
+        used = [half for half, name in pair.items()
+                for pin in cells[components[name]["master"]]["outputs"]
+                if pins_of[name].get(pin) and loads[pins_of[name][pin]]]
+        if len(used) != 1:
+            faults.append(f"bit {position} joins {used}")
+        high, low = (components[pair[half]]["placed"] for half in ("high", "low"))
+        if high is None or low is None or high[2] != low[2] or abs(high[1] - low[1]) > 1.92 * units + 1:
+            faults.append(f"bit {position} ties apart")
+    code = sum(1 << position for position in range(8)
+               if any(pins_of[revision[position].get("high", "")].get(pin) and
+                      loads[pins_of[revision[position]["high"]][pin]] for pin in ("L_HI",)))
+    report.result(not faults, "revision_ties",
+                  f"8 revision bits with both tie cells side by side, code 0x{code:02X}" if not faults
+                  else "; ".join(faults[:4]))
+
+    # nothing moved after the spare stage
+    if spares_of:
+        before = read_def(spares_of)["components"]
+        moved = [name for name, entry in components.items()
+                 if (SPARE.match(name) or REVISION_TIE.match(name))
+                 and (name not in before or before[name]["placed"] is None or entry["placed"] is None
+                      or before[name]["placed"][1:] != entry["placed"][1:])]
+        gone = [name for name in before if (SPARE.match(name) or REVISION_TIE.match(name)) and name not in components]
+        report.result(not moved and not gone, "spares_held",
+                      f"spare and revision cells where {spares_of} put them" if not moved and not gone
+                      else f"moved {moved[:4]}, removed {gone[:4]}")
+
+
 def check_scan(design, cells, settings, report):
     components = design["components"]
     loads = defaultdict(list)
@@ -471,7 +620,8 @@ def check_scan(design, cells, settings, report):
             return False
         return False
 
-    flops = [name for name, entry in components.items() if SCAN_FLOP.match(entry["master"])]
+    flops = [name for name, entry in components.items()
+             if SCAN_FLOP.match(entry["master"]) and not SPARE.match(name)]
     plain = [name for name, entry in components.items() if PLAIN_FLOP.match(entry["master"])]
     report.result(not plain, "scan_flops", f"{len(flops)} scan flip-flops, none without scan" if not plain
                   else f"{len(plain)} flip-flops without scan, first {plain[:3]}")

@@ -12,7 +12,8 @@ def read_settings(path):
     values = {}
     folder = os.path.dirname(path)
     with open(path) as handle:
-        for line in handle:
+        text = re.sub(r"\\\n", " ", handle.read())
+        for line in text.splitlines():
             line = line.split("#", 1)[0].strip()
             if not line:
                 continue
