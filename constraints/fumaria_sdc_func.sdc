@@ -73,6 +73,11 @@ set_load 0.010 $core_outputs
 
 set_max_fanout 8 [current_design]
 
+# Data slews stay within the slow tables' index point of 1.263 ns, so that
+# no delay is read from their last and widest step, which ends at the
+# library's 2.507 ns limit. The clock trees are held far below it.
+set_max_transition 1.263 [current_design]
+
 # ----------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------

@@ -15,6 +15,10 @@ sdc  = ["constraints/fumaria_sdc_func.sdc"]
 name = "shift"
 sdc  = ["constraints/fumaria_sdc_shift.sdc"]
 
+# the constraints' data slew limit, held in every mode
+[timing]
+max_slew_ns = 1.263
+
 # ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
