@@ -73,3 +73,16 @@ EQ_LAYOUT_JOB     := $(EQ_DIR)/layout/job.yaml
 $(EQ_LAYOUT_JOB): $(EQ_LAYOUT_NETLIST) $(SYNTH_NETLIST) $(TOOLS_DIR)/eq_job.py
 	SYNTH_TOP='$(SYNTH_TOP)' SYNTH_RTL='$(SYNTH_RTL)' SYNTH_DIR='$(SYNTH_DIR)' SYNTH_LANES='$(SYNTH_LANES)' \
 	THREADS='$(THREADS)' $(TOOLS_DIR)/eq_job.py layout $(EQ_LAYOUT_NETLIST) $(EQ_DIR)/layout
+
+# ----------------------------------------------------------------------
+# Metal-only change
+# ----------------------------------------------------------------------
+
+# The router's own antenna cure adds diodes, which a metal-only change
+# can't place, so the change's route leaves it out.
+ECO_ROUTE_ARGS ?= -skip_antennas
+export ECO_ROUTE_ARGS
+
+# points where two netlists differ, with witnesses
+# usage: $(EQ_POINTS) GOLDEN.v CANDIDATE.v FOLDER OUT.tsv
+EQ_POINTS = $(TOOLS_DIR)/eq_points.py
