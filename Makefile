@@ -326,3 +326,9 @@ LAG_QUEUES_BREAK ?=
 check_lag_queues:
 	python3 tests/lag_queues/check_lag_queues.py --simulator '$(SIM_RUN)' --out $(BUILD_DIR)/lag_queues \
 	    $(if $(LAG_QUEUES_BREAK),--break $(LAG_QUEUES_BREAK))
+
+# ----------------------------------------------------------------------
+# Metal-only change of a released base
+# ----------------------------------------------------------------------
+
+include flow/metal_eco.mk

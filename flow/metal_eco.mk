@@ -1,0 +1,164 @@
+# ----------------------------------------------------------------------
+# metal_eco.mk
+# Metal-only change of a released base, rebuilt from git
+# ----------------------------------------------------------------------
+
+ECO_BASE  ?=
+ECO_PATCH ?=
+ECO_DIR   ?= $(BUILD_DIR)/eco
+
+ECO_BASE_SRC    := $(ECO_DIR)/base/src
+ECO_BASE_BUILD  := $(ECO_DIR)/base/build
+ECO_CHANGED_SRC := $(ECO_DIR)/changed/src
+ECO_CHANGED_SYN := $(ECO_DIR)/changed/build/synth/$(TOP).v
+ECO_REV_DIR     := $(ECO_DIR)/$(REV)
+ECO_BASE_REV    := $(ECO_BASE_BUILD)/$(REV)
+ECO_PLAN        := $(ECO_REV_DIR)/plan.tsv
+ECO_FINAL       := $(ECO_REV_DIR)/12_final.odb
+ECO_EQ_DIR      := $(ECO_REV_DIR)/eq
+
+KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ECO_LIBERTY := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(foreach macro,$(SRAM_MACROS),$(KIT_LIB)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+.PHONY: metal_eco eco_check_settings eco_base eco_changed eco_plan eco_layout eco_views eco_equivalence
+
+metal_eco: eco_views $(ECO_REV_DIR)/design.json eco_equivalence
+
+# Every step reruns when the content of its inputs changes: a signature
+# file holds their checksums and is rewritten only then.
+define content_signature
+	@mkdir -p $(@D)
+	@{ $(1); } >$@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+eco_check_settings:
+	@test -n "$(ECO_BASE)"  || { echo "ECO_BASE names the released commit"; exit 1; }
+	@test -n "$(ECO_PATCH)" || { echo "ECO_PATCH names the change as a patch file"; exit 1; }
+	@test -f "$(ECO_PATCH)" || { echo "$(ECO_PATCH) does not exist"; exit 1; }
+
+# ----------------------------------------------------------------------
+# Base: the release rebuilt from its commit
+# ----------------------------------------------------------------------
+
+$(ECO_DIR)/base/commit.sig: eco_check_settings FORCE
+	$(call content_signature,git rev-parse --verify '$(ECO_BASE)^{commit}')
+
+# the archive dates its files at the commit, so a stamp marks the export
+$(ECO_DIR)/base/exported: $(ECO_DIR)/base/commit.sig
+	rm -rf $(ECO_BASE_SRC)
+	mkdir -p $(ECO_BASE_SRC)
+	git archive $$(cat $<) | tar -x -C $(ECO_BASE_SRC)
+	touch $@
+
+# The base's own make keeps its stages by content, so it is always asked.
+# It must not inherit this make's netlist, which is exported.
+eco_base: $(ECO_DIR)/base/exported
+	env -u NETLIST $(MAKE) -C $(ECO_BASE_SRC) all handoff REV=$(REV) BUILD_DIR=../build THREADS=$(THREADS)
+
+# ----------------------------------------------------------------------
+# Changed copy and its synthesis
+# ----------------------------------------------------------------------
+
+$(ECO_DIR)/changed/source.sig: $(ECO_DIR)/base/commit.sig FORCE
+	$(call content_signature,cat $(ECO_DIR)/base/commit.sig; md5sum < $(ECO_PATCH))
+
+$(ECO_DIR)/changed/exported: $(ECO_DIR)/changed/source.sig
+	rm -rf $(ECO_CHANGED_SRC)
+	mkdir -p $(ECO_CHANGED_SRC)
+	git archive $$(cat $(ECO_DIR)/base/commit.sig) | tar -x -C $(ECO_CHANGED_SRC)
+	patch -p1 -d $(ECO_CHANGED_SRC) <$(ECO_PATCH) || { rm -rf $(ECO_CHANGED_SRC); exit 1; }
+	touch $@
+
+eco_changed: $(ECO_DIR)/changed/exported
+	env -u NETLIST $(MAKE) -C $(ECO_CHANGED_SRC) synth BUILD_DIR=../build THREADS=$(THREADS)
+
+# ----------------------------------------------------------------------
+# Plan
+# ----------------------------------------------------------------------
+
+ECO_PLAN_INPUTS = $(ECO_BASE_BUILD)/synth/$(TOP).v $(ECO_CHANGED_SYN) $(ECO_BASE_REV)/final/$(TOP).v \
+                  scripts/eco_plan.py scripts/liberty.py $(TOOLS_DIR)/eq_points.py
+
+$(ECO_PLAN).sig: eco_base eco_changed FORCE
+	$(call content_signature,md5sum $(ECO_PLAN_INPUTS))
+
+# The equivalence check names the points where the changed netlist
+# differs from the base, with witnesses. The plan's edits, made to a copy
+# of the base netlist, are then checked against the changed netlist, and
+# any witness left over goes into the next round.
+ECO_PLAN_ARGS = --base $(ECO_BASE_BUILD)/synth/$(TOP).v --changed $(ECO_CHANGED_SYN) \
+                --layout $(ECO_BASE_REV)/final/$(TOP).v --liberty $(word 1,$(ECO_LIBERTY)) \
+                $(addprefix --macro-liberty ,$(wordlist 2,9,$(ECO_LIBERTY))) \
+                --points $(ECO_REV_DIR)/points/points.tsv --patched $(ECO_REV_DIR)/points/patched.v
+ECO_PLAN_ROUNDS ?= 3
+
+$(ECO_PLAN): $(ECO_PLAN).sig
+	@rm -rf $(ECO_REV_DIR)/points
+	@mkdir -p $(ECO_REV_DIR)/logs $(ECO_REV_DIR)/points
+	SYNTH_TOP='$(TOP)' THREADS='$(THREADS)' $(EQ_POINTS) $(ECO_BASE_BUILD)/synth/$(TOP).v $(ECO_CHANGED_SYN) \
+	    $(ECO_REV_DIR)/points/base $(ECO_REV_DIR)/points/points.tsv
+	@witnesses=; round=1; \
+	while :; do \
+	    python3 scripts/eco_plan.py $(ECO_PLAN_ARGS) $$witnesses --out $@.new \
+	        >$(ECO_REV_DIR)/logs/plan_$$round.log 2>&1 || { cat $(ECO_REV_DIR)/logs/plan_$$round.log; rm -f $@.new; exit 1; }; \
+	    grep '^eco_plan: ' $(ECO_REV_DIR)/logs/plan_$$round.log; \
+	    SYNTH_TOP='$(TOP)' THREADS='$(THREADS)' $(EQ_POINTS) $(ECO_CHANGED_SYN) $(ECO_REV_DIR)/points/patched.v \
+	        $(ECO_REV_DIR)/points/check_$$round $(ECO_REV_DIR)/points/check_$$round.tsv || exit 1; \
+	    grep -q '^point' $(ECO_REV_DIR)/points/check_$$round.tsv || break; \
+	    [ $$round -lt $(ECO_PLAN_ROUNDS) ] || { echo "the plan still differs after $$round rounds"; rm -f $@.new; exit 1; }; \
+	    witnesses="$$witnesses --witnesses $(ECO_REV_DIR)/points/check_$$round.tsv"; \
+	    round=$$((round + 1)); \
+	done
+	mv -f $@.new $@
+
+eco_plan: $(ECO_PLAN)
+
+# ----------------------------------------------------------------------
+# Layout: plan applied, touched nets routed, final files
+# ----------------------------------------------------------------------
+
+ECO_LAYOUT_INPUTS = $(ECO_PLAN) $(ECO_BASE_REV)/12_final.odb $(ECO_BASE_REV)/12_final_max.spef \
+                    $(ECO_BASE_REV)/12_final_min.spef flow/metal_eco.tcl flow/common.tcl $(SETTINGS_FILES) $(SDC)
+
+ifneq ($(abspath $(REV_DIR)),$(abspath $(ECO_REV_DIR)))
+$(ECO_FINAL).sig: $(ECO_PLAN) FORCE
+	$(call content_signature,md5sum $(ECO_LAYOUT_INPUTS); echo '$(SETTING_VALUES)')
+
+$(ECO_FINAL): $(ECO_FINAL).sig
+	@rm -rf $@ $(ECO_REV_DIR)/final $(ECO_REV_DIR)/handoff $(ECO_REV_DIR)/model $(ECO_REV_DIR)/reports
+	@mkdir -p $(ECO_REV_DIR)/logs
+	@start=$$(date +%s); \
+	for step in apply route finish; do \
+	    echo "metal_eco $(REV) $$step"; \
+	    ECO_STEP=$$step ECO_PLAN=$(ECO_PLAN) ECO_BASE_DIR=$(ECO_BASE_REV) REV_DIR=$(ECO_REV_DIR) \
+	    $(PNR_RUN) flow/metal_eco.tcl >$(ECO_REV_DIR)/logs/metal_eco_$$step.log 2>&1 \
+	        || { tail -n 40 $(ECO_REV_DIR)/logs/metal_eco_$$step.log; rm -f $@; exit 1; }; \
+	done; \
+	echo "total $$(( $$(date +%s) - start )) s" >>$(ECO_REV_DIR)/reports/metal_eco.txt
+	@cat $(ECO_REV_DIR)/reports/metal_eco.txt
+
+endif
+
+eco_layout: $(ECO_FINAL)
+
+# GDS and hand-off views by the Makefile's own rules, pointed at the
+# change's folder. Its database is taken as built, and a new one clears
+# the views, so that they are made again.
+eco_views: $(ECO_FINAL)
+	$(MAKE) -o $(ECO_FINAL) REV=$(REV) REV_DIR=$(ECO_REV_DIR) THREADS=$(THREADS) gds handoff
+
+# ----------------------------------------------------------------------
+# Design file for sign-off and equivalence with the changed RTL
+# ----------------------------------------------------------------------
+
+$(ECO_REV_DIR)/design.json: scripts/eco_design.py $(ECO_DIR)/changed/exported
+	python3 scripts/eco_design.py --design $(ECO_CHANGED_SRC)/design.json --root $(ECO_CHANGED_SRC) --out $@
+
+eco_equivalence: $(ECO_FINAL)
+	SYNTH_TOP='$(TOP)' SYNTH_RTL="$$(ls $(ECO_CHANGED_SRC)/rtl/*.sv | sort | tr '\n' ' ')" \
+	SYNTH_DIR='$(dir $(ECO_CHANGED_SYN))' SYNTH_LANES='$(SYNTH_LANES)' THREADS='$(THREADS)' \
+	    $(TOOLS_DIR)/eq_job.py layout $(ECO_REV_DIR)/final/$(TOP).v $(ECO_EQ_DIR)
+	$(EQ_RUN) $(ECO_EQ_DIR)/job.yaml >$(ECO_REV_DIR)/logs/equivalence.log 2>&1; status=$$?; \
+	    tail -n 8 $(ECO_REV_DIR)/logs/equivalence.log; exit $$status

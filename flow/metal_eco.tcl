@@ -1,0 +1,584 @@
+# ----------------------------------------------------------------------
+# metal_eco.tcl
+# Metal-only change of a routed base from a plan
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/common.tcl
+
+set top      $::env(TOP)
+set step     $::env(ECO_STEP)
+set base_dir $::env(ECO_BASE_DIR)
+set reports  $rev_dir/reports
+set patched  $rev_dir/eco_patched.def
+set scratch  $rev_dir/eco_scratch.def
+set spliced  $rev_dir/eco_routed.def
+set touched_file $rev_dir/eco_touched.txt
+set started  [clock milliseconds]
+file mkdir $reports $rev_dir/final
+
+proc note {text} {
+    set report [open $::reports/metal_eco.txt a]
+    puts $report $text
+    close $report
+    puts "metal_eco: $text"
+}
+
+proc plain {name} {
+    string map {\\ ""} $name
+}
+
+# layers of a net's routed shapes, vias by their cut layer
+proc wire_layers {net} {
+    set layers {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $layers
+    }
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            foreach box [$via getBoxes] {
+                dict set layers [[$box getTechLayer] getName] 1
+            }
+        } else {
+            dict set layers [[$shape getTechLayer] getName] 1
+        }
+    }
+    dict keys $layers
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc net_source {net} {
+    set driver [net_driver $net]
+    if {$driver ne "NULL"} {
+        return [centre $driver]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [$box xMin] [$box yMin]]
+    }
+    return {}
+}
+
+proc real_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::env(DIODE_CELL)} {
+            incr count
+        }
+    }
+    incr count [llength [$net getBTerms]]
+    return $count
+}
+
+if {$step ni {apply route finish}} {
+    error "ECO_STEP must be apply, route or finish"
+}
+
+# ----------------------------------------------------------------------
+# Plan applied to the base
+# ----------------------------------------------------------------------
+
+if {$step eq "apply"} {
+    set ::clock_tree_built 1
+    read_libraries {slow fast}
+    read_db $base_dir/12_final.odb
+    read_constraints
+    set_routing_layers -signal $::env(SIGNAL_LAYERS)
+    set block [ord::get_db_block]
+    file delete -force $reports/metal_eco.txt
+
+    # timing of the base, on its own extraction
+    read_spef -corner slow $base_dir/12_final_max.spef
+    read_spef -corner fast $base_dir/12_final_min.spef
+    set before [report_corner_timing eco_before]
+
+    # names as the plan writes them
+    set insts {}
+    foreach inst [$block getInsts] {
+        dict set insts [plain [$inst getName]] $inst
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        dict set nets [plain [$net getName]] $net
+    }
+
+    set plan_lines {}
+    set source [open $::env(ECO_PLAN)]
+    foreach line [split [read $source] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lappend plan_lines [split $line \t]
+    }
+    close $source
+
+    set swept {}
+    foreach fields $plan_lines {
+        if {[lindex $fields 0] eq "sweep"} {
+            dict set swept [lindex $fields 1] 1
+        }
+    }
+
+    # nearest net of a target for a pin at a place
+    proc target_net {target place} {
+        upvar #0 nets nets insts insts block block swept swept
+        set words [split $target " "]
+        switch [lindex $words 0] {
+            net {
+                set best NULL
+                set best_distance {}
+                foreach name [lrange $words 1 end] {
+                    if {![dict exists $nets $name]} continue
+                    set net [dict get $nets $name]
+                    set from [net_source $net]
+                    if {$from eq ""} continue
+                    set length [distance $from $place]
+                    if {$best eq "NULL" || $length < $best_distance} {
+                        set best $net
+                        set best_distance $length
+                    }
+                }
+                if {$best eq "NULL"} {
+                    error "no net of '$target' in the base"
+                }
+                return $best
+            }
+            new {
+                return [dict get $nets eco_net_[lindex $words 1]]
+            }
+            tie {
+                lassign $words kind value preferred
+                set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+                set chosen NULL
+                if {[dict exists $insts $preferred]} {
+                    set chosen [dict get $insts $preferred]
+                } else {
+                    set best_distance {}
+                    foreach inst [$block getInsts] {
+                        if {[[$inst getMaster] getName] ne $master} continue
+                        set name [plain [$inst getName]]
+                        if {[dict exists $swept $name] || [string match spare_* $name]} continue
+                        # each load already on the tie counts as 5 um, as the
+                        # whole net is routed again
+                        set output [$inst findITerm [expr {$value ? "L_HI" : "L_LO"}]]
+                        set loads [expr {[$output getNet] eq "NULL" ? 0 : [real_loads [$output getNet]]}]
+                        set length [expr {[distance [centre $inst] $place] + $loads * [um 5]}]
+                        if {$chosen eq "NULL" || $length < $best_distance} {
+                            set chosen $inst
+                            set best_distance $length
+                        }
+                    }
+                }
+                if {$chosen eq "NULL"} {
+                    error "no $master in the base"
+                }
+                set output [$chosen findITerm [expr {$value ? "L_HI" : "L_LO"}]]
+                set net [$output getNet]
+                if {$net eq "NULL"} {
+                    set net [odb::dbNet_create $block eco_tie_[plain [$chosen getName]]]
+                    $output connect $net
+                    dict set nets [$net getName] $net
+                }
+                note "tie $value from [plain [$chosen getName]]"
+                return $net
+            }
+        }
+        error "unknown target '$target'"
+    }
+
+    set touched {}
+    proc touch {net} {
+        upvar #0 touched touched
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] $net
+        }
+    }
+
+    proc move_pin {iterm net} {
+        set old [$iterm getNet]
+        touch $old
+        if {$old ne "NULL"} {
+            $iterm disconnect
+        }
+        $iterm connect $net
+        touch $net
+        return $old
+    }
+
+    # ------------------------------------------------------------------
+    # spares, nearest free one of each kind to the pins it joins
+    # ------------------------------------------------------------------
+
+    set free {}
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [plain [$inst getName]]]} continue
+        set master [$inst getMaster]
+        set kind [regsub {_\d+$} [regsub {^sg13g2_} [$master getName] ""] ""]
+        set open 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set open 0
+            }
+        }
+        if {$open} {
+            dict lappend free $kind $inst
+        }
+    }
+
+    set spare_of {}
+    set used {}
+    foreach fields $plan_lines {
+        lassign $fields action name kind origin
+        if {$action ne "spare"} continue
+        set points {}
+        foreach other $plan_lines {
+            lassign $other other_action other_name pin target
+            if {$other_action eq "input" && $other_name eq $name && [string match "net *" $target]} {
+                set from [net_source [dict get $nets [lindex [split $target " "] 1]]]
+                if {$from ne ""} { lappend points $from }
+            }
+            if {$other_action eq "rewire" && $target eq "new $name" && [dict exists $insts $other_name]} {
+                lappend points [centre [dict get $insts $other_name]]
+            }
+        }
+        if {![llength $points]} {
+            error "spare $name joins no placed pin"
+        }
+        set x 0
+        set y 0
+        foreach point $points {
+            set x [expr {$x + [lindex $point 0]}]
+            set y [expr {$y + [lindex $point 1]}]
+        }
+        set middle [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+        set best NULL
+        set best_distance {}
+        foreach inst [expr {[dict exists $free $kind] ? [dict get $free $kind] : {}}] {
+            if {[dict exists $used [$inst getName]]} continue
+            set length [distance [centre $inst] $middle]
+            if {$best eq "NULL" || $length < $best_distance} {
+                set best $inst
+                set best_distance $length
+            }
+        }
+        if {$best eq "NULL"} {
+            error "no free spare $kind for $name"
+        }
+        dict set used [$best getName] 1
+        dict set spare_of $name $best
+        dict incr spare_count $kind
+        set output [odb::dbNet_create $block eco_net_$name]
+        dict set nets eco_net_$name $output
+        foreach iterm [$best getITerms] {
+            if {[$iterm isOutputSignal]} {
+                $iterm connect $output
+            }
+        }
+        touch $output
+        note "spare $name $kind: [plain [$best getName]], [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from its pins, for $origin"
+    }
+
+    # ------------------------------------------------------------------
+    # connections
+    # ------------------------------------------------------------------
+
+    set released {}
+    foreach fields $plan_lines {
+        lassign $fields action name pin target
+        switch $action {
+            input {
+                set inst [dict get $spare_of $name]
+                set iterm [$inst findITerm $pin]
+                set old [move_pin $iterm [target_net $target [centre $inst]]]
+                if {$old ne "NULL"} { dict set released [$old getName] $old }
+            }
+            rewire {
+                set inst [dict get $insts $name]
+                set iterm [$inst findITerm $pin]
+                move_pin $iterm [target_net $target [centre $inst]]
+            }
+        }
+    }
+
+    # spare ties left without loads lose their net
+    dict for {name net} $released {
+        if {[real_loads $net] == 0} {
+            foreach iterm [$net getITerms] { $iterm disconnect }
+            odb::dbNet_destroy $net
+            dict unset touched $name
+        }
+    }
+
+    # ------------------------------------------------------------------
+    # sweep of cells left without loads; they stay placed, with open pins
+    # ------------------------------------------------------------------
+
+    foreach fields $plan_lines {
+        lassign $fields action name
+        if {$action ne "sweep"} continue
+        set inst [dict get $insts $name]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            touch $net
+            $iterm disconnect
+        }
+        note "swept [plain [$inst getName]] ([[$inst getMaster] getName])"
+    }
+
+    # nets with no driver or no load left go, antenna diodes and all
+    foreach name [dict keys $touched] {
+        set net [dict get $touched $name]
+        if {[net_driver $net] ne "NULL" && [real_loads $net] > 0} continue
+        if {[llength [$net getBTerms]]} continue
+        foreach iterm [$net getITerms] { $iterm disconnect }
+        odb::dbNet_destroy $net
+        dict unset touched $name
+        note "net $name removed"
+    }
+
+    # old wires of the touched nets, and their layers
+    set old_layers {}
+    dict for {name net} $touched {
+        foreach layer [wire_layers $net] { dict set old_layers $layer 1 }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+
+    set list [open $touched_file w]
+    puts $list [join [dict keys $touched] \n]
+    close $list
+    set layers [open $rev_dir/eco_old_layers.txt w]
+    puts $layers [join [dict keys $old_layers] " "]
+    close $layers
+
+    foreach kind [lsort [dict keys $free]] {
+        set count [expr {[info exists spare_count] && [dict exists $spare_count $kind] ? [dict get $spare_count $kind] : 0}]
+        note "spares $kind used $count of [llength [dict get $free $kind]]"
+    }
+    if {![dict size $free]} {
+        note "spares none in the base"
+    }
+    dict for {corner values} $before {
+        note [format "before %-4s setup %.3f ns, hold %.3f ns" $corner [lindex $values 0] [lindex $values 2]]
+    }
+    write_def $patched
+    note "apply [expr {([clock milliseconds] - $started) / 1000.0}] s"
+}
+
+# ----------------------------------------------------------------------
+# Touched nets routed, every other wire held as a special net
+# ----------------------------------------------------------------------
+
+if {$step eq "route"} {
+    read_physical_libraries
+    read_def $patched
+    set block [ord::get_db_block]
+    set_routing_layers -signal $::env(SIGNAL_LAYERS)
+
+    set source [open $touched_file]
+    set touched {}
+    foreach name [split [string trim [read $source]] \n] {
+        if {$name ne ""} { dict set touched $name 1 }
+    }
+    close $source
+
+    # Held wires become special, so that the router treats them as fixed
+    # shapes. DEF can't carry a special box that is odd in both
+    # directions, so such patches grow by one unit; they only block here.
+    set held 0
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set special [odb::dbSWire_create $net ROUTED]
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                odb::dbSBox_create $special $via $x $y NONE
+            } else {
+                set box [$shape getBox]
+                set x1 [$box xMax]
+                set y1 [$box yMax]
+                if {([$box xMax] - [$box xMin]) % 2} { incr x1 }
+                if {([$box yMax] - [$box yMin]) % 2} { incr y1 }
+                odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] $x1 $y1 NONE
+            }
+        }
+        odb::dbWire_destroy $wire
+        $net setSpecial
+        foreach iterm [$net getITerms] { $iterm setSpecial }
+        incr held
+    }
+    note "nets held $held, rerouted [dict size $touched]"
+
+    global_route -critical_nets_percentage 0 -allow_congestion
+    lassign [split $::env(SIGNAL_LAYERS) -] bottom top
+    detailed_route \
+        -bottom_routing_layer $bottom \
+        -top_routing_layer    $top \
+        -output_drc           $reports/metal_eco_drc.rpt \
+        -verbose              1 \
+        {*}[expr {[info exists ::env(ECO_ROUTE_ARGS)] ? $::env(ECO_ROUTE_ARGS) : ""}]
+    write_def $scratch
+
+    # router markers that touch a rerouted net; the held nets keep theirs
+    set markers 0
+    set source [open $reports/metal_eco_drc.rpt]
+    foreach line [split [read $source] \n] {
+        if {[regexp {srcs:(.*)} $line -> sources]} {
+            foreach {item name} [regexp -all -inline {net:(\S+)} $sources] {
+                if {[dict exists $touched $name]} {
+                    incr markers
+                    break
+                }
+            }
+        }
+    }
+    close $source
+    note "router violations on rerouted nets $markers"
+
+    # new wiring of the touched nets spliced into the patched DEF
+    proc net_entries {file_name} {
+        set source [open $file_name]
+        set lines [split [read $source] \n]
+        close $source
+        set entries {}
+        set inside 0
+        set name ""
+        set index 0
+        foreach line $lines {
+            if {[regexp {^NETS } $line]} {
+                set inside 1
+            } elseif {$inside && [regexp {^END NETS} $line]} {
+                set inside 0
+            } elseif {$inside && [regexp {^    - (\S+)} $line -> found]} {
+                set name $found
+                dict set entries $name start $index
+            }
+            if {$inside && $name ne "" && [regexp {;\s*$} $line]} {
+                dict set entries $name end $index
+                set name ""
+            }
+            incr index
+        }
+        list $lines $entries
+    }
+    lassign [net_entries $patched] patched_lines patched_entries
+    lassign [net_entries $scratch] scratch_lines scratch_entries
+    set replace {}
+    dict for {name ignored} $touched {
+        set escaped [string map {[ \\[ ] \\]} $name]
+        foreach key [list $name $escaped] {
+            if {![dict exists $scratch_entries $key]} continue
+            set from [dict get $scratch_entries $key start]
+            set to [dict get $scratch_entries $key end]
+            set routing {}
+            set routed 0
+            for {set index $from} {$index <= $to} {incr index} {
+                set line [lindex $scratch_lines $index]
+                if {[regexp {^\s*\+ ROUTED} $line]} { set routed 1 }
+                if {$routed} { lappend routing $line }
+            }
+            if {![llength $routing]} continue
+            set head_from [dict get $patched_entries $key start]
+            set head_to [dict get $patched_entries $key end]
+            set head [lrange $patched_lines $head_from $head_to]
+            set last [regsub {\s*;\s*$} [lindex $head end] ""]
+            set head [lreplace $head end end {*}[expr {$last eq "" ? {} : [list $last]}]]
+            dict set replace $head_from [list $head_to [concat $head $routing]]
+        }
+    }
+    set output [open $spliced w]
+    set index 0
+    set count [llength $patched_lines]
+    while {$index < $count} {
+        if {[dict exists $replace $index]} {
+            lassign [dict get $replace $index] to lines
+            puts $output [join $lines \n]
+            set index [expr {$to + 1}]
+            continue
+        }
+        if {$index < $count - 1 || [lindex $patched_lines $index] ne ""} {
+            puts $output [lindex $patched_lines $index]
+        }
+        incr index
+    }
+    close $output
+    note "nets spliced [dict size $replace]"
+    note "route [expr {([clock milliseconds] - $started) / 1000.0}] s"
+}
+
+# ----------------------------------------------------------------------
+# Final database, netlist, extraction and timing
+# ----------------------------------------------------------------------
+
+if {$step eq "finish"} {
+    set ::clock_tree_built 1
+    read_libraries {slow fast}
+    read_physical_libraries
+    read_def $spliced
+    read_constraints
+    set_routing_layers -signal $::env(SIGNAL_LAYERS)
+    set block [ord::get_db_block]
+
+    set source [open $touched_file]
+    set new_layers {}
+    set unrouted {}
+    foreach name [split [string trim [read $source]] \n] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        if {[$net getWire] eq "NULL"} { lappend unrouted $name }
+        foreach layer [wire_layers $net] { dict set new_layers $layer 1 }
+    }
+    close $source
+    set source [open $rev_dir/eco_old_layers.txt]
+    set old_layers [string trim [read $source]]
+    close $source
+    note "layers changed [lsort -unique [concat $old_layers [dict keys $new_layers]]]"
+    note "nets left unrouted [llength $unrouted] $unrouted"
+    note "antenna violations [check_antennas -report_file $reports/metal_eco_antennas.rpt]"
+
+    # written before extraction, which drops the router's patches
+    write_def $rev_dir/final/$top.def
+    write_db  $rev_dir/final/$top.odb
+    save_stage 12_final
+    write_verilog -remove_cells $::env(FILL_CELLS) $rev_dir/final/$top.v
+    file mkdir $rev_dir/handoff
+    write_abstract_lef -bloat_occupied_layers $rev_dir/handoff/$top.lef
+
+    extract_stage_parasitics 12_final
+    set after [report_corner_timing eco_after]
+    dict for {corner values} $after {
+        note [format "after  %-4s setup %.3f ns, hold %.3f ns" $corner [lindex $values 0] [lindex $values 2]]
+    }
+    note "finish [expr {([clock milliseconds] - $started) / 1000.0}] s"
+}
