@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------
+# fumaria_sdc_eco.toml
+# Sign-off configuration, metal-only change of revision A
+# ----------------------------------------------------------------------
+
+include = ["signoff/fumaria_sdc.limits.toml", "signoff/fumaria_sdc_common.toml", "signoff/fumaria_sdc_power_reva.toml"]
+design  = "build/eco/$rev/design.json"
+
+[vars]
+rev = "reva"
+
+[files]
+synth = "build/eco/changed/build/synth/fumaria_sdc.v"
+def   = "build/eco/$rev/final/fumaria_sdc.def"
+gds   = "build/eco/$rev/final/fumaria_sdc.gds"
+
+# ----------------------------------------------------------------------
+# Base
+# ----------------------------------------------------------------------
+
+# The released layout keeps its cells, pins and outline, and the two top
+# metals that only the grid uses.
+[frozen]
+start  = "build/eco/base/build/$rev/final/fumaria_sdc.def"
+keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# ----------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------
+
+# a metal-only change adds, removes, moves and resizes no cell
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
