@@ -564,7 +564,7 @@ if {$step eq "finish"} {
     set old_layers [string trim [read $source]]
     close $source
     note "layers changed [lsort -unique [concat $old_layers [dict keys $new_layers]]]"
-    note "nets left unrouted [llength $unrouted] $unrouted"
+    note [string trim "nets left unrouted [llength $unrouted] $unrouted"]
     note "antenna violations [check_antennas -report_file $reports/metal_eco_antennas.rpt]"
 
     # written before extraction, which drops the router's patches

@@ -29,13 +29,11 @@ layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 # Goals
 # ----------------------------------------------------------------------
 
-# a metal-only change adds, removes, moves and resizes no cell
+# A metal-only change adds, moves and resizes no cell. A swept cell stays
+# in place with its pins open, which [frozen] placement holds, but the
+# netlist counts it as removed, so cells_removed has no goal.
 [[goal]]
 figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
 max    = 0
 
 [[goal]]
