@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------
+# fumaria_sdc_eco.toml
+# Sign-off configuration, metal-only change of revision A
+# ----------------------------------------------------------------------
+
+include = ["signoff/fumaria_sdc.limits.toml", "signoff/fumaria_sdc_common.toml", "signoff/fumaria_sdc_power_reva.toml"]
+design  = "build/eco/$rev/design.json"
+
+[vars]
+rev = "reva"
+
+[files]
+synth = "build/eco/changed/build/synth/fumaria_sdc.v"
+def   = "build/eco/$rev/final/fumaria_sdc.def"
+gds   = "build/eco/$rev/final/fumaria_sdc.gds"
+
+# ----------------------------------------------------------------------
+# Base
+# ----------------------------------------------------------------------
+
+# The released layout keeps its cells, pins and outline, and the two top
+# metals that only the grid uses.
+[frozen]
+start  = "build/eco/base/build/$rev/final/fumaria_sdc.def"
+keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# ----------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------
+
+# A metal-only change adds, moves and resizes no cell. A swept cell stays
+# in place with its pins open, which [frozen] placement holds, but the
+# netlist counts it as removed, so cells_removed has no goal.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
