@@ -142,16 +142,21 @@ CTS_SETUP_MARGIN   = 0.3
 HOLD_MARGIN        = 0.1
 
 # Routed hold slack below this floor, on the flow's extraction, takes the
-# routed database through an ECO round. The flow's fast corner at minimum
-# RC read hold within 20 ps of sign-off's (run r04).
-HOLD_FLOOR         = 0.04
+# routed database through an ECO round, which repairs hold up to it. The
+# flow's fast corner at minimum RC read hold within 20 ps of sign-off's
+# (run r04). At 0.04 the round put in about 30 % more hold cells than at
+# 0.03, which revision B's spares could not spare (run r05).
+HOLD_FLOOR         = 0.03
 
 # capacitance of the maximum and minimum RC corners against nominal
 RC_SPREAD          = 1.12 0.88
 
 # The repairs before routing estimate nominal RC, 12 % under sign-off's
-# maximum, so they keep a fifth of each limit free.
-SLEW_MARGIN        = 20
+# maximum. Capacitance keeps a fifth of its limit free. Slew keeps the
+# 12 % of that spread, since the constraints' 1.263 ns limit is already
+# below the library's, and the ECO stage repairs what is left at maximum
+# RC on the routed database.
+SLEW_MARGIN        = 12
 CAP_MARGIN         = 20
 
 # ----------------------------------------------------------------------
