@@ -216,13 +216,26 @@ if {$step eq "apply"} {
         }
     }
 
+    # The flow holds some cells and nets from its repairs by dont_touch,
+    # the revision ties among them. A planned change may move their pins,
+    # and the hold is put back after.
     proc move_pin {iterm net} {
         set old [$iterm getNet]
         touch $old
+        set held {}
+        foreach object [list [$iterm getInst] $old $net] {
+            if {$object ne "NULL" && [$object isDoNotTouch]} {
+                $object setDoNotTouch 0
+                lappend held $object
+            }
+        }
         if {$old ne "NULL"} {
             $iterm disconnect
         }
         $iterm connect $net
+        foreach object $held {
+            $object setDoNotTouch 1
+        }
         touch $net
         return $old
     }
@@ -339,10 +352,12 @@ if {$step eq "apply"} {
         lassign $fields action name
         if {$action ne "sweep"} continue
         set inst [dict get $insts $name]
+        $inst setDoNotTouch 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
             touch $net
+            $net setDoNotTouch 0
             $iterm disconnect
         }
         note "swept [plain [$inst getName]] ([[$inst getMaster] getName])"
@@ -353,6 +368,13 @@ if {$step eq "apply"} {
         set net [dict get $touched $name]
         if {[net_driver $net] ne "NULL" && [real_loads $net] > 0} continue
         if {[llength [$net getBTerms]]} continue
+
+        # a revision tie keeps its net, as the base's unused one does
+        set driver [net_driver $net]
+        if {$driver ne "NULL" && [string match u_regs.u_revision.* [plain [$driver getName]]]} {
+            note "net $name kept on [plain [$driver getName]] without loads"
+            continue
+        }
         foreach iterm [$net getITerms] { $iterm disconnect }
         odb::dbNet_destroy $net
         dict unset touched $name

@@ -1064,7 +1064,10 @@ def sweep(layout, moved_from, kept):
         if net is None or net in kept or loads_of(net):
             continue
         driver = layout.netlist.drivers.get(net)
+        # spares and the revision field's tie pairs stay as the base has them
         if driver is None or driver[0] == "port" or driver[0] in removed or driver[0].startswith("spare_"):
+            continue
+        if driver[0].startswith("u_regs.u_revision."):
             continue
         if layout.role(driver[0]) not in ("gate", "buffer", "inverter", "tie"):
             continue
