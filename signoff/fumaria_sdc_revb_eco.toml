@@ -29,9 +29,10 @@ layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 # Goals
 # ----------------------------------------------------------------------
 
-# A metal-only change adds, moves and resizes no cell. A swept cell stays
-# in place with its pins open, which [frozen] placement holds, but the
-# netlist counts it as removed, so cells_removed has no goal.
+# A metal-only change adds, moves and resizes no cell. A cell that it
+# leaves without loads stays in place with its pins open, which [frozen]
+# placement holds, but the netlist counts it as removed, so cells_removed
+# has no goal.
 [[goal]]
 figure = "cells_added"
 max    = 0
