@@ -212,9 +212,15 @@ def run_check(args, netlist_path):
     chained = set()
     for flops, _, _ in traced.values():
         chained.update(flops or [])
-    loose = [name for name in netlist.flops if name not in chained]
+    # spare flip-flops stay out of the chains by design
+    spares = [name for name in netlist.flops if name.startswith("spare_")]
+    loose = [name for name in netlist.flops if name not in chained and not name.startswith("spare_")]
     if loose and all(flops is not None for flops, _, _ in traced.values()):
         failures.append(f"{len(loose)} scan flip-flops on no chain, first {loose[0]}")
+    chained_spares = sorted(chained.intersection(spares))
+    if chained_spares:
+        failures.append(f"{len(chained_spares)} spare flip-flops in a chain, first {chained_spares[0]}")
+    print(f"scan: {len(spares)} spare flip-flops, outside the chains")
 
     # stimulus, distinct per chain
     lengths = [len(flops) for flops, _, _ in traced.values() if flops]
