@@ -251,6 +251,8 @@ FLOORPLAN_STYLES = [
     ("region", 0x6a1b9a, 0x6a1b9a, 1, 3),
     ("core", 0x757575, 0x757575, 1, 1),
     ("die", 0x000000, 0x000000, 1, 2),
+    ("spare", 0x00897b, 0x004d40, 0, 2),
+    ("revision", 0xd81b60, 0x880e4f, 0, 2),
 ] + [(f"pins_{name}", colour, colour, 0, 0) for name, pattern, colour in PIN_GROUPS] + [
     ("text", 0x000000, 0x000000, 0, 0),
 ]
@@ -312,6 +314,24 @@ def draw_floorplan(args):
         canvas.text("text", f"region {name}", west_box[0] + size * 0.3, (west_box[1] + west_box[3]) / 2,
                     size * 0.7, "centre west")
 
+    # spare clusters and the revision ties, as markers at their centres
+    # since their cells are too small to see
+    marks = {}
+    for name, entry in design["components"].items():
+        match = re.match(r"spare_(\d+)_", name)
+        kind = ("spare", match.group(1)) if match else (("revision", "") if name.startswith("u_regs.u_revision.") else None)
+        if kind is None or entry["placed"] is None:
+            continue
+        cell = cells[entry["master"]]
+        box = placed_box(entry, (cell["width"], cell["height"]), units)
+        marks.setdefault(kind, []).append(box)
+    marker = size * 0.32
+    for (layer, cluster), boxes in marks.items():
+        x = (min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2
+        y = (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2
+        canvas.box(layer, (x - marker, y - marker, x + marker, y + marker))
+    spare_clusters = sum(1 for layer, cluster in marks if layer == "spare")
+
     # pin fields, each pin a tick outside its edge
     tick = size * 0.9
     fields = {}
@@ -365,6 +385,8 @@ def draw_floorplan(args):
         (["halo"], f"macro halo, {halo:g} um"),
         (["hard"], "hard placement blockage"),
         (["soft"], "soft placement blockage"),
+        (["spare"], f"spare cell cluster ({spare_clusters})"),
+        (["revision"], "revision tie cells"),
     ]
     if band > 0:
         entries.append((["band"], f"pin-free south band, {band:g} um"))
