@@ -141,6 +141,40 @@ if {$step eq "apply"} {
         }
     }
 
+    # cells whose inputs the plan moves
+    set rewired {}
+    foreach fields $plan_lines {
+        if {[lindex $fields 0] eq "rewire"} {
+            dict set rewired [lindex $fields 1] 1
+        }
+    }
+
+    # A buffered copy of a net that lies behind a moved pin would close a
+    # loop through the change, so such copies are never taken.
+    proc behind_moved_pin {net} {
+        upvar #0 rewired rewired
+        for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+            set driver [net_driver $net]
+            if {$driver eq "NULL"} {
+                return 0
+            }
+            if {[dict exists $rewired [plain [$driver getName]]]} {
+                return 1
+            }
+            set inputs {}
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend inputs [$iterm getNet]
+                }
+            }
+            if {[llength $inputs] != 1 || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
+                return 0
+            }
+            set net [lindex $inputs 0]
+        }
+        return 0
+    }
+
     # nearest net of a target for a pin at a place
     proc target_net {target place} {
         upvar #0 nets nets insts insts block block swept swept
@@ -152,6 +186,7 @@ if {$step eq "apply"} {
                 foreach name [lrange $words 1 end] {
                     if {![dict exists $nets $name]} continue
                     set net [dict get $nets $name]
+                    if {[behind_moved_pin $net]} continue
                     set from [net_source $net]
                     if {$from eq ""} continue
                     set length [distance $from $place]
@@ -299,6 +334,8 @@ if {$step eq "apply"} {
         if {$best eq "NULL"} {
             error "no free spare $kind for $name"
         }
+        # a spare is held from the repairs until a change takes it
+        $best setDoNotTouch 0
         dict set used [$best getName] 1
         dict set spare_of $name $best
         dict incr spare_count $kind
