@@ -36,6 +36,12 @@ switch $::env(CHECK_STEP) {
                     record annotation $kind $count
                 } elseif {[regexp {^\s+(\S+)$} $line -> name] && $kind ne ""} {
                     record driver $kind $name
+                    set pin [get_pins -quiet $name]
+                    if {[llength $pin]} {
+                        set net [get_nets -quiet -of_objects $pin]
+                        set loads [expr {[llength $net] ? max(0, [llength [get_pins -quiet -of_objects $net]] - 1) : 0}]
+                        record pin_loads $name $loads
+                    }
                 } elseif {[string trim $line] ne ""} {
                     record unparsed $line
                 }

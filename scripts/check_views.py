@@ -87,7 +87,7 @@ def read_design(args, report, corner, spef, sdc):
     name = f"design_{Path(spef).stem}_{Path(sdc).stem}"
     records = run_session(args, "design", name, {"CHECK_CORNER": corner, "CHECK_NETLIST": str(args.netlist),
                                                  "CHECK_SPEF": str(spef), "CHECK_SDC": str(sdc)})
-    ports, counts, drivers = {}, {}, {}
+    ports, counts, drivers, pin_loads = {}, {}, {}, {}
     constraints = None
     for record in records:
         kind = record[0]
@@ -98,6 +98,8 @@ def read_design(args, report, corner, spef, sdc):
             drivers.setdefault(record[1], [])
         elif kind == "driver" and len(record) == 3:
             drivers.setdefault(record[1], []).append(record[2])
+        elif kind == "pin_loads" and len(record) == 3:
+            pin_loads[record[1]] = int(record[2])
         elif kind == "constraints" and len(record) == 4:
             constraints = record[1:]
         else:
@@ -110,8 +112,10 @@ def read_design(args, report, corner, spef, sdc):
     if constraints is None:
         raise CheckError(f"{name}: constraints not read")
 
-    # Only a port that drives nothing inside may stay without parasitics.
+    # Only a port that drives nothing inside, or a cell output with no load
+    # (a spare's), may stay without parasitics.
     unloaded = {port for port, (direction, loads) in ports.items() if loads == 0}
+    unloaded |= {pin for pin, loads in pin_loads.items() if loads == 0}
     surprises = sorted(set(drivers["unannotated"]) - unloaded) + drivers["partially unannotated"]
     if surprises:
         report.failed(f"{Path(spef).name}: {len(surprises)} nets without full parasitics ({', '.join(surprises[:5])})")
