@@ -30,7 +30,39 @@ fumaria_sdc,power_mw,42.505
 fumaria_sdc,setup_slack_ns,1.23213
 fumaria_sdc,synth_cells,33721
 fumaria_sdc,timed_endpoints,33692
-fumaria_sdc,wire_length_um,2.75188e+06
+fumaria_sdc,wire_length_um,2.87751e+06
+fumaria_sdc_eco,bench_estimate_cycles,49366
+fumaria_sdc_eco,bench_lanes,19
+fumaria_sdc_eco,bench_latency_cycles,5
+fumaria_sdc_eco,bench_race_apply_meeting_step,4
+fumaria_sdc_eco,bench_race_apply_points,8
+fumaria_sdc_eco,bench_race_clear_missing_meeting_step,6
+fumaria_sdc_eco,bench_race_clear_missing_points,16
+fumaria_sdc_eco,bench_race_clear_overrun_meeting_step,5
+fumaria_sdc_eco,bench_race_clear_overrun_points,16
+fumaria_sdc_eco,bench_race_irq_missing_meeting_step,6
+fumaria_sdc_eco,bench_race_irq_missing_points,16
+fumaria_sdc_eco,bench_race_irq_overrun_meeting_step,5
+fumaria_sdc_eco,bench_race_irq_overrun_points,16
+fumaria_sdc_eco,bench_race_offset_meeting_step,3
+fumaria_sdc_eco,bench_race_offset_points,8
+fumaria_sdc_eco,bench_race_read_flags_meeting_step,5
+fumaria_sdc_eco,bench_race_read_flags_points,16
+fumaria_sdc_eco,bench_race_read_irq_meeting_step,5
+fumaria_sdc_eco,bench_race_read_irq_points,16
+fumaria_sdc_eco,cell_area_um2,843979
+fumaria_sdc_eco,core_area_um2,2.46208e+06
+fumaria_sdc_eco,die_area_um2,2.48892e+06
+fumaria_sdc_eco,estimate_lane_cycles,937954
+fumaria_sdc_eco,excepted_endpoints,0
+fumaria_sdc_eco,exceptions,4
+fumaria_sdc_eco,hold_slack_ns,0.080058
+fumaria_sdc_eco,period_ns,8.695
+fumaria_sdc_eco,power_mw,42.1014
+fumaria_sdc_eco,setup_slack_ns,1.13645
+fumaria_sdc_eco,synth_cells,33821
+fumaria_sdc_eco,timed_endpoints,33692
+fumaria_sdc_eco,wire_length_um,2.87751e+06
 fumaria_sdc_revb,bench_estimate_cycles,49366
 fumaria_sdc_revb,bench_lanes,19
 fumaria_sdc_revb,bench_latency_cycles,5
@@ -56,10 +88,10 @@ fumaria_sdc_revb,die_area_um2,2.34085e+06
 fumaria_sdc_revb,estimate_lane_cycles,937954
 fumaria_sdc_revb,excepted_endpoints,0
 fumaria_sdc_revb,exceptions,4
-fumaria_sdc_revb,hold_slack_ns,0.073417
+fumaria_sdc_revb,hold_slack_ns,0.067789
 fumaria_sdc_revb,period_ns,8.695
 fumaria_sdc_revb,power_mw,41.4922
-fumaria_sdc_revb,setup_slack_ns,0.579596
+fumaria_sdc_revb,setup_slack_ns,1.53212
 fumaria_sdc_revb,synth_cells,33721
 fumaria_sdc_revb,timed_endpoints,33692
 fumaria_sdc_revb,wire_length_um,2.68554e+06
