@@ -22,6 +22,9 @@ sign-off command, and all of them pass. The fix of S2 changed the architecture.
 The lanes shift out Re and Im, the peak tracker forms the strength
 Re^2 + Im^2, and the change was reviewed in the same way as the plan.
 
+Rows U1 to U4 are the findings on release 1.0 that release 1.1 answers,
+each with a failing case taken from release 1.0's runs or its repository.
+
 ===  ====================================  ========  ==================================  ====================================
 Id   Failing case                          Severity  Fix                                 Covered by
 ===  ====================================  ========  ==================================  ====================================
@@ -202,4 +205,24 @@ T10  Mutant 107 loads the reference        none      None needed. It happens onl
      queue's head register when a pop                the last count of a pass, and the   emptyings at the last count, none
      empties the queue.                              head is loaded again before the     earlier)
                                                      next pass reads it.
+U1   A copy of the main branch alone does  low       A committed list of releases with   doc/releases.rst, README
+     not carry the tag v1.0 that the                 the build commit, runs and change
+     README names, so release 1.0 can't              of each; release 1.0 is the build
+     be found from the copy.                         inputs of 47ab6f2.
+
+U2   Revision B's deciding setup paths,    medium    A 1.263 ns data slew limit in both  sign-off electrical check on
+     from the bypass select of delay line            modes, the slow tables' index       max_slew_ns 1.263, run c04
+     2 into the combiner, drive 99 to 125            point, held by sign-off.
+     fF at 1.3 to 1.7 ns slew at maximum
+     RC, where delays are read from the
+     tables' last step.
+
+U3   The revision in ID is a constant      medium    ID[15:8] from a tie-high and a      test=bus and every ID read of the
+     folded into the read logic, so a                tie-low cell per bit, both kept in  bench (0x02); floorplan check
+     metal-only change can't set a new               layout, joined in metal.            revision_ties; run e01
+     code.
+
+U4   The base layers hold no spare cells,  medium    54 spare clusters (section 7.9)     floorplan checks spare_set,
+     so a late functional change needs               and a metal-only ECO stage.         spare_connections, spare_reach,
+     every layer again.                                                                  spares_held; runs c04, e01
 ===  ====================================  ========  ==================================  ====================================

@@ -207,7 +207,9 @@ The worst drop of each net at several chip strap pitches is given in the
 following table. Each row is a sign-off IR check (``make ir_pitch``) at the
 workload's power, and its run name is the output folder under
 ``build/signoff/``. Revision A was checked on the routed database of run s05
-and revision B on that of run s04.
+and revision B on that of run s04, both of release 1.0. The pitch study was
+not repeated for release 1.1, whose drop at the 100 um pitch is 0.071 % in
+revision A and 0.069 % in revision B (run c04).
 
 ===  ==========  ==========  ==========  ========  ========  ============
 Rev  Pitch (um)  VDD points  VSS points  VDD drop  VSS drop  Run
@@ -342,7 +344,9 @@ out, so a negative margin means a kinder model. The check fails below -5
 ps, which covers the models' table interpolation. For inputs the late
 figure is setup and the early one hold, and for outputs they are the latest
 and earliest clock-to-output. The worst margins of each port group, in ps,
-are given in the following table for the databases of runs s04 and s05.
+are given in the following table for the databases of runs s04 and s05 of
+release 1.0. For release 1.1 the same check passed on both revisions in run
+c04, and its margins were not tabulated again.
 
 ======  ===============  =======  ========  =======  ========
 Corner  Ports            A, late  A, early  B, late  B, early
@@ -391,3 +395,48 @@ to the chip or to other checks.
   simulation of the final netlist through every chain.
 * Capture cycles with ``scan_en`` low in a scan session are not timed by a
   mode of their own.
+
+9 Spare cells and metal-only changes
+====================================
+
+9.1 Spare cells
+---------------
+
+Both revisions carry the same spare set, in 40 grid clusters over the free
+rows and 14 anchor clusters beside the control units and the SRAM pin edges
+(Fumaria-SDC Design Specification, section 7.9). Spare instances are named
+``spare_<cluster>_<kind>_<n>``, their tie cells ``spare_<cluster>_tielo_<n>``
+and the tie nets ``spare_<cluster>_low_<n>``. A spare is free while its
+output has no net. Every spare is placed as FIXED in the hand-off DEF and
+the GDS, and the chip's fill and ECOs must leave them in place. The spare
+flip-flops are clock tree sinks and are held in reset, so they draw clock
+power but never toggle.
+
+9.2 Revision field
+------------------
+
+The revision code in ID[15:8] is set in metal (Fumaria-SDC Interface,
+section 3.1). The cells are ``u_regs.u_revision.g_bit[N].u_high`` and
+``u_low`` for bit N, and only the net of each bit moves between them.
+
+9.3 Metal-only ECO stage
+------------------------
+
+``make metal_eco REV=<rev> ECO_BASE=<commit> ECO_PATCH=<patch>`` makes a
+change of a released base in metal only. The base is named by its build
+commit from the list of releases, because a copy of the main branch carries
+no tags. The stage exports that commit, rebuilds its layout in a folder of
+its own, applies the patch to a copy of the RTL and testbench, synthesizes
+the copy, and finds the logic that changed by matching the two netlists
+from the registers, whose names match, back through the gates, whose names
+do not. New gates are mapped onto the nearest free spares of their kind,
+changed connections are rewired, and only the changed nets are routed
+again. The stage then extracts, writes the GDS and the hand-off views of
+section 7, and proves the patched netlist equal to the changed RTL. It
+stops with a reason where a change can't be made in metal, for example a
+new register kind with no spare left or a changed clock.
+
+Each revision has a sign-off configuration for such a change
+(``signoff/fumaria_sdc_eco.toml`` and ``signoff/fumaria_sdc_revb_eco.toml``)
+with the same limits and a ``[frozen]`` section that holds the base layers,
+pins and outline to the base's layout.

@@ -122,7 +122,7 @@ table, where ``k`` runs from 0 to 7 and the reset values are hexadecimal.
 ==========  ===============  ======  ========  =================================================
 Offset      Name             Access  Reset     Fields
 ==========  ===============  ======  ========  =================================================
-0x000       ID               RO      F5DC01xx  [31:16] 0xF5DC, [15:8] 0x01 (revision),
+0x000       ID               RO      F5DC02xx  [31:16] 0xF5DC, [15:8] REVISION (0x02),
                                                [7:0] LANES (xx, 0x13 at 19 lanes)
 0x004       CTRL             RW      0         [0] START, [1] CONTINUOUS, [2] AUTO_APPLY,
                                                [3] APPLY
@@ -155,6 +155,21 @@ Offset      Name             Access  Reset     Fields
 
 Every other address (0x038, 0x03C and 0x0AC to 0xFFC) is unmapped. After
 reset REF_SEL is 0, so PEAK0 reads 0x00010000 (section 3.4).
+
+REVISION identifies the masks that the block was built from. Each release
+reads its own code, as listed in the following table.
+
+=======  ========  =================================================
+Release  REVISION  Masks
+=======  ========  =================================================
+1.0      0x01      all layers
+1.1      0x02      all layers
+=======  ========  =================================================
+
+Each bit of REVISION comes from a pair of tie cells, one tied high and one
+tied low, that stay in the base layers, and the bit is joined to one of
+them in metal. A later release that changes only metal sets the next code
+by moving those joins, so software can tell a metal revision from its base.
 
 3.2 Control and status
 ----------------------

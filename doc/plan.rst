@@ -620,6 +620,7 @@ synthesized cells                                      33,721
 logic cells (without buffers and ties)                 32,050
 flip-flops, all of them scan flip-flops                7,994
 routed standard-cell area, revision A                  835,027 um2
+spare cells from release 1.1 (section 7.9), apart      528 cells, 5,926 um2
 =====================================================  ===================
 
 The routed area is 13 % above the estimate of 0.74 mm2, and the outline below
@@ -677,7 +678,8 @@ die area                                               2,340,833 um2
 free area of the core                                  1,489,962 um2
 =====================================================  ====================
 
-The routed utilization of revision B is 55.5 % (run r04), below the 56 %
+The routed utilization of revision B was 55.5 % in release 1.0 (run r04),
+and with release 1.1's spare cells it is 55.99 % (run c04), below the 56 %
 that the specification accepts for die cost. Run s03 had cut 20 rows, which
 left the strip 3.8 um short.
 
@@ -856,9 +858,9 @@ drop down to the crossings. The locked limit stays the specification's 3 %.
 The feed points lie 100 um apart along each TopMetal1 strap, 350 for VDD and
 320 for VSS in revision A and 325 and 295 in revision B. The power grid stage
 lists them for every build, and the drop figure comes from the sign-off IR
-check at the workload's power. The worst rail dropped 0.082 % at 42.5 mW
-in revision A and 0.081 % (0.97 mV) at 41.5 mW in revision B (run c02),
-well inside the block's share.
+check at the workload's power. The worst rail dropped 0.071 % at 42.1 mW
+in revision A and 0.069 % at 40.7 mW in revision B (run c04), well inside
+the block's share.
 
 7.8 Scan
 --------
@@ -869,6 +871,86 @@ and no lockup latches, because no chain crosses between the clock trees. Of
 the 7,994 scan flip-flops (run r03), chain 0 holds the 96 of the bus domain,
 and each of the 15 core chains holds 526 or 527. SRAM outputs are observed
 through the registers next to them.
+
+7.9 Spare cells
+---------------
+
+Both revisions carry spare cells, so that a change found after the base
+masks are ordered can be made in metal alone (section 7.10). The set is
+planned from the changes that are likeliest in this design. These are a
+term added to or taken from a register's enable or next-state logic (NAND,
+NOR, inverter, a21oi and o21ai), a select (mux2), a compare or parity
+correction (xor2), a pipeline register (scan flip-flop with reset) and a
+net rerouted across the die (buf_8, which drives about 1.8 mm of Metal3 and
+Metal4 within the 1.263 ns slew limit at the slow corner). The lag lanes
+are 19 copies of one lane, and a change there would need 19 copies of its
+patch, so the set is sized for the control units and the data path ends.
+
+The clusters are of two kinds. Grid clusters lie on a square grid over the
+free rows. The core is tiled at the pitch nearest 190 um that gives exactly
+40 tiles whose centre has room for a cluster within half a pitch, so that
+both outlines carry the same set. Anchor clusters lie beside the registers
+of the bus slave, the register file, the solver and the combiner with the
+egress register, and at the pin edge of each of the ten SRAMs. The clusters
+of the delay-line SRAMs sit in the channels that their pins face. The
+content of each kind is given in the following table.
+
+=======  ========  ==================================================  ==========
+Kind     Clusters  Cells                                               Area (um2)
+=======  ========  ==================================================  ==========
+grid     40        nand2_1, nor2_1, inv_1, a21oi_1, o21ai_1, mux2_1,   85.3 each
+                   xor2_1, 2 tielo
+anchor   14        the grid's cells, buf_8, sdfrbpq_1, 3 tielo         179.6 each
+=======  ========  ==================================================  ==========
+
+Every input is tied low, eight inputs at most to one tie cell of the same
+cluster, and every output is open. The flip-flops are held in reset and are
+in no scan chain. Their clock pins are on the tree, each on the clock of
+the registers beside it (``s_axi_aclk`` at the bus slave, ``clk`` at the
+others). A change that uses a spare flip-flop then moves only its data and
+reset nets, and the tree's balance, which a new clock wire would upset, is
+left as signed off. The sign-off's timing also sees every register clocked.
+The spares are placed after the first global placement and before
+legalization, LOCKED, and kept out of every repair. The floorplan check
+holds their set, ties, open outputs and positions from that stage to the
+final layout (``make check_floorplan_final``).
+
+The spares are counted apart from the logic cells. The figures of both
+revisions are given in the following table (run c04).
+
+=======================================  ==============  ==============
+Figure                                   Revision A      Revision B
+=======================================  ==============  ==============
+spare cells (ties included)              528             528
+spare area                               5,926 um2       5,926 um2
+grid pitch                               242 um          227 um
+farthest register from a cluster         246 um          234 um
+utilization with spares                  51.5 %          55.99 %
+utilization without spares               51.2 %          55.60 %
+=======================================  ==============  ==============
+
+The macros and their halos take a third of the core, so the 40 tiles that
+have room for a cluster lie further apart than 190 um.
+The distance is Manhattan, from the register's origin to the centre of the
+nearest cluster, and the floorplan check holds it to 250 um.
+
+7.10 Revision field and metal-only changes
+------------------------------------------
+
+Each bit of ID[15:8] (REVISION, Fumaria-SDC Interface, section 3.1) comes
+from ``fsdc_revision``, which holds one tie-high and one tie-low cell for
+the bit and joins the bit to the one that its code names. Both cells of
+every bit stay in the base layers through synthesis and layout, side by
+side next to the gate that reads the bit, LOCKED and kept from the repairs.
+A later code is set by moving each changed bit's join to the other cell, a
+change of Metal1 to Metal5 and vias only. Release 1.0 read 0x01 from folded
+constants, and release 1.1 reads 0x02.
+
+A change of a released base in metal only is made by ``make metal_eco``,
+which rebuilds the base from its build commit, synthesizes the changed RTL,
+maps the changed logic onto the nearest free spares, reroutes only the
+changed nets and proves the patched netlist equal to the changed RTL. Its
+use is described in Fumaria-SDC Integration Notes, section 9.
 
 8 Timing budgets
 ================
@@ -892,7 +974,17 @@ Other ports in ``func``  3.5 ns in, 4.3 ns out, against ``clk``
 Ports in ``shift``       20 ns in and out, against the scan clock
 Layers                   signals on Metal1 to Metal5, supply up to
                          TopMetal1
+Data slew                1.263 ns at most, in both modes
 =======================  ===========================================
+
+The data slew limit is the index point of the slow Liberty tables below
+their last one, 2.507 ns, which is also the library's limit. Above 1.263 ns
+a delay is read from the tables' last and widest step, where the tables are
+least accurate. In release 1.0 the repairs stopped at the library's limit
+less a reserve, and revision B's deciding setup paths, from the bypass
+select of delay line 2 into the combiner, ran through an a22oi_1 and two
+xnor2_1 that drove 99 to 125 fF at 1.3 to 1.7 ns (run r04). The limit is
+met at every corner and mode with the sign-off's maximum RC (run c04).
 
 The following table gives the time that remains for the main paths inside the
 block at the slow corner, before wire delay and OCV. The core period less the
@@ -938,3 +1030,14 @@ The project's part of each configuration adds the following.
   fast_1p32V_m55C, the nearest that the kit provides.
 * The workload run of the testbench (``+test=workload``) as the source of
   activity for power.
+* The data slew limit of section 8 as ``max_slew_ns``, which the sign-off
+  holds every mode's constraints and the layout to.
+
+A metal-only change of a released base is signed off in a configuration of
+its own for each revision, ``signoff/fumaria_sdc_eco.toml`` and
+``signoff/fumaria_sdc_revb_eco.toml``. Each includes the same locked limits
+and shared settings, names the changed RTL's design file and netlist, and
+adds a ``[frozen]`` section whose start is the base's final layout. It keeps
+the base layers, placement, clock tree, ports, pins, pin order and outline,
+and the TopMetal1 and TopMetal2 layers with their vias. Its goals allow no
+added, moved or resized cell.
