@@ -3,9 +3,9 @@
 .. Run c03, make signoff from a clean checkout of release 1.1 (failed)
 .. ----------------------------------------------------------------------
 
-==============================================
+===============================================
 Run c03: clean sign-off of release 1.1 (failed)
-==============================================
+===============================================
 
 ``make signoff`` ran from a clean checkout of commit 8a72b8e with an empty
 build folder, six threads, in 65 minutes. A first start at ed10449 was
