@@ -43,13 +43,29 @@ c02    19     A    sign-off     +1.232     0      +0.053     0         0      82
 c02    19     B    sign-off     +0.580     0      +0.073     0         0      827,423 (55.5 %)
 v01    19     A    release      +1.232     0      +0.053     0         0      829,725 (50.7 %)
 v01    19     B    release      +0.580     0      +0.073     0         0      827,423 (55.5 %)
+r05    19     B    try          n/a        0      n/a        0         0      838,304 (56.26 %)
+r05    19     B    routed       +1.550     0      +0.078     0         0      834,296 (55.99 %)
+c03    19     A    sign-off     +1.136     0      +0.080     0         0      843,979 (51.5 %)
+c03    19     B    sign-off     +1.532     0      +0.068     0         0      834,296 (55.99 %)
+e01    19     A    metal ECO    +1.136     0      +0.080     0         0      843,979 (51.5 %)
+e01    19     B    metal ECO    +1.550     0      +0.078     0         0      834,296 (55.99 %)
+c04    19     A    sign-off     +1.136     0      +0.080     0         0      843,979 (51.5 %)
+c04    19     B    sign-off     +1.532     0      +0.068     0         0      834,296 (55.99 %)
+v02    19     A    release      +1.136     0      +0.080     0         0      843,979 (51.5 %)
+v02    19     B    release      +1.532     0      +0.068     0         0      834,296 (55.99 %)
 =====  =====  ===  ===========  =========  =====  =========  ========  =====  ======================
 
 The first row of r01 is the placement before its fix, the second after it.
 The rows of r04 are revision B at 21 rows before the area recovery, and
 tries whose slack, clock and electrical checks were run by the sign-off
 command after it, the first with buf_2 in the clock trunk. Runs from r04 on
-are at 21 rows in revision B.
+are at 21 rows in revision B. Runs from r05 on carry the 528 spare cells,
+which the area column counts; the first row of r05 is the first build with
+them, the second the kept configuration. Run c03 failed on the record check
+and the view check alone (its record), and its figures are otherwise those
+of c04. The rows of e01 are the trial of the metal-only change, which is not
+released; revision A's figures are its whole sign-off's, revision B's the
+flow's extraction, as its sign-off ran in part (record e01).
 The overflow of r01 comes from a trial global route outside the flow. The
 routed runs r02 and r03 were judged at global route before detailed routing
 started, with no overflow and timing met.
@@ -72,8 +88,16 @@ started, with no overflow and timing met.
 - c02_clean_signoff.rst, ``make signoff`` from a clean checkout of the
   release candidate (passed)
 - v01_release.rst, the sign-off command's release runs of release 1.0
+- r05_spares_area.rst, spare cells and revision B's 56 % ceiling
+- c03_clean_signoff.rst, ``make signoff`` from a clean checkout of release
+  1.1 (failed on the record and view checks)
+- e01_metal_eco_trial.rst, trial of the metal-only change on the revision
+  code of both revisions
+- c04_clean_signoff.rst, ``make signoff`` from a clean checkout of release
+  1.1 (passed)
+- v02_release.rst, the sign-off command's release runs of release 1.1
 
-The pictures of each revision are drawn from the databases of run r04 by
+The pictures of each revision are drawn from the databases of run c03 by
 ``make run_pictures`` and ``make routed_picture``: the floorplan at detailed
 placement (reva_floorplan.png, revb_floorplan.png), the global router's
 usage per gcell (reva_congestion.png, revb_congestion.png) and the routed

@@ -19,7 +19,9 @@ a 32-bit AXI4-Lite slave with one interrupt.
 
 The block is delivered in two outlines from one netlist. Revision A is the
 planned outline, and revision B is the same outline less a 21-row strip along
-the south edge, for the case that the downlink block south of it grows.
+the south edge, for the case that the downlink block south of it grows. Both
+carry 528 spare cells and a revision code in ID that a change in metal alone
+can set, and `make metal_eco` makes such a change on a released base.
 
 ![Revision A at placement](runs/reva_floorplan.png)
 
@@ -27,49 +29,74 @@ the south edge, for the case that the downlink block south of it grows.
 
 The following table compares the specification's targets with the measured
 results of both revisions. Every figure comes from the run named in its row
-(records in `runs/`). The runs built commit 47ab6f2, whose RTL is that of
-RTL freeze.
+(records in `runs/`). Run c04 built commit 38a837b from a clean checkout, with the
+build inputs of release 1.1 (doc/releases.rst).
 
 | Target | Specification | Revision A | Revision B | Runs |
 |---|---|---|---|---|
-| Core clock | 115 MHz (8.695 ns), slow corner 1.08 V 125 C, 5 % OCV, 0.26 ns setup uncertainty | setup slack +1.232 ns | +0.580 ns | c02 |
-| Bus clock | 57.5 MHz, related to the core clock | timed in the same runs, no exception | same | c02 |
-| Hold | fast corner, 50 ps uncertainty | +0.053 ns | +0.073 ns | c02 |
-| Scan shift | 20 MHz | setup +26.54 ns, hold +0.053 ns | +26.23 ns, +0.073 ns | c02 |
-| Port budgets | ingress 3.5 ns in, egress 4.3 ns out, bus and irq 9.6 ns | sdc and constrained checks pass, port skew 0.061 ns | 0.072 ns | c02 |
-| Modes | functional and scan shift, full scan, clock gating | 16 chains, 7,994 scan flip-flops, 159 clock gates | same netlist | c02, `make check_scan` |
-| Size | about 32,000 cells | 32,050 logic cells at 19 lanes (33,721 synthesized) | same netlist | r03, c02 |
-| Outline | about 1.4:1, 51 % utilization (A); 9 % strip, 56 % (B) | 1865.28 x 1334.34 um (2,488,918 um2 of at most 2,489,000), 50.7 % | 1865.28 x 1254.96 um (2,340,833 um2 of at most 2,341,600), 55.5 % | c02 |
-| Pin edges | ingress west, egress east, bus and irq north, none south; B equal from the north-west corner | floorplan check passes | passes, 442 pins and LEF pins equal to A's | c02 |
-| Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing check passes, no signal above Metal5 | same | c02 |
-| Static IR drop | 3 % per rail (block share 2 %) | 0.082 % | 0.081 % | c02 |
+| Core clock | 115 MHz (8.695 ns), slow corner 1.08 V 125 C, 5 % OCV, 0.26 ns setup uncertainty | setup slack +1.136 ns | +1.532 ns | c04 |
+| Bus clock | 57.5 MHz, related to the core clock | timed in the same runs, no exception | same | c04 |
+| Hold | fast corner, 50 ps uncertainty | +0.080 ns | +0.068 ns | c04 |
+| Data slew | 1.263 ns at most (specification, section 8) | electrical check passes at every corner and mode | passes | c04 |
+| Port budgets | ingress 3.5 ns in, egress 4.3 ns out, bus and irq 9.6 ns | sdc and constrained checks pass, port skew 0.176 ns | 0.094 ns | c04 |
+| Modes | functional and scan shift, full scan, clock gating | 16 chains, 7,994 scan flip-flops, 159 clock gates | same netlist | c04, `make check_scan` |
+| Size | about 32,000 cells | 32,063 logic cells at 19 lanes, spares apart | same netlist | c04 |
+| Spares | room below 56 % in B, same set in both | 528 cells (5,926 um2) in 54 clusters, every register within 246 um | same set, within 234 um | c04 |
+| Outline | about 1.4:1, 51 % utilization (A); 9 % strip, 56 % (B) | 1865.28 x 1334.34 um (2,488,918 um2 of at most 2,489,000), 51.5 % with spares | 1865.28 x 1254.96 um (2,340,852 um2 of at most 2,341,600), 55.99 % with spares | c04 |
+| Pin edges | ingress west, egress east, bus and irq north, none south; B equal from the north-west corner | floorplan check passes | passes, 442 pins and LEF pins equal to A's | c04 |
+| Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing check passes, no signal above Metal5 | same | c04 |
+| Static IR drop | 3 % per rail (block share 2 %) | 0.071 % | 0.069 % | c04 |
 | Latency | at most 6 cycles | 5 | 5 | bench |
 | Estimate | 42,000 cycles at 24 lanes, scaled inversely with the lanes | 49,365 cycles at 19 lanes in EST_CYCLES, 49,366 between interrupts (937,954 lane-cycles of 1,008,000) | same | bench |
-| DRC, LVS | none | 0 markers, clean | 0 markers, clean | c02 |
-| Coverage, mutants | 90 % lines and branches; mutant bars 85 % and 70 % | 100 %, 100 %; 100 % and 90 % caught | same bench | c02 |
-| Timing models | not kinder than the block's sign-off | within 2 ps at every corner | within 2 ps | c02, `make model_check` |
-| Power | | 42.5 mW on the workload | 41.5 mW | c02 |
+| DRC, LVS | none | 0 markers, clean | 0 markers, clean | c04 |
+| Coverage, mutants | 90 % lines and branches; mutant bars 85 % and 70 % | 100 %, 100 %; 100 % and 90 % caught | same bench | c04 |
+| Timing models | not kinder than the block's sign-off | within 2 ps at every corner | within 2 ps | c04, `make model_check` |
+| Power | | 42.1 mW on the workload | 40.7 mW | c04 |
+| Metal-only change | base layers, pins and outline kept | revision code 0x02 to 0x03: one pin moved, 2 nets rerouted, Metal1 to Metal3, no cell added or moved; whole sign-off of the change SIGNOFF PASS, frozen 11 of 11 items | same; frozen 11 of 11 items, equiv, rtl and routing pass in a partial sign-off | e01 |
 
 ## Status
 
-This is release 1.0 of Fumaria-SDC, tagged `v1.0`. Both revisions are
-signed off. `make signoff` from a clean checkout of commit 47ab6f2 with an
-empty build folder (run c02) rebuilt both revisions from the RTL to GDS and
-hand-off views, and the whole `signoff run` ended in SIGNOFF PASS for
-revision A (`signoff/fumaria_sdc.toml`) and for revision B
-(`signoff/fumaria_sdc_revb.toml`), each with 30 checks passed in the
-functional and scan shift modes at the slow, typical and fast corners, and
-nothing is pending. The project's own checks passed (`signoff: 16 passed, 0
-failed`), among them the read-back of the hand-off views and the timing
-models against sign-off. `signoff run --release` ended in SIGNOFF PASS for
-revision A and for revision B, with 30 checks passed each (run v01).
-`make ci` on the same commit ends with `ci: 13 passed, 0 failed`. The
-commits after 47ab6f2 change only documents and run records. The block is implemented and timed flat, so
-sign-off's timing is the block's flat timing. RTL freeze is declared at
-commit 09dce8e (19 lanes), and the RTL has not changed since.
+This is release 1.1 of Fumaria-SDC, whose build inputs are those of commit
+38a837b (doc/releases.rst lists every release). Both revisions are signed
+off. `make signoff` from a clean checkout of 38a837b with an empty build
+folder (run c04) rebuilt both revisions from the RTL to GDS and hand-off
+views, and the whole `signoff run` ended in SIGNOFF PASS for revision A
+(`signoff/fumaria_sdc.toml`) and for revision B
+(`signoff/fumaria_sdc_revb.toml`), with 30 checks passed each, and
+nothing is pending. The project's own checks passed (`signoff: 16 passed, 0 failed`).
+`signoff run --release` ended in SIGNOFF PASS for both revisions, with 30 checks passed each (run v02). `make ci` on commit
+6d14da0, whose build inputs are the same, ends with `ci: 13 passed, 0
+failed`. The commits after 38a837b change only documents and run records.
+
+Release 1.1 adds the following to release 1.0, whose RTL it keeps apart from
+the revision field.
+
+- 528 spare cells in 54 clusters in both revisions, counted apart from the
+  logic cells (specification, section 7.9). Revision B holds them at
+  55.99 % with the spares counted (run r05 shows how).
+- ID[15:8] from a tie-high and a tie-low cell per bit, joined in metal,
+  reading 0x02 (interface, section 3.1).
+- A data slew limit of 1.263 ns in both modes, met with no area that the
+  tries could show. Revision B's setup margin went from +0.580 ns (c02) to
+  +1.532 ns, and its power from 41.5 to 40.7 mW (run c04).
+- `make metal_eco`, the metal-only change of a released base. Its trial on
+  the revision code of each revision (run e01) changed one pin and two nets
+  on Metal1 to Metal3 and Via1 and Via2, with no cell added, moved or
+  resized, and was proved equal to the changed RTL. Revision A's change passed its whole sign-off with the `[frozen]` section
+  (SIGNOFF PASS, 30 passed), and revision B's passed the frozen, equiv, rtl and routing checks in
+  a partial run. The trial is
+  not released.
 
 The following is open or listed, and none of it fails a check.
 
+- Revision B is at 55.99 % against the 56.0 % ceiling with the spares in. Any
+  change before routing moved it by up to 0.4 points in the tries of run
+  r05, so a later flow change must be checked against the ceiling again.
+- The spare path of the metal-only change (a new gate on a spare) has run
+  on a test input only (tests/cases/eco_logic_change.patch, run e01), not
+  under sign-off.
+- The equivalence proofs of the metal-only change hold scan_en and
+  test_mode low, as the other proofs do.
 - Two mutants survive the bench, both in `fsdc_lag_engine.sv`, and they
   change nothing at the ports or in a register read. The queue head load
   (mutant 107) fires only at a pass's last count, and the head is loaded
@@ -82,8 +109,6 @@ The following is open or listed, and none of it fails a check.
   (run `race`). For cases 1 and 18 at IRQ_STATUS the ports can't tell the
   same-cycle outcome from one more cycle of bus latency, and the DONE event
   of case 18 is not swept.
-- Revision B's worst setup paths, from the delay-line bypass selects into
-  the combiner, are slew-dominated at maximum RC and meet timing by 0.58 ns.
 - `test_mode` has no function inside the block and is listed as an unread
   input.
 - The timing models cover `func` only. The shift constraints are handed off
@@ -106,6 +131,7 @@ folder outside the checkout before the first run.
 | `make synth`, `layout`, `cts`, `groute`, `route`, `eco`, `final`, `gds`, `handoff` | single stages; each reruns only when the content of its inputs changes |
 | `make check_views`, `make model_check` | hand-off views read back against the netlist, and the timing models against the block's sign-off timing |
 | `make ir_pitch REV=reva PITCH=400` | the sign-off IR check with chip straps at another pitch |
+| `make metal_eco REV=reva ECO_BASE=<commit> ECO_PATCH=<patch>` | a metal-only change of the release built from that commit, in `build/eco/`: plan, spares, routing of the changed nets, GDS, hand-off views and equivalence with the changed RTL; signed off by `signoff/fumaria_sdc_eco.toml` (`_revb_eco` for B) |
 | `make run_pictures`, `make routed_picture` | floorplan, congestion and routed pictures of one revision |
 | `python3 -m pytest model` | reference model self-tests |
 
@@ -122,6 +148,7 @@ modes (Fumaria-SDC Integration Notes, section 7).
 | [doc/interface.rst](doc/interface.rst) | ports, registers and simultaneous requests |
 | [doc/integration.rst](doc/integration.rst) | clocks, drivers, resets, pins, power feed and scan for chip integration |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the tests that cover them |
+| [doc/releases.rst](doc/releases.rst) | releases, their build commits, runs and changes |
 | [runs/index.rst](runs/index.rst) | run table and run records |
 | [tools/README.rst](tools/README.rst) | tools, versions and the step each runs |
 
@@ -132,7 +159,7 @@ modes (Fumaria-SDC Integration Notes, section 7).
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact Python reference model and its vector generator |
-| `tests/cases/` | vectors generated by the model |
+| `tests/cases/` | vectors generated by the model, and the patches that test the metal-only change |
 | `tests/scan/`, `tests/xprop/`, `tests/lag_queues/` | harnesses of the scan shift, unknown-output and lag-queue checks |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | layout stages (OpenROAD Tcl) and the settings of each revision |
