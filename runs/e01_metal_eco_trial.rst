@@ -101,8 +101,10 @@ those checks measures none of the figures that the goals bound (die area,
 IR drop, the bench's figures); that is a trait of the partial run, not of
 the layout.
 
-A whole run of revision B's configuration had not been made when this
-record was written.
+The whole run of ``signoff/fumaria_sdc_revb_eco.toml`` (with ``--record``)
+then ended in SIGNOFF PASS with 30 checks passed, frozen 11 of 11 items
+with the same figures (runs/excerpts/e01_revb_signoff.txt). Its setup slack
+is +1.532 ns and its hold slack +0.068 ns, as in the base (run c04).
 
 Not done
 ========

@@ -48,7 +48,7 @@ r05    19     B    routed       +1.550     0      +0.078     0         0      83
 c03    19     A    sign-off     +1.136     0      +0.080     0         0      843,979 (51.5 %)
 c03    19     B    sign-off     +1.532     0      +0.068     0         0      834,296 (55.99 %)
 e01    19     A    metal ECO    +1.136     0      +0.080     0         0      843,979 (51.5 %)
-e01    19     B    metal ECO    +1.550     0      +0.078     0         0      834,296 (55.99 %)
+e01    19     B    metal ECO    +1.532     0      +0.068     0         0      834,296 (55.99 %)
 c04    19     A    sign-off     +1.136     0      +0.080     0         0      843,979 (51.5 %)
 c04    19     B    sign-off     +1.532     0      +0.068     0         0      834,296 (55.99 %)
 v02    19     A    release      +1.136     0      +0.080     0         0      843,979 (51.5 %)
@@ -64,8 +64,7 @@ which the area column counts; the first row of r05 is the first build with
 them, the second the kept configuration. Run c03 failed on the record check
 and the view check alone (its record), and its figures are otherwise those
 of c04. The rows of e01 are the trial of the metal-only change, which is not
-released; revision A's figures are its whole sign-off's, revision B's the
-flow's extraction, as its sign-off ran in part (record e01).
+released, with the figures of their whole sign-off runs.
 The overflow of r01 comes from a trial global route outside the flow. The
 routed runs r02 and r03 were judged at global route before detailed routing
 started, with no overflow and timing met.

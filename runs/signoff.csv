@@ -95,3 +95,35 @@ fumaria_sdc_revb,setup_slack_ns,1.53212
 fumaria_sdc_revb,synth_cells,33721
 fumaria_sdc_revb,timed_endpoints,33692
 fumaria_sdc_revb,wire_length_um,2.68554e+06
+fumaria_sdc_revb_eco,bench_estimate_cycles,49366
+fumaria_sdc_revb_eco,bench_lanes,19
+fumaria_sdc_revb_eco,bench_latency_cycles,5
+fumaria_sdc_revb_eco,bench_race_apply_meeting_step,4
+fumaria_sdc_revb_eco,bench_race_apply_points,8
+fumaria_sdc_revb_eco,bench_race_clear_missing_meeting_step,6
+fumaria_sdc_revb_eco,bench_race_clear_missing_points,16
+fumaria_sdc_revb_eco,bench_race_clear_overrun_meeting_step,5
+fumaria_sdc_revb_eco,bench_race_clear_overrun_points,16
+fumaria_sdc_revb_eco,bench_race_irq_missing_meeting_step,6
+fumaria_sdc_revb_eco,bench_race_irq_missing_points,16
+fumaria_sdc_revb_eco,bench_race_irq_overrun_meeting_step,5
+fumaria_sdc_revb_eco,bench_race_irq_overrun_points,16
+fumaria_sdc_revb_eco,bench_race_offset_meeting_step,3
+fumaria_sdc_revb_eco,bench_race_offset_points,8
+fumaria_sdc_revb_eco,bench_race_read_flags_meeting_step,5
+fumaria_sdc_revb_eco,bench_race_read_flags_points,16
+fumaria_sdc_revb_eco,bench_race_read_irq_meeting_step,5
+fumaria_sdc_revb_eco,bench_race_read_irq_points,16
+fumaria_sdc_revb_eco,cell_area_um2,834296
+fumaria_sdc_revb_eco,core_area_um2,2.31478e+06
+fumaria_sdc_revb_eco,die_area_um2,2.34085e+06
+fumaria_sdc_revb_eco,estimate_lane_cycles,937954
+fumaria_sdc_revb_eco,excepted_endpoints,0
+fumaria_sdc_revb_eco,exceptions,4
+fumaria_sdc_revb_eco,hold_slack_ns,0.067789
+fumaria_sdc_revb_eco,period_ns,8.695
+fumaria_sdc_revb_eco,power_mw,40.7494
+fumaria_sdc_revb_eco,setup_slack_ns,1.53212
+fumaria_sdc_revb_eco,synth_cells,33821
+fumaria_sdc_revb_eco,timed_endpoints,33692
+fumaria_sdc_revb_eco,wire_length_um,2.66886e+06
