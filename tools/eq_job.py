@@ -94,6 +94,9 @@ def main():
     constants = {"scan_en": 0}
     if args.kind == "layout":
         constants["test_mode"] = 0
+    # a changed RTL that reads an input of the scan set compares it free
+    for name in os.environ.get("EQ_FREE_INPUTS", "").split():
+        constants.pop(name, None)
     lines = [
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
