@@ -310,11 +310,17 @@ SCAN_BREAK    ?=
 XPROP_NETLIST ?=
 XPROP_BREAK   ?=
 
+# SCAN_MACRO_IDLE=1 adds the SRAM idle test, for netlists from release 1.2 on
+SCAN_STITCH_REPORT ?= $(REV_DIR)/stitch/chains.txt
+SCAN_MACRO_IDLE    ?=
+SCAN_IDLE_SEED     ?=
+
 .PHONY: check_scan check_xprop
 
 check_scan: $(SCAN_NETLIST)
-	python3 scripts/check_scan.py --netlist $(SCAN_NETLIST) --stitch-report $(REV_DIR)/stitch/chains.txt \
-	    --simulator '$(SIM_CELLS_RUN)' --out $(BUILD_DIR)/scan $(if $(SCAN_BREAK),--break $(SCAN_BREAK))
+	python3 scripts/check_scan.py --netlist $(SCAN_NETLIST) --stitch-report $(SCAN_STITCH_REPORT) \
+	    --simulator '$(SIM_CELLS_RUN)' --out $(BUILD_DIR)/scan $(if $(SCAN_BREAK),--break $(SCAN_BREAK)) \
+	    $(if $(SCAN_MACRO_IDLE),--macro-idle) $(if $(SCAN_IDLE_SEED),--idle-seed $(SCAN_IDLE_SEED))
 
 check_xprop:
 	python3 scripts/check_xprop.py --simulator '$(SIM_CELLS_RUN)' --out $(BUILD_DIR)/xprop \
