@@ -313,7 +313,7 @@ XPROP_BREAK   ?=
 # SCAN_MACRO_IDLE=1 adds the SRAM idle test, for netlists from release 1.2 on
 SCAN_STITCH_REPORT ?= $(REV_DIR)/stitch/chains.txt
 SCAN_MACRO_IDLE    ?=
-SCAN_IDLE_SEED     ?=
+SCAN_IDLE_SEED     ?= 1
 
 .PHONY: check_scan check_xprop
 
@@ -340,3 +340,24 @@ check_lag_queues:
 # ----------------------------------------------------------------------
 
 include flow/metal_eco.mk
+
+# ----------------------------------------------------------------------
+# Mutants of the change's new RTL lines
+# ----------------------------------------------------------------------
+
+ECO_MUTANTS_DIR  ?= $(BUILD_DIR)/eco_mutants
+ECO_MUTANTS_RUNS ?=
+
+.PHONY: check_eco_mutants
+
+# Two simulations run at a time, so each gets two threads.
+check_eco_mutants: THREADS = 2
+check_eco_mutants:
+	@test -f "$(ECO_PATCH)" || { echo "$(ECO_PATCH) does not exist"; exit 1; }
+	rm -rf $(ECO_MUTANTS_DIR)/src $(ECO_MUTANTS_DIR)/unchanged $(ECO_MUTANTS_DIR)/mutants
+	mkdir -p $(ECO_MUTANTS_DIR)/src
+	git archive HEAD | tar -x -C $(ECO_MUTANTS_DIR)/src
+	patch -p1 -s -d $(ECO_MUTANTS_DIR)/src <$(ECO_PATCH)
+	python3 tests/eco_mutants/check_eco_mutants.py --patch $(ECO_PATCH) --src $(ECO_MUTANTS_DIR)/src \
+	    --simulator '$(SIM_CELLS_RUN)' --jobs 2 --out $(ECO_MUTANTS_DIR) \
+	    $(if $(ECO_MUTANTS_RUNS),--runs $(ECO_MUTANTS_RUNS))
