@@ -3,12 +3,22 @@
 # Metal-only change of a released base, rebuilt from git
 # ----------------------------------------------------------------------
 
-ECO_BASE  ?=
-ECO_PATCH ?=
-ECO_DIR   ?= $(BUILD_DIR)/eco
+# The base is this checkout's own build unless ECO_BASE names a commit to
+# rebuild it from. Either way its final DEF and GDS must match the digests
+# of the released layout, so that the change starts from what was released.
+ECO_BASE    ?=
+ECO_PATCH   ?= eco/test_mode_idle.patch
+ECO_DIGESTS ?= eco/release_1.1.digests
+ECO_DIR     ?= $(BUILD_DIR)/eco
 
 ECO_BASE_SRC    := $(ECO_DIR)/base/src
+ifeq ($(ECO_BASE),)
+ECO_BASE_BUILD  := $(BUILD_DIR)
+ECO_SOURCE      := HEAD
+else
 ECO_BASE_BUILD  := $(ECO_DIR)/base/build
+ECO_SOURCE      := $(ECO_BASE)
+endif
 ECO_CHANGED_SRC := $(ECO_DIR)/changed/src
 ECO_CHANGED_SYN := $(ECO_DIR)/changed/build/synth/$(TOP).v
 ECO_REV_DIR     := $(ECO_DIR)/$(REV)
@@ -34,16 +44,16 @@ define content_signature
 endef
 
 eco_check_settings:
-	@test -n "$(ECO_BASE)"  || { echo "ECO_BASE names the released commit"; exit 1; }
 	@test -n "$(ECO_PATCH)" || { echo "ECO_PATCH names the change as a patch file"; exit 1; }
 	@test -f "$(ECO_PATCH)" || { echo "$(ECO_PATCH) does not exist"; exit 1; }
+	@test -f "$(ECO_DIGESTS)" || { echo "$(ECO_DIGESTS) does not exist"; exit 1; }
 
 # ----------------------------------------------------------------------
 # Base: the release rebuilt from its commit
 # ----------------------------------------------------------------------
 
 $(ECO_DIR)/base/commit.sig: eco_check_settings FORCE
-	$(call content_signature,git rev-parse --verify '$(ECO_BASE)^{commit}')
+	$(call content_signature,git rev-parse --verify '$(ECO_SOURCE)^{commit}')
 
 # the archive dates its files at the commit, so a stamp marks the export
 $(ECO_DIR)/base/exported: $(ECO_DIR)/base/commit.sig
@@ -53,9 +63,19 @@ $(ECO_DIR)/base/exported: $(ECO_DIR)/base/commit.sig
 	touch $@
 
 # The base's own make keeps its stages by content, so it is always asked.
-# It must not inherit this make's netlist, which is exported.
+# It must not inherit this make's netlist, which is exported. The change
+# stops here when the base differs from the released layout.
+ifeq ($(ECO_BASE),)
+eco_base: eco_check_settings
+	$(MAKE) all handoff REV=$(REV) THREADS=$(THREADS)
+	python3 scripts/layout_digest.py check --digests $(ECO_DIGESTS) --rev $(REV) \
+	    --def $(ECO_BASE_REV)/final/$(TOP).def --gds $(ECO_BASE_REV)/final/$(TOP).gds
+else
 eco_base: $(ECO_DIR)/base/exported
 	env -u NETLIST $(MAKE) -C $(ECO_BASE_SRC) all handoff REV=$(REV) BUILD_DIR=../build THREADS=$(THREADS)
+	python3 scripts/layout_digest.py check --digests $(ECO_DIGESTS) --rev $(REV) \
+	    --def $(ECO_BASE_REV)/final/$(TOP).def --gds $(ECO_BASE_REV)/final/$(TOP).gds
+endif
 
 # ----------------------------------------------------------------------
 # Changed copy and its synthesis
@@ -126,16 +146,41 @@ ifneq ($(abspath $(REV_DIR)),$(abspath $(ECO_REV_DIR)))
 $(ECO_FINAL).sig: $(ECO_PLAN) FORCE
 	$(call content_signature,md5sum $(ECO_LAYOUT_INPUTS); echo '$(SETTING_VALUES)')
 
+# A spare pin that the router can't reach without breaking a held wire
+# leaves markers on its net. Such spares are avoided in the next attempt,
+# which also takes the router's next seed. The router's exit status counts
+# the held wires' markers too, so the route step is judged by the markers
+# on the rerouted nets alone.
+ECO_ATTEMPTS ?= 4
+
 $(ECO_FINAL): $(ECO_FINAL).sig
 	@rm -rf $@ $(ECO_REV_DIR)/final $(ECO_REV_DIR)/handoff $(ECO_REV_DIR)/model $(ECO_REV_DIR)/reports
+	@rm -f $(ECO_REV_DIR)/eco_avoid.txt
 	@mkdir -p $(ECO_REV_DIR)/logs
-	@start=$$(date +%s); \
-	for step in apply route finish; do \
-	    echo "metal_eco $(REV) $$step"; \
-	    ECO_STEP=$$step ECO_PLAN=$(ECO_PLAN) ECO_BASE_DIR=$(ECO_BASE_REV) REV_DIR=$(ECO_REV_DIR) \
-	    $(PNR_RUN) flow/metal_eco.tcl >$(ECO_REV_DIR)/logs/metal_eco_$$step.log 2>&1 \
-	        || { tail -n 40 $(ECO_REV_DIR)/logs/metal_eco_$$step.log; rm -f $@; exit 1; }; \
+	@start=$$(date +%s); attempt=1; \
+	while :; do \
+	    for step in apply route; do \
+	        echo "metal_eco $(REV) $$step, attempt $$attempt"; \
+	        rm -f $(ECO_REV_DIR)/eco_route_markers.txt; \
+	        ECO_STEP=$$step ECO_PLAN=$(ECO_PLAN) ECO_BASE_DIR=$(ECO_BASE_REV) REV_DIR=$(ECO_REV_DIR) \
+	        ECO_ROUTE_SEED=$$((attempt - 1)) \
+	        $(PNR_RUN) flow/metal_eco.tcl >$(ECO_REV_DIR)/logs/metal_eco_$${step}_$$attempt.log 2>&1; \
+	        status=$$?; \
+	        if [ $$step = apply ] && [ $$status -ne 0 ]; then \
+	            tail -n 40 $(ECO_REV_DIR)/logs/metal_eco_apply_$$attempt.log; exit 1; fi; \
+	    done; \
+	    [ -f $(ECO_REV_DIR)/eco_route_markers.txt ] \
+	        || { tail -n 40 $(ECO_REV_DIR)/logs/metal_eco_route_$$attempt.log; exit 1; }; \
+	    [ "$$(cat $(ECO_REV_DIR)/eco_route_markers.txt)" = 0 ] && break; \
+	    [ $$attempt -lt $(ECO_ATTEMPTS) ] || { echo "router markers on rerouted nets after $$attempt attempts"; exit 1; }; \
+	    { cat $(ECO_REV_DIR)/eco_blocked.txt; echo; } >>$(ECO_REV_DIR)/eco_avoid.txt; \
+	    attempt=$$((attempt + 1)); \
 	done; \
+	echo "metal_eco $(REV) finish"; \
+	ECO_STEP=finish ECO_PLAN=$(ECO_PLAN) ECO_BASE_DIR=$(ECO_BASE_REV) REV_DIR=$(ECO_REV_DIR) ECO_ROUTE_SEED=0 \
+	$(PNR_RUN) flow/metal_eco.tcl >$(ECO_REV_DIR)/logs/metal_eco_finish.log 2>&1 \
+	    || { tail -n 40 $(ECO_REV_DIR)/logs/metal_eco_finish.log; rm -f $@; exit 1; }; \
+	echo "attempts $$attempt" >>$(ECO_REV_DIR)/reports/metal_eco.txt; \
 	echo "total $$(( $$(date +%s) - start )) s" >>$(ECO_REV_DIR)/reports/metal_eco.txt
 	@cat $(ECO_REV_DIR)/reports/metal_eco.txt
 
@@ -156,7 +201,10 @@ eco_views: $(ECO_FINAL)
 $(ECO_REV_DIR)/design.json: scripts/eco_design.py $(ECO_DIR)/changed/exported
 	python3 scripts/eco_design.py --design $(ECO_CHANGED_SRC)/design.json --root $(ECO_CHANGED_SRC) --out $@
 
+# test_mode is a functional input of the changed RTL, so the proof leaves
+# it free; only scan_en is held off.
 eco_equivalence: $(ECO_FINAL)
+	EQ_FREE_INPUTS=test_mode \
 	SYNTH_TOP='$(TOP)' SYNTH_RTL="$$(ls $(ECO_CHANGED_SRC)/rtl/*.sv | sort | tr '\n' ' ')" \
 	SYNTH_DIR='$(dir $(ECO_CHANGED_SYN))' SYNTH_LANES='$(SYNTH_LANES)' THREADS='$(THREADS)' \
 	    $(TOOLS_DIR)/eq_job.py layout $(ECO_REV_DIR)/final/$(TOP).v $(ECO_EQ_DIR)

@@ -94,6 +94,44 @@ proc real_loads {net} {
     return $count
 }
 
+# setup and hold slack at each macro's enable pins, from the slow and the
+# fast corner, one line a pin
+proc report_macro_enables {name} {
+    set report [open $::reports/${name}_macro_enables.txt w]
+    puts $report [format "%-44s %-6s %12s %12s" macro pin setup_slow_ns hold_fast_ns]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+        foreach pin_name {A_MEN A_WEN A_REN} {
+            set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $pin_name"]
+            set figures {}
+            foreach {delay corner} {max slow min fast} {
+                sta::redirect_string_begin
+                report_checks -to $pin -path_delay $delay -corner $corner -format end -digits 3
+                set text [sta::redirect_string_end]
+                set slack NA
+                foreach line [split $text \n] {
+                    if {[regexp {(-?\d+\.\d+)\s*(\((VIOLATED|MET)\))?\s*$} $line -> value]} {
+                        set slack $value
+                    }
+                }
+                lappend figures $slack
+            }
+            puts $report [format "%-44s %-6s %12s %12s" [plain [$inst getName]] $pin_name {*}$figures]
+        }
+    }
+    close $report
+}
+
+# The timing here is that of the func mode, as sign-off times it: scan_en
+# and test_mode held low by case analysis, which the flow's own reading of
+# the constraints leaves free for its repairs.
+proc read_func_constraints {} {
+    set ::scan_enable_free 0
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    source $::platform_dir/setRC.tcl
+}
+
 if {$step ni {apply route finish}} {
     error "ECO_STEP must be apply, route or finish"
 }
@@ -106,7 +144,7 @@ if {$step eq "apply"} {
     set ::clock_tree_built 1
     read_libraries {slow fast}
     read_db $base_dir/12_final.odb
-    read_constraints
+    read_func_constraints
     set_routing_layers -signal $::env(SIGNAL_LAYERS)
     set block [ord::get_db_block]
     file delete -force $reports/metal_eco.txt
@@ -115,6 +153,7 @@ if {$step eq "apply"} {
     read_spef -corner slow $base_dir/12_final_max.spef
     read_spef -corner fast $base_dir/12_final_min.spef
     set before [report_corner_timing eco_before]
+    report_macro_enables eco_before
 
     # names as the plan writes them
     set insts {}
@@ -175,6 +214,10 @@ if {$step eq "apply"} {
         return 0
     }
 
+    # The cells' Liberty allows a fanout of 8. A buffered copy of a net
+    # that is already full is passed over while another has room.
+    set max_fanout 8
+
     # nearest net of a target for a pin at a place
     proc target_net {target place} {
         upvar #0 nets nets insts insts block block swept swept
@@ -183,10 +226,19 @@ if {$step eq "apply"} {
             net {
                 set best NULL
                 set best_distance {}
+                set copies {}
                 foreach name [lrange $words 1 end] {
                     if {![dict exists $nets $name]} continue
                     set net [dict get $nets $name]
                     if {[behind_moved_pin $net]} continue
+                    lappend copies $net
+                }
+                set open {}
+                foreach net $copies {
+                    if {[real_loads $net] < $::max_fanout} { lappend open $net }
+                }
+                if {[llength $open]} { set copies $open }
+                foreach net $copies {
                     set from [net_source $net]
                     if {$from eq ""} continue
                     set length [distance $from $place]
@@ -244,6 +296,7 @@ if {$step eq "apply"} {
     }
 
     set touched {}
+    set gained {}
     proc touch {net} {
         upvar #0 touched touched
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -272,6 +325,7 @@ if {$step eq "apply"} {
             $object setDoNotTouch 1
         }
         touch $net
+        dict lappend ::gained [$net getName] $iterm
         return $old
     }
 
@@ -279,9 +333,24 @@ if {$step eq "apply"} {
     # spares, nearest free one of each kind to the pins it joins
     # ------------------------------------------------------------------
 
+    # spares whose pins the router could not reach in an earlier attempt
+    set avoided {}
+    if {[file exists $rev_dir/eco_avoid.txt]} {
+        set source [open $rev_dir/eco_avoid.txt]
+        foreach name [split [string trim [read $source]] \n] {
+            if {$name ne ""} { dict set avoided $name 1 }
+        }
+        close $source
+    }
+
+    if {[dict size $avoided]} {
+        note "spares avoided [join [dict keys $avoided] {, }]"
+    }
+
     set free {}
     foreach inst [$block getInsts] {
         if {![string match spare_* [plain [$inst getName]]]} continue
+        if {[dict exists $avoided [plain [$inst getName]]]} continue
         set master [$inst getMaster]
         set kind [regsub {_\d+$} [regsub {^sg13g2_} [$master getName] ""] ""]
         set open 1
@@ -300,15 +369,26 @@ if {$step eq "apply"} {
     foreach fields $plan_lines {
         lassign $fields action name kind origin
         if {$action ne "spare"} continue
+        # The pin that a spare drives counts twice. An input port's net is
+        # left out, as it reaches every spare through buffers.
         set points {}
         foreach other $plan_lines {
             lassign $other other_action other_name pin target
             if {$other_action eq "input" && $other_name eq $name && [string match "net *" $target]} {
-                set from [net_source [dict get $nets [lindex [split $target " "] 1]]]
+                set source_net [dict get $nets [lindex [split $target " "] 1]]
+                if {[net_driver $source_net] eq "NULL"} continue
+                set from [net_source $source_net]
                 if {$from ne ""} { lappend points $from }
             }
+            if {$other_action eq "input" && $other_name eq $name && [string match "new *" $target]} {
+                set step [lindex [split $target " "] 1]
+                if {[dict exists $spare_of $step]} { lappend points [centre [dict get $spare_of $step]] }
+            }
             if {$other_action eq "rewire" && $target eq "new $name" && [dict exists $insts $other_name]} {
-                lappend points [centre [dict get $insts $other_name]]
+                set inst [dict get $insts $other_name]
+                set box [[$inst findITerm $pin] getBBox]
+                set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                lappend points $place $place
             }
         }
         if {![llength $points]} {
@@ -361,6 +441,14 @@ if {$step eq "apply"} {
             input {
                 set inst [dict get $spare_of $name]
                 set iterm [$inst findITerm $pin]
+                # a spare input that its own cluster already ties as wanted stays
+                if {[string match "tie *" $target] && [$iterm getNet] ne "NULL"} {
+                    set tie [net_driver [$iterm getNet]]
+                    set level [lindex [split $target " "] 1]
+                    if {$tie ne "NULL" && [[$tie getMaster] getName] eq [expr {$level ? "sg13g2_tiehi" : "sg13g2_tielo"}]} {
+                        continue
+                    }
+                }
                 set old [move_pin $iterm [target_net $target [centre $inst]]]
                 if {$old ne "NULL"} { dict set released [$old getName] $old }
             }
@@ -369,6 +457,149 @@ if {$step eq "apply"} {
                 set iterm [$inst findITerm $pin]
                 move_pin $iterm [target_net $target [centre $inst]]
             }
+        }
+    }
+
+    # ------------------------------------------------------------------
+    # fanout of changed nets, through free spare buffers
+    # ------------------------------------------------------------------
+
+    # The constraints drive every input port from a buf_2, which can't carry
+    # a net across the die, so a port's net that the change spreads wider
+    # than port_reach gets a buffer next to the pin first. Loads within the
+    # spares' reach of the floorplan share a buffer.
+    set cluster_reach [um 250]
+    set port_reach [um 500]
+
+    proc input_loads {net} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::env(DIODE_CELL)} {
+                lappend loads $iterm
+            }
+        }
+        return $loads
+    }
+
+    proc iterm_place {iterm} {
+        centre [$iterm getInst]
+    }
+
+    proc free_buffer_near {place} {
+        upvar #0 free free used used
+        set best NULL
+        set best_distance {}
+        foreach inst [expr {[dict exists $free buf] ? [dict get $free buf] : {}}] {
+            if {[dict exists $used [$inst getName]]} continue
+            set length [distance [centre $inst] $place]
+            if {$best eq "NULL" || $length < $best_distance} {
+                set best $inst
+                set best_distance $length
+            }
+        }
+        if {$best eq "NULL"} {
+            error "no free spare buffer near [join $place ,]"
+        }
+        $best setDoNotTouch 0
+        dict set used [$best getName] 1
+        dict incr ::spare_count buf
+        return $best
+    }
+
+    # one spare buffer takes over a set of loads of a net
+    proc buffer_loads {net loads label} {
+        upvar #0 released released block block
+        set x 0
+        set y 0
+        foreach iterm $loads {
+            lassign [iterm_place $iterm] px py
+            set x [expr {$x + $px}]
+            set y [expr {$y + $py}]
+        }
+        set middle [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+        set buffer [free_buffer_near $middle]
+        set output [odb::dbNet_create $block eco_buffer_[$buffer getName]]
+        [$buffer findITerm X] connect $output
+        touch $output
+        foreach iterm $loads {
+            move_pin $iterm $output
+        }
+        set old [move_pin [$buffer findITerm A] $net]
+        if {$old ne "NULL"} { dict set released [$old getName] $old }
+        note "buffer [plain [$buffer getName]] for $label: [llength $loads] loads of [plain [$net getName]],\
+              [format %.1f [expr {[distance [centre $buffer] $middle] / double([$block getDbUnitsPerMicron])}]] um from their middle"
+        return $buffer
+    }
+
+    set gained_now $gained
+    dict for {name net} $touched {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set count [llength [input_loads $net]]
+        set from_port [expr {[net_driver $net] eq "NULL" && [llength [$net getBTerms]] > 0}]
+        set loads {}
+        foreach iterm [expr {[dict exists $gained_now [$net getName]] ? [dict get $gained_now [$net getName]] : {}}] {
+            if {[$iterm getNet] eq $net && [lsearch -exact $loads $iterm] < 0} { lappend loads $iterm }
+        }
+        set xs {}
+        set ys {}
+        foreach iterm $loads {
+            lassign [iterm_place $iterm] px py
+            lappend xs $px
+            lappend ys $py
+        }
+        if {![llength $loads]} continue
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$count <= $max_fanout && !($from_port && $span > $port_reach)} continue
+        if {!$from_port && $count - [llength $loads] >= $max_fanout} {
+            error "[plain $name] had [expr {$count - [llength $loads]}] loads before the change, so its new ones can't be buffered apart"
+        }
+
+        # loads within cluster_reach of each other share a buffer
+        set group {}
+        for {set index 0} {$index < [llength $loads]} {incr index} {
+            dict set group $index $index
+        }
+        for {set first 0} {$first < [llength $loads]} {incr first} {
+            for {set second [expr {$first + 1}]} {$second < [llength $loads]} {incr second} {
+                if {[distance [iterm_place [lindex $loads $first]] [iterm_place [lindex $loads $second]]] > $cluster_reach} continue
+                set old [dict get $group $second]
+                set new [dict get $group $first]
+                dict for {member label} $group {
+                    if {$label == $old} { dict set group $member $new }
+                }
+            }
+        }
+        set clusters {}
+        dict for {member label} $group {
+            dict lappend clusters $label [lindex $loads $member]
+        }
+        set leaves {}
+        dict for {label members} $clusters {
+            if {[llength $members] > $max_fanout} {
+                error "[llength $members] loads of [plain $name] lie together, more than one buffer can drive"
+            }
+            lappend leaves [buffer_loads $net $members "cluster [llength $leaves]"]
+        }
+        if {[llength $leaves] > $max_fanout} {
+            error "[plain $name] needs [llength $leaves] buffers, more than one level of the tree can drive"
+        }
+
+        # a port's buffers hang on one buffer beside the pin
+        if {$from_port} {
+            set box [[lindex [$net getBTerms] 0] getBBox]
+            set pin [list [$box xMin] [$box yMin]]
+            set root [free_buffer_near $pin]
+            set output [odb::dbNet_create $block eco_buffer_[$root getName]]
+            [$root findITerm X] connect $output
+            touch $output
+            foreach leaf $leaves {
+                move_pin [$leaf findITerm A] $output
+            }
+            set old [move_pin [$root findITerm A] $net]
+            if {$old ne "NULL"} { dict set released [$old getName] $old }
+            note "buffer [plain [$root getName]] for the pin of [plain $name]: [llength $leaves] buffers,\
+                  [format %.1f [expr {[distance [centre $root] $pin] / double([$block getDbUnitsPerMicron])}]] um from the pin"
         }
     }
 
@@ -382,22 +613,31 @@ if {$step eq "apply"} {
     }
 
     # ------------------------------------------------------------------
-    # sweep of cells left without loads; they stay placed, with open pins
+    # cells left without loads; they stay placed and joined at their
+    # inputs, so that only their output nets are rerouted, which go
     # ------------------------------------------------------------------
 
     foreach fields $plan_lines {
         lassign $fields action name
         if {$action ne "sweep"} continue
         set inst [dict get $insts $name]
+        set open 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [real_loads $net] > 0} {
+                set open 0
+            }
+        }
+        if {!$open} continue
         $inst setDoNotTouch 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} continue
             touch $net
             $net setDoNotTouch 0
             $iterm disconnect
         }
-        note "swept [plain [$inst getName]] ([[$inst getMaster] getName])"
+        note "left without loads [plain [$inst getName]] ([[$inst getMaster] getName])"
     }
 
     # nets with no driver or no load left go, antenna diodes and all
@@ -506,24 +746,49 @@ if {$step eq "route"} {
         -top_routing_layer    $top \
         -output_drc           $reports/metal_eco_drc.rpt \
         -verbose              1 \
+        -or_seed              $::env(ECO_ROUTE_SEED) \
         {*}[expr {[info exists ::env(ECO_ROUTE_ARGS)] ? $::env(ECO_ROUTE_ARGS) : ""}]
     write_def $scratch
 
-    # router markers that touch a rerouted net; the held nets keep theirs
+    # Router markers that touch a rerouted net; the held nets keep theirs.
+    # A spare under such a marker is written out, so that the next attempt
+    # takes another.
     set markers 0
+    set blocked {}
+    set marked 0
     set source [open $reports/metal_eco_drc.rpt]
     foreach line [split [read $source] \n] {
         if {[regexp {srcs:(.*)} $line -> sources]} {
+            set marked 0
             foreach {item name} [regexp -all -inline {net:(\S+)} $sources] {
                 if {[dict exists $touched $name]} {
                     incr markers
+                    set marked 1
                     break
+                }
+            }
+        }
+        if {$marked && [regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x1 y1 x2 y2]} {
+            set marked 0
+            set units [$block getDbUnitsPerMicron]
+            foreach inst [$block getInsts] {
+                if {![string match spare_* [plain [$inst getName]]]} continue
+                set box [$inst getBBox]
+                if {[$box xMin] <= $x2 * $units && [$box xMax] >= $x1 * $units
+                    && [$box yMin] <= $y2 * $units && [$box yMax] >= $y1 * $units} {
+                    dict set blocked [plain [$inst getName]] 1
                 }
             }
         }
     }
     close $source
     note "router violations on rerouted nets $markers"
+    set list [open $rev_dir/eco_blocked.txt w]
+    puts -nonewline $list [join [dict keys $blocked] \n]
+    close $list
+    if {[dict size $blocked]} {
+        note "spares under those markers [join [dict keys $blocked] {, }]"
+    }
 
     # new wiring of the touched nets spliced into the patched DEF
     proc net_entries {file_name} {
@@ -594,6 +859,9 @@ if {$step eq "route"} {
     close $output
     note "nets spliced [dict size $replace]"
     note "route [expr {([clock milliseconds] - $started) / 1000.0}] s"
+    set done [open $rev_dir/eco_route_markers.txt w]
+    puts $done $markers
+    close $done
 }
 
 # ----------------------------------------------------------------------
@@ -605,7 +873,7 @@ if {$step eq "finish"} {
     read_libraries {slow fast}
     read_physical_libraries
     read_def $spliced
-    read_constraints
+    read_func_constraints
     set_routing_layers -signal $::env(SIGNAL_LAYERS)
     set block [ord::get_db_block]
 
@@ -636,6 +904,7 @@ if {$step eq "finish"} {
 
     extract_stage_parasitics 12_final
     set after [report_corner_timing eco_after]
+    report_macro_enables eco_after
     dict for {corner values} $after {
         note [format "after  %-4s setup %.3f ns, hold %.3f ns" $corner [lindex $values 0] [lindex $values 2]]
     }

@@ -35,6 +35,9 @@ TEMPLATES = {
 
 OUTPUT_OF = {"nand2": "Y", "nor2": "Y", "inv": "Y", "a21oi": "Y", "o21ai": "Y", "xor2": "X", "mux2": "X"}
 
+# the cells' Liberty fanout limit, which a new load must not break
+MAX_FANOUT = 8
+
 NO_LOGIC = re.compile(r"^sg13g2_(fill|decap|antennanp)")
 SYNTHETIC = re.compile(r"^_\d+_")
 
@@ -350,9 +353,13 @@ def read_points(path, cells, netlist, required=True):
                    if cells[master].role in ("state", "macro")}
 
     def pin_key(text, output):
-        if ":" not in text:
+        # registers come as INSTANCE:PIN, macro pins as INSTANCE.PIN
+        if ":" in text:
+            instance, pin = text.rsplit(":", 1)
+        elif "." in text and register_name(text.rsplit(".", 1)[0]) in by_register:
+            instance, pin = text.rsplit(".", 1)
+        else:
             return ("port", text)
-        instance, pin = text.rsplit(":", 1)
         name = register_name(instance)
         if name not in by_register:
             raise Refusal(f"point {text} names no register or macro")
@@ -511,6 +518,7 @@ class Planner:
         self.points = points
         self.edits = []
         self.new_gates = {}
+        self.added = defaultdict(int)
 
     def roots(self, netlist):
         found = {}
@@ -590,8 +598,46 @@ class Planner:
     # sources
     # ------------------------------------------------------------------
 
+    def same_in_layout(self, gate):
+        """Whether the layout's cell of this name is the synthesized one, with
+        the same function at every pin. The layout's repairs keep names but
+        may swap a gate or the polarity of its inputs."""
+        layout_sim = getattr(self, "layout_sim", None)
+        if layout_sim is None:
+            return True
+        master, pins = self.base.instances[gate]
+        layout_master, layout_pins = self.layout.instances[gate]
+        if layout_master != master:
+            return False
+        for pin in self.cells[master].inputs + self.cells[master].outputs:
+            if self.base_orig_sim.value(pins.get(pin)) != layout_sim.value(layout_pins.get(pin)):
+                return False
+        return True
+
+    def is_full(self, net):
+        """Whether the net and each buffered copy of it in the layout already
+        drive the cells' fanout limit."""
+        if net not in self.layout.drivers:
+            return False
+        copies, index = [net], 0
+        while index < len(copies):
+            for load in self.layout.loads.get(copies[index], []):
+                if load[0] != "port" and self.cells[self.layout.instances[load[0]][0]].role == "buffer":
+                    output = self.layout.instances[load[0]][1].get("X")
+                    if output and output not in copies and not output.startswith("clknet"):
+                        copies.append(output)
+            index += 1
+        fewest = min(len([load for load in self.layout.loads.get(copy, [])
+                          if load[0] == "port" or self.cells[self.layout.instances[load[0]][0]].role != "none"])
+                     for copy in copies)
+        return fewest + self.added[net] >= MAX_FANOUT
+
     def base_nets_by_value(self):
         found = {}
+        # inputs that the base leaves unread are sources too
+        for port, direction in sorted(self.base.ports.items()):
+            if direction == "input":
+                self.base_simulation.value(port)
         for net, value in self.base_simulation.values.items():
             driver = self.base.drivers.get(net)
             if driver is None:
@@ -602,6 +648,8 @@ class Planner:
                         and not driver[0].startswith("eco_"):
                     continue
                 if cell.role == "tie":
+                    continue
+                if self.is_full(net):
                     continue
             found.setdefault(value, net)
         return found
@@ -630,7 +678,10 @@ class Planner:
             driver = self.changed.drivers[net]
             master, pins = self.changed.instances[driver[0]]
             cell = self.cells[master]
-            total, parts = 1, []
+            total, parts = self.spares_for(master), []
+            if total is None:
+                memo[net] = (None, None)
+                return memo[net]
             for pin in cell.inputs:
                 spent, recipe = self.cost(pins.get(pin), memo, by_value, depth + 1)
                 if spent is None:
@@ -641,6 +692,24 @@ class Planner:
             result = (total, ("gate", driver[0], parts)) if total is not None else (None, None)
         memo[net] = result
         return result
+
+    def spares_for(self, master):
+        """Spare cells that make one gate of this cell, or None."""
+        if not hasattr(self, "spare_cost"):
+            self.spare_cost = {}
+        if master not in self.spare_cost:
+            kind = self.cells[master].kind
+            if kind in OUTPUT_OF:
+                count = 1
+            elif single_spare({"master": master}, self.cells, {k: 1 for k in SINGLE_SPARE_KINDS},
+                              defaultdict(int)) is not None:
+                count = 1
+            elif kind in TEMPLATES:
+                count = len(TEMPLATES[kind])
+            else:
+                count = None
+            self.spare_cost[master] = count
+        return self.spare_cost[master]
 
     def in_fanin(self, net, gate):
         """Whether a base gate lies in the fan-in of a base net."""
@@ -663,9 +732,98 @@ class Planner:
     def recipe_nets(self, recipe):
         if recipe[0] in ("net", "not"):
             return [recipe[1]]
-        if recipe[0] == "gate":
+        if recipe[0] in ("gate", "cell"):
             return [net for _, part in recipe[2] for net in self.recipe_nets(part)]
         return []
+
+    def one_spare(self, key, root, target):
+        """One spare cell fed from nets of the base (the root's own cone,
+        the inputs that the changed cone reads, earlier new gates) whose
+        output gives the root its changed value, as a recipe, or None."""
+        nets = []
+        root_net = self.base.instances[root[0]][1].get(root[1]) if root[0] != "port" else root[1]
+        front, seen = [root_net], set()
+        for level in range(4):
+            following = []
+            for net in front:
+                if net is None or net in seen:
+                    continue
+                seen.add(net)
+                nets.append(net)
+                driver = self.base.drivers.get(net)
+                if driver is None or driver[0] == "port":
+                    continue
+                master, pins = self.base.instances[driver[0]]
+                if self.cells[master].role in ("gate", "buffer", "inverter"):
+                    following.extend(pins.get(pin) for pin in self.cells[master].inputs)
+            front = following
+        if key[0] == "port":
+            changed_root = key[1]
+        else:
+            instance, pin = self.changed_pin(key)
+            changed_root = self.changed.instances[instance][1].get(pin)
+        stack, visited = [changed_root], set()
+        while stack and len(visited) < 2000:
+            net = stack.pop()
+            if net is None or net in visited:
+                continue
+            visited.add(net)
+            driver = self.changed.drivers.get(net)
+            if driver is None:
+                continue
+            if driver[0] == "port":
+                if net in self.base.ports and net not in nets:
+                    nets.append(net)
+                continue
+            master, pins = self.changed.instances[driver[0]]
+            if self.cells[master].role in ("gate", "buffer", "inverter"):
+                stack.extend(pins.get(pin) for pin in self.cells[master].inputs)
+        nets += sorted(net for net, driver in self.base.drivers.items() if driver[0].startswith("eco_"))
+
+        # The layout's repairs may have rebuilt the root's cone, so the
+        # values found there count too, each through a base net that
+        # carries it.
+        layout_sim = getattr(self, "layout_sim", None)
+        if layout_sim is not None and root[0] != "port" and root[0] in self.layout.instances:
+            by_value = {}
+            for net in self.base_simulation.values:
+                by_value.setdefault(self.base_simulation.values[net], net)
+            front = [self.layout.instances[root[0]][1].get(root[1])]
+            for level in range(3):
+                following = []
+                for net in front:
+                    if net is None:
+                        continue
+                    value = layout_sim.value(net)
+                    if value in by_value and by_value[value] not in nets:
+                        nets.append(by_value[value])
+                    driver = self.layout.drivers.get(net)
+                    if driver is None or driver[0] == "port":
+                        continue
+                    master, pins = self.layout.instances[driver[0]]
+                    if self.cells[master].role in ("gate", "buffer", "inverter"):
+                        following.extend(pins.get(pin) for pin in self.cells[master].inputs)
+                front = following
+        # constants first, so that a tied input is taken where one serves
+        sources, known = [(("const", 0, ""), 0), (("const", 1, ""), MASK)], {0, MASK}
+        for net in nets:
+            value = self.base_simulation.value(net)
+            if value in (0, MASK) or value in known:
+                continue
+            known.add(value)
+            sources.append((("net", net), value))
+        for kind in SINGLE_SPARE_KINDS:
+            master = f"sg13g2_{kind}_1"
+            cell = self.cells.get(master)
+            if cell is None or not hasattr(cell, "function"):
+                continue
+            function = compiled(cell)
+            for chosen in itertools.product(sources, repeat=len(cell.inputs)):
+                if all(recipe[0] == "const" for recipe, _ in chosen):
+                    continue
+                if function(*(value for _, value in chosen)) == target:
+                    return ("cell", master, [(pin, recipe) for pin, (recipe, _) in zip(cell.inputs, chosen)])
+        return None
 
     # ------------------------------------------------------------------
     # one root
@@ -747,20 +905,33 @@ class Planner:
             seen.add(net)
             spent, recipe = self.cost(net, memo, by_value)
             if spent is not None:
-                candidates.append((spent, net, recipe))
+                candidates.append((spent, net, recipe, self.changed_simulation.value(net)))
             driver = self.changed.drivers.get(net)
             if driver and driver[0] != "port":
                 master, pins = self.changed.instances[driver[0]]
                 if self.cells[master].role in ("gate", "buffer", "inverter"):
                     stack.extend(pins.get(p) for p in self.cells[master].inputs)
 
+        # the outputs of the change's new gates so far, free to share
+        for net, driver in sorted(self.base.drivers.items()):
+            if driver[0].startswith("eco_") and driver[0] in self.new_gates:
+                candidates.append((0, net, ("net", net), self.base_simulation.value(net)))
+
         # every pin of the cone where one new source mends this root
+        # At equal cost a pin inside the cone goes first, so that the base's
+        # own gates stay in use.
         found = []
         spent, recipe = self.cost(changed_root, memo, by_value)
         if spent is not None:
-            found.append((spent, 0, root, recipe, target))
+            found.append((spent, 1, root, recipe, target))
+        if spent is None or spent >= 1:
+            recipe = self.one_spare(key, root, target)
+            if recipe is not None:
+                found.append((1, 0.5 if recipe[1] != "sg13g2_mux2_1" else 1.5, root, recipe, target))
         for gate, level in sorted(depth.items(), key=lambda item: -item[1]):
             if gate not in self.layout.instances and not gate.startswith("eco_"):
+                continue
+            if not gate.startswith("eco_") and not self.same_in_layout(gate):
                 continue
             master, pins = self.base.instances[gate]
             for pin in self.cells[master].inputs:
@@ -776,10 +947,13 @@ class Planner:
                     found.append((0, -level, (gate, pin), ("const", 0, ""), 0))
                 elif ones == care:
                     found.append((0, -level, (gate, pin), ("const", 1, ""), MASK))
-                for spent_here, net, recipe_here in candidates:
-                    value = self.changed_simulation.value(net)
+                for spent_here, net, recipe_here, value in candidates:
                     if (value & care) == ones and not (recipe_here[0] == "net" and recipe_here[1] == pins.get(pin)):
                         found.append((spent_here, -level, (gate, pin), recipe_here, value))
+                    # a base net's inverse costs one inverter
+                    inverse = value ^ MASK
+                    if recipe_here[0] == "net" and (inverse & care) == ones:
+                        found.append((spent_here + 1, -level, (gate, pin), ("not", recipe_here[1]), inverse))
 
         # the cheapest and deepest that leaves every other root as wanted
         found.sort(key=lambda item: (item[0], item[1]))
@@ -872,6 +1046,8 @@ class Planner:
         if kind == "not":
             return self.add_gate("inv", {"A": ("net", recipe[1])}, "inverse of " + recipe[1])
         inputs = {pin: self.build(part) for pin, part in recipe[2]}
+        if kind == "cell":
+            return self.add_gate(self.cells[recipe[1]].kind, inputs, "one spare from base nets", recipe[1])
         master = self.changed.instances[recipe[1]][0]
         return self.add_gate(self.cells[master].kind, inputs, recipe[1], master)
 
@@ -883,13 +1059,16 @@ class Planner:
         if master not in self.cells:
             raise Refusal(f"no cell for kind {kind}")
         pins = {pin: self.net_of(handle) for pin, handle in inputs.items()}
+        for handle in inputs.values():
+            if handle[0] == "net":
+                self.added[handle[1]] += 1
         pins[self.cells[master].outputs[0]] = net
         self.base.instances[name] = (master, pins)
         self.base.drivers[net] = (name, self.cells[master].outputs[0])
         for pin, source in pins.items():
             if pin in self.cells[master].inputs:
                 self.base.loads[source].append((name, pin))
-        self.new_gates[name] = {"kind": kind, "from": origin, "inputs": inputs}
+        self.new_gates[name] = {"kind": kind, "from": origin, "inputs": inputs, "master": master}
         return ("new", name)
 
     def net_of(self, handle):
@@ -907,6 +1086,8 @@ class Planner:
     def apply(self, pin, recipe):
         handle = self.build(recipe)
         net = self.net_of(handle)
+        if handle[0] == "net":
+            self.added[net] += 1
         name, pin_name = pin
         if name == "port":
             raise Refusal(f"output {pin_name} would need a new driver")
@@ -923,17 +1104,65 @@ class Planner:
 # Spares
 # ----------------------------------------------------------------------
 
-def expand(new_gates, free):
-    """Spare cells for each new gate, through a template where no spare of
-    its kind is free. Returns {step: (kind, {pin: handle}, gate)} and the
-    step that drives each new gate's output."""
+# spare kinds tried, in order, for a gate that one spare with tied inputs
+# can make (an and2 as a mux2 with one data input low, say)
+# the mux2 comes last, as each cluster has one only
+SINGLE_SPARE_KINDS = ["nor2", "nand2", "a21oi", "o21ai", "xor2", "inv", "mux2"]
+
+
+def single_spare(gate, cells, free, wanted):
+    """One free spare kind and its input sources (gate pins or constants)
+    with the new gate's function, or None."""
+    cell = cells.get(gate.get("master") or "")
+    if cell is None or not hasattr(cell, "function") or len(cell.inputs) > 4:
+        return None
+    rows = list(itertools.product((0, 1), repeat=len(cell.inputs)))
+    want = [evaluate(cell.function, zip(cell.inputs, row)) for row in rows]
+    choices = list(cell.inputs) + [0, 1]
+    for kind in SINGLE_SPARE_KINDS:
+        if free.get(kind, 0) <= wanted[kind]:
+            continue
+        spare = cells.get(f"sg13g2_{kind}_1")
+        if spare is None or not hasattr(spare, "function"):
+            continue
+        for sources in itertools.product(choices, repeat=len(spare.inputs)):
+            if all(isinstance(source, int) for source in sources):
+                continue
+            good = True
+            for row, value in zip(rows, want):
+                level = dict(zip(cell.inputs, row))
+                inputs = [level[source] if isinstance(source, str) else source for source in sources]
+                if evaluate(spare.function, zip(spare.inputs, inputs)) != value:
+                    good = False
+                    break
+            if good:
+                return kind, dict(zip(spare.inputs, sources))
+    return None
+
+
+def expand(new_gates, free, cells):
+    """Spare cells for each new gate: one of its own kind, one of another
+    kind with tied inputs, or a template of several. Returns
+    {step: (kind, {pin: handle}, gate)} and the step that drives each new
+    gate's output."""
     steps = {}
     output_of = {}
     wanted = defaultdict(int)
     for name, gate in new_gates.items():
         kind = gate["kind"]
+        single = None if kind in OUTPUT_OF and free.get(kind, 0) > wanted[kind] \
+            else single_spare(gate, cells, free, wanted)
         if kind in OUTPUT_OF and free.get(kind, 0) > wanted[kind]:
             recipe = [(kind, {pin: pin for pin in gate["inputs"]})]
+        elif single is not None:
+            spare_kind, sources = single
+            step = name
+            steps[step] = (spare_kind, {pin: gate["inputs"][source] if isinstance(source, str)
+                                        else ("const", source, "") for pin, source in sources.items()},
+                           gate["from"])
+            wanted[spare_kind] += 1
+            output_of[name] = step
+            continue
         elif kind in TEMPLATES:
             recipe = TEMPLATES[kind]
         elif kind in OUTPUT_OF:
@@ -980,6 +1209,29 @@ class Layout:
                     if output and output not in found and not output.startswith("clknet"):
                         found.append(output)
             index += 1
+        return found
+
+    def nets_like(self, value, copies, name):
+        """Layout nets that carry a value: the named net's copies where they
+        do, else any gate or register output that does."""
+        def room(net):
+            loads = [load for load in self.netlist.loads.get(net, [])
+                     if load[0] == "port" or self.role(load[0]) != "none"]
+            return len(loads) < MAX_FANOUT
+
+        same = [net for net in copies if self.simulation.value(net) == value and room(net)]
+        if same:
+            return same
+        if not hasattr(self, "by_value"):
+            self.by_value = defaultdict(list)
+            for net, driver in self.netlist.drivers.items():
+                if driver[0] == "port" or net.startswith("clknet") or driver[0].startswith("spare_"):
+                    continue
+                if self.role(driver[0]) in ("gate", "buffer", "inverter", "state"):
+                    self.by_value[self.simulation.value(net)].append(net)
+        found = sorted(net for net in self.by_value.get(value, []) if room(net))
+        if not found:
+            raise Refusal(f"no layout net carries the value of {name}")
         return found
 
     def instance(self, base_name, role):
@@ -1029,7 +1281,7 @@ class Layout:
 # Main
 # ----------------------------------------------------------------------
 
-def target_text(handle, base, layout, output_of):
+def target_text(handle, base, layout, output_of, base_value):
     kind = handle[0]
     if kind == "const":
         return f"tie {handle[1]} {handle[2] or '-'}"
@@ -1040,8 +1292,67 @@ def target_text(handle, base, layout, output_of):
     driver = base.drivers.get(handle[1])
     if driver is not None and driver[0].startswith("eco_"):
         return f"new {output_of[driver[0]]}"
-    net = layout.driving_pin(base, handle[1])
-    return "net " + " ".join(layout.copies(net))
+    # a base net whose driver the layout rebuilt is found by its value
+    try:
+        copies = layout.copies(layout.driving_pin(base, handle[1]))
+    except Refusal:
+        copies = []
+    return "net " + " ".join(layout.nets_like(base_value(handle[1]), copies, handle[1]))
+
+
+def verify(path, cells, lines, planner, layout):
+    """The plan applied to a copy of the layout netlist, simulated: every
+    root must take its changed value, and every other root keep its own."""
+    patched = Netlist(path, cells)
+    for action, first, second, target in lines:
+        if action == "spare":
+            kind = second
+            patched.instances[f"eco_{first}"] = (f"sg13g2_{kind}_1", {OUTPUT_OF[kind]: f"eco_net_{first}"})
+            patched.drivers[f"eco_net_{first}"] = (f"eco_{first}", OUTPUT_OF[kind])
+    def source(target):
+        words = target.split()
+        if words[0] == "net":
+            return words[1]
+        if words[0] == "new":
+            return f"eco_net_{words[1]}"
+        net = f"eco_tie_{words[1]}"
+        if net not in patched.drivers:
+            patched.instances[net + "_cell"] = ("sg13g2_tiehi" if words[1] == "1" else "sg13g2_tielo",
+                                                {"L_HI" if words[1] == "1" else "L_LO": net})
+            patched.drivers[net] = (net + "_cell", "L_HI" if words[1] == "1" else "L_LO")
+        return net
+    for action, first, second, target in lines:
+        if action == "input":
+            patched.instances[f"eco_{first}"][1][second] = source(target)
+        elif action == "rewire":
+            patched.instances[first][1][second] = source(target)
+    simulation = Simulation(patched, cells)
+    wrong = []
+    compared = 0
+    apart = 0
+    for key, value in planner.wanted.items():
+        if key[0] == "port":
+            pin = ("port", key[1])
+        else:
+            instance = layout.by_register.get(key[0]) if key[0] in layout.by_register else key[0]
+            if instance not in patched.instances or key[1] not in patched.instances[instance][1]:
+                continue
+            pin = (instance, key[1])
+        # roots where the layout already differs from its netlist, such as
+        # the scan outputs that the RTL ties low, are left out
+        base_pin = planner.base_roots.get(key)
+        if base_pin is None or layout.simulation.pin_value(pin) != planner.base_orig_sim.pin_value(base_pin):
+            apart += 1
+            continue
+        compared += 1
+        if simulation.pin_value(pin) != value:
+            wrong.append(f"{key[0]}/{key[1]}")
+    if compared < len(planner.wanted) * 0.95:
+        raise Refusal(f"only {compared} of {len(planner.wanted)} roots were found in the layout netlist")
+    if wrong:
+        raise Refusal(f"the plan applied to the layout netlist differs at {len(wrong)} roots: {', '.join(wrong[:6])}")
+    print(f"eco_plan: the plan applied to the layout netlist gives {compared} of {len(planner.wanted)} roots "
+          f"their changed value; {apart} differ in the layout already and are left out")
 
 
 def sweep(layout, moved_from, kept):
@@ -1106,7 +1417,13 @@ def main():
         for path in args.witnesses:
             read_points(path, cells, changed, required=False)
         planner = Planner(base, changed, layout.netlist, cells, points)
+        layout.simulation = Simulation(layout.netlist, cells)
+        planner.layout_sim = layout.simulation
+        planner.base_orig_sim = Simulation(base_copy, cells)
         differing = planner.plan()
+
+        def base_value(net):
+            return planner.base_simulation.value(net)
 
         # free spares of the layout: output open
         free = defaultdict(int)
@@ -1115,7 +1432,7 @@ def main():
                 if all(pins.get(pin) is None for pin in cells[master].outputs):
                     free[cells[master].kind] += 1
 
-        steps, output_of, wanted = expand(planner.new_gates, free)
+        steps, output_of, wanted = expand(planner.new_gates, free, cells)
         if args.patched:
             base.write(args.patched, cells)
 
@@ -1124,13 +1441,13 @@ def main():
         for step, (kind, inputs, origin) in steps.items():
             lines.append(["spare", step, kind, origin])
             for pin, handle in sorted(inputs.items()):
-                target = target_text(handle, base, layout, output_of)
+                target = target_text(handle, base, layout, output_of, base_value)
                 kept.update(target.split()[1:] if target.startswith("net ") else [])
                 lines.append(["input", step, pin, target])
         moved_from = {}
         for base_pin, handle in planner.edits:
             (name, pin), net = layout.load_pin(base_copy, base_pin)
-            target = target_text(handle, base, layout, output_of)
+            target = target_text(handle, base, layout, output_of, base_value)
             if target.startswith("net ") and net in target.split()[1:]:
                 continue
             kept.update(target.split()[1:] if target.startswith("net ") else [])
@@ -1140,6 +1457,8 @@ def main():
             lines.append(["rewire", name, pin, target])
         for name in sweep(layout, moved_from, kept):
             lines.append(["sweep", name, layout.netlist.instances[name][0], "-"])
+
+        verify(args.layout, cells, lines, planner, layout)
 
         short = {kind: count - free.get(kind, 0) for kind, count in wanted.items() if count > free.get(kind, 0)}
         summary = [
