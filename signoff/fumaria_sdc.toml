@@ -3,7 +3,7 @@
 # Sign-off configuration, revision A
 # ----------------------------------------------------------------------
 
-include = ["signoff/fumaria_sdc.limits.toml", "signoff/fumaria_sdc_common.toml", "signoff/fumaria_sdc_power_reva.toml"]
+include = ["signoff/fumaria_sdc.limits.toml", "signoff/fumaria_sdc_common.toml", "signoff/fumaria_sdc_released.toml", "signoff/fumaria_sdc_power_reva.toml"]
 design  = "design.json"
 
 [vars]

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # fumaria_sdc_common.toml
-# Implementation settings shared by both revisions
+# Settings shared by both revisions and releases
 # ----------------------------------------------------------------------
 
 # ----------------------------------------------------------------------
@@ -20,26 +20,6 @@ sdc  = ["constraints/fumaria_sdc_shift.sdc"]
 max_slew_ns = 1.263
 
 # ----------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-# ----------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "test_mode"]
-stage  = "layout"
-reason = "scan flip-flops and chains are inserted in layout; the RTL ties scan_out low"
-
-# ----------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------
 
@@ -47,11 +27,6 @@ reason = "scan flip-flops and chains are inserted in layout; the RTL ties scan_o
 what   = "unread_input"
 names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words, so the byte address bits are ignored"
-
-[[allow]]
-what   = "unread_input"
-names  = ["test_mode"]
-reason = "shift needs only scan_en at the clock gates and scan flip-flops; the port is held with scan_en by the chip's test controller and has no function inside the block"
 
 # ----------------------------------------------------------------------
 # Goals

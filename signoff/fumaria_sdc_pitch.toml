@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 # Feed points from make ir_pitch REV=reva PITCH=<pitch>
-include = ["signoff/fumaria_sdc.limits.toml", "signoff/fumaria_sdc_common.toml", "build/ir_pitch/$rev/power_$pitch.toml"]
+include = ["signoff/fumaria_sdc.limits.toml", "signoff/fumaria_sdc_common.toml", "signoff/fumaria_sdc_released.toml", "build/ir_pitch/$rev/power_$pitch.toml"]
 design  = "design.json"
 
 [vars]

@@ -3,7 +3,7 @@
 # Sign-off configuration, revision B
 # ----------------------------------------------------------------------
 
-include = ["signoff/fumaria_sdc_revb.limits.toml", "signoff/fumaria_sdc_common.toml", "signoff/fumaria_sdc_power_revb.toml"]
+include = ["signoff/fumaria_sdc_revb.limits.toml", "signoff/fumaria_sdc_common.toml", "signoff/fumaria_sdc_released.toml", "signoff/fumaria_sdc_power_revb.toml"]
 design  = "design.json"
 
 [vars]

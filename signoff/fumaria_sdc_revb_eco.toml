@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------
 # fumaria_sdc_revb_eco.toml
-# Sign-off configuration, metal-only change of revision B
+# Sign-off of release 1.2, metal-only change of revision B
 # ----------------------------------------------------------------------
 
-include = ["signoff/fumaria_sdc_revb.limits.toml", "signoff/fumaria_sdc_common.toml", "signoff/fumaria_sdc_power_revb.toml"]
+include = ["signoff/fumaria_sdc_revb.limits.toml", "signoff/fumaria_sdc_common.toml", "signoff/fumaria_sdc_changed.toml", "signoff/fumaria_sdc_power_revb.toml"]
 design  = "build/eco/$rev/design.json"
 
 [vars]
@@ -18,10 +18,11 @@ gds   = "build/eco/$rev/final/fumaria_sdc.gds"
 # Base
 # ----------------------------------------------------------------------
 
-# The released layout keeps its cells, pins and outline, and the two top
-# metals that only the grid uses.
+# Release 1.1's final layout, whose digest the change stage checks before
+# it starts, keeps its cells, pins and outline, and the two top metals that
+# only the grid uses.
 [frozen]
-start  = "build/eco/base/build/$rev/final/fumaria_sdc.def"
+start  = "build/$rev/final/fumaria_sdc.def"
 keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
