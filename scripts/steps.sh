@@ -15,13 +15,29 @@ step() {
     local start=$SECONDS
     if "$@" >"$log" 2>&1; then
         passed=$((passed + 1))
+        echo pass >"$STEP_LOGS/$name.status"
         echo "PASS  $name  ($((SECONDS - start)) s)"
     else
         failed=$((failed + 1))
         failures+=("$name")
+        echo fail >"$STEP_LOGS/$name.status"
         echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
         tail -n 40 "$log" | sed 's/^/      /'
     fi
+}
+
+# collect NAME...: counts steps that ran in the background, after a wait;
+# a step that left no status failed
+collect() {
+    local name
+    for name in "$@"; do
+        if [ "$(cat "$STEP_LOGS/$name.status" 2>/dev/null)" = pass ]; then
+            passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+        fi
+    done
 }
 
 # summary LABEL: prints the failed steps and the closing count
