@@ -147,11 +147,12 @@ $(ECO_FINAL).sig: $(ECO_PLAN) FORCE
 	$(call content_signature,md5sum $(ECO_LAYOUT_INPUTS); echo '$(SETTING_VALUES)')
 
 # A spare pin that the router can't reach without breaking a held wire
-# leaves markers on its net. Such spares are avoided in the next attempt,
-# which also takes the router's next seed. The router's exit status counts
+# leaves markers on its net. Such spares, and a loaded base net whose
+# markers lie away from any spare, are avoided in the next attempt, which
+# also takes the router's next seed. The router's exit status counts
 # the held wires' markers too, so the route step is judged by the markers
 # on the rerouted nets alone.
-ECO_ATTEMPTS ?= 4
+ECO_ATTEMPTS ?= 6
 
 $(ECO_FINAL): $(ECO_FINAL).sig
 	@rm -rf $@ $(ECO_REV_DIR)/final $(ECO_REV_DIR)/handoff $(ECO_REV_DIR)/model $(ECO_REV_DIR)/reports

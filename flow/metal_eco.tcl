@@ -238,6 +238,11 @@ if {$step eq "apply"} {
                     if {[real_loads $net] < $::max_fanout} { lappend open $net }
                 }
                 if {[llength $open]} { set copies $open }
+                set clear {}
+                foreach net $copies {
+                    if {![dict exists $::avoided net:[plain [$net getName]]]} { lappend clear $net }
+                }
+                if {[llength $clear]} { set copies $clear }
                 foreach net $copies {
                     set from [net_source $net]
                     if {$from eq ""} continue
@@ -344,7 +349,7 @@ if {$step eq "apply"} {
     }
 
     if {[dict size $avoided]} {
-        note "spares avoided [join [dict keys $avoided] {, }]"
+        note "avoided [join [dict keys $avoided] {, }]"
     }
 
     set free {}
@@ -369,8 +374,9 @@ if {$step eq "apply"} {
     foreach fields $plan_lines {
         lassign $fields action name kind origin
         if {$action ne "spare"} continue
-        # The pin that a spare drives counts twice. An input port's net is
-        # left out, as it reaches every spare through buffers.
+        # The pin that a spare drives counts four times, so that a spare's
+        # weak output drives a short wire. An input port's net is left
+        # out, as it reaches every spare through buffers.
         set points {}
         foreach other $plan_lines {
             lassign $other other_action other_name pin target
@@ -388,7 +394,7 @@ if {$step eq "apply"} {
                 set inst [dict get $insts $other_name]
                 set box [[$inst findITerm $pin] getBBox]
                 set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-                lappend points $place $place
+                lappend points $place $place $place $place
             }
         }
         if {![llength $points]} {
@@ -771,12 +777,23 @@ if {$step eq "route"} {
         if {$marked && [regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x1 y1 x2 y2]} {
             set marked 0
             set units [$block getDbUnitsPerMicron]
+            set under 0
             foreach inst [$block getInsts] {
                 if {![string match spare_* [plain [$inst getName]]]} continue
                 set box [$inst getBBox]
                 if {[$box xMin] <= $x2 * $units && [$box xMax] >= $x1 * $units
                     && [$box yMin] <= $y2 * $units && [$box yMax] >= $y1 * $units} {
                     dict set blocked [plain [$inst getName]] 1
+                    set under 1
+                }
+            }
+            # away from a spare, the base net that the change loaded is
+            # taken from another copy, where it has one
+            if {!$under} {
+                foreach {item name} [regexp -all -inline {net:(\S+)} $sources] {
+                    if {[dict exists $touched $name] && ![string match eco_* $name]} {
+                        dict set blocked net:[plain $name] 1
+                    }
                 }
             }
         }
