@@ -81,13 +81,17 @@ endif
 # Changed copy and its synthesis
 # ----------------------------------------------------------------------
 
-$(ECO_DIR)/changed/source.sig: $(ECO_DIR)/base/commit.sig FORCE
-	$(call content_signature,cat $(ECO_DIR)/base/commit.sig; md5sum < $(ECO_PATCH))
+# The copy is made again only when the sources of its synthesis and bench
+# or the patch change, not at every commit of documents or run records.
+ECO_COPY_PATHS := rtl tb tests/cases design.json constraints tools
+
+$(ECO_DIR)/changed/source.sig: eco_check_settings FORCE
+	$(call content_signature,for path in $(ECO_COPY_PATHS); do git rev-parse --verify '$(ECO_SOURCE):'$$path; done; md5sum < $(ECO_PATCH))
 
 $(ECO_DIR)/changed/exported: $(ECO_DIR)/changed/source.sig
 	rm -rf $(ECO_CHANGED_SRC)
 	mkdir -p $(ECO_CHANGED_SRC)
-	git archive $$(cat $(ECO_DIR)/base/commit.sig) | tar -x -C $(ECO_CHANGED_SRC)
+	git archive $$(git rev-parse --verify '$(ECO_SOURCE)^{commit}') | tar -x -C $(ECO_CHANGED_SRC)
 	patch -p1 -d $(ECO_CHANGED_SRC) <$(ECO_PATCH) || { rm -rf $(ECO_CHANGED_SRC); exit 1; }
 	touch $@
 
@@ -139,7 +143,7 @@ eco_plan: $(ECO_PLAN)
 # Layout: plan applied, touched nets routed, final files
 # ----------------------------------------------------------------------
 
-ECO_LAYOUT_INPUTS = $(ECO_PLAN) $(ECO_BASE_REV)/12_final.odb $(ECO_BASE_REV)/12_final_max.spef \
+ECO_LAYOUT_INPUTS = $(ECO_PLAN) scripts/eco_prune.py $(ECO_BASE_REV)/12_final.odb $(ECO_BASE_REV)/12_final_max.spef \
                     $(ECO_BASE_REV)/12_final_min.spef flow/metal_eco.tcl flow/common.tcl $(SETTINGS_FILES) $(SDC)
 
 ifneq ($(abspath $(REV_DIR)),$(abspath $(ECO_REV_DIR)))
@@ -169,6 +173,11 @@ $(ECO_FINAL): $(ECO_FINAL).sig
 	        status=$$?; \
 	        if [ $$step = apply ] && [ $$status -ne 0 ]; then \
 	            tail -n 40 $(ECO_REV_DIR)/logs/metal_eco_apply_$$attempt.log; exit 1; fi; \
+	        if [ $$step = apply ]; then \
+	            python3 scripts/eco_prune.py --def $(ECO_REV_DIR)/eco_patched.def --pruned $(ECO_REV_DIR)/eco_pruned.txt \
+	                --touched $(ECO_REV_DIR)/eco_touched.txt >$(ECO_REV_DIR)/logs/eco_prune_$$attempt.log 2>&1 \
+	                || { cat $(ECO_REV_DIR)/logs/eco_prune_$$attempt.log; exit 1; }; \
+	            tail -n 1 $(ECO_REV_DIR)/logs/eco_prune_$$attempt.log; fi; \
 	    done; \
 	    [ -f $(ECO_REV_DIR)/eco_route_markers.txt ] \
 	        || { tail -n 40 $(ECO_REV_DIR)/logs/metal_eco_route_$$attempt.log; exit 1; }; \

@@ -154,6 +154,9 @@ if {$step eq "apply"} {
     read_spef -corner fast $base_dir/12_final_min.spef
     set before [report_corner_timing eco_before]
     report_macro_enables eco_before
+    set limits [open $reports/eco_limits_before.txt w]
+    puts $limits [report_limit_violations eco_before]
+    close $limits
 
     # names as the plan writes them
     set insts {}
@@ -312,9 +315,14 @@ if {$step eq "apply"} {
     # The flow holds some cells and nets from its repairs by dont_touch,
     # the revision ties among them. A planned change may move their pins,
     # and the hold is put back after.
+    set removed_pins {}
     proc move_pin {iterm net} {
         set old [$iterm getNet]
         touch $old
+        if {$old ne "NULL"} {
+            set box [$iterm getBBox]
+            dict lappend ::removed_pins [$old getName] "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
         set held {}
         foreach object [list [$iterm getInst] $old $net] {
             if {$object ne "NULL" && [$object isDoNotTouch]} {
@@ -375,9 +383,12 @@ if {$step eq "apply"} {
         lassign $fields action name kind origin
         if {$action ne "spare"} continue
         # The pin that a spare drives counts four times, so that a spare's
-        # weak output drives a short wire. An input port's net is left
-        # out, as it reaches every spare through buffers.
+        # weak output drives a short wire. A spare that drives an SRAM pin
+        # goes to the spare nearest that pin alone, as the macros' Liberty
+        # allows 0.6 ns of slew there. An input port's net is left out, as
+        # it reaches every spare through buffers.
         set points {}
+        set macro_points {}
         foreach other $plan_lines {
             lassign $other other_action other_name pin target
             if {$other_action eq "input" && $other_name eq $name && [string match "net *" $target]} {
@@ -395,7 +406,11 @@ if {$step eq "apply"} {
                 set box [[$inst findITerm $pin] getBBox]
                 set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
                 lappend points $place $place $place $place
+                if {[[$inst getMaster] isBlock]} { lappend macro_points $place }
             }
+        }
+        if {[llength $macro_points]} {
+            set points $macro_points
         }
         if {![llength $points]} {
             error "spare $name joins no placed pin"
@@ -664,14 +679,31 @@ if {$step eq "apply"} {
         note "net $name removed"
     }
 
-    # old wires of the touched nets, and their layers
+    # Old wires of the touched nets, and their layers. A net that only lost
+    # loads keeps its wiring, to be cut back from the removed pins by
+    # scripts/eco_prune.py, so that it is not routed again.
+    proc box_text {box} {
+        return "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
     set old_layers {}
+    set pruned [open $rev_dir/eco_pruned.txt w]
     dict for {name net} $touched {
         foreach layer [wire_layers $net] { dict set old_layers $layer 1 }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        if {[$net getWire] eq "NULL"} continue
+        if {[dict exists $::removed_pins $name] && ![dict exists $::gained $name]
+            && [net_driver $net] ne "NULL" && [real_loads $net] > 0 && ![llength [$net getBTerms]]} {
+            foreach box [dict get $::removed_pins $name] {
+                puts $pruned "removed [plain $name] $box"
+            }
+            foreach iterm [$net getITerms] {
+                puts $pruned "kept [plain $name] [box_text [$iterm getBBox]]"
+            }
+            dict unset touched $name
+            continue
         }
+        odb::dbWire_destroy [$net getWire]
     }
+    close $pruned
 
     set list [open $touched_file w]
     puts $list [join [dict keys $touched] \n]
@@ -712,7 +744,8 @@ if {$step eq "route"} {
     close $source
 
     # Held wires become special, so that the router treats them as fixed
-    # shapes. DEF can't carry a special box that is odd in both
+    # shapes. Their pins stay ordinary: special pins gave the router tens
+    # of thousands of markers and blocked spare pins beside them. DEF can't carry a special box that is odd in both
     # directions, so such patches grow by one unit; they only block here.
     set held 0
     set iterator [odb::dbWireShapeItr]
@@ -740,7 +773,6 @@ if {$step eq "route"} {
         }
         odb::dbWire_destroy $wire
         $net setSpecial
-        foreach iterm [$net getITerms] { $iterm setSpecial }
         incr held
     }
     note "nets held $held, rerouted [dict size $touched]"
@@ -753,6 +785,7 @@ if {$step eq "route"} {
         -output_drc           $reports/metal_eco_drc.rpt \
         -verbose              1 \
         -or_seed              $::env(ECO_ROUTE_SEED) \
+        {*}[expr {[info exists ::env(ECO_ROUTE_OFF_TRACK)] && $::env(ECO_ROUTE_OFF_TRACK) ? "-spread_off_track" : ""}] \
         {*}[expr {[info exists ::env(ECO_ROUTE_ARGS)] ? $::env(ECO_ROUTE_ARGS) : ""}]
     write_def $scratch
 
@@ -922,6 +955,16 @@ if {$step eq "finish"} {
     extract_stage_parasitics 12_final
     set after [report_corner_timing eco_after]
     report_macro_enables eco_after
+
+    # slew, capacitance and fanout, no worse than the base's
+    set source [open $reports/eco_limits_before.txt]
+    set limits_before [string trim [read $source]]
+    close $source
+    set limits_after [report_limit_violations eco_after]
+    note "slew, capacitance and fanout violations before $limits_before, after $limits_after"
+    if {$limits_after > $limits_before} {
+        error "the change adds slew, capacitance or fanout violations (reports/eco_after_limits.rpt)"
+    }
     dict for {corner values} $after {
         note [format "after  %-4s setup %.3f ns, hold %.3f ns" $corner [lindex $values 0] [lindex $values 2]]
     }
