@@ -271,6 +271,21 @@ run_pictures: floorplan_picture congestion_picture
 	cp $(PICTURE_DIR)/floorplan_small.png runs/$(REV)_floorplan.png
 	cp $(PICTURE_DIR)/congestion_small.png runs/$(REV)_congestion.png
 
+# The metal-only change's rerouted nets, drawn from its files as they
+# stand, so that a picture never starts the change's rebuild. The paths
+# are expanded late because flow/metal_eco.mk is read further down.
+CHANGE_PICTURE_DIR = $(ECO_REV_DIR)/pictures
+
+.PHONY: change_picture run_change_picture
+
+change_picture: scripts/layout_picture.py
+	python3 scripts/layout_picture.py change $(PICTURE_ARGS) --def $(ECO_REV_DIR)/final/$(TOP).def \
+	    --touched $(ECO_REV_DIR)/eco_touched.txt --report $(ECO_REV_DIR)/reports/metal_eco.txt \
+	    --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --out $(CHANGE_PICTURE_DIR)/change.png
+
+run_change_picture: change_picture
+	cp $(CHANGE_PICTURE_DIR)/change_small.png runs/$(REV)_change.png
+
 # insertion delay, skew and SRAM clock advance of the last stage
 clock_report: $(REV_DIR)/11_eco.odb
 	CLOCK_REPORT_STAGE=11_eco $(STA_RUN) flow/clock_report.tcl \

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
 # layout_picture.py
-# Floorplan and congestion pictures of one revision
+# Floorplan, congestion and change pictures of a revision
 # ----------------------------------------------------------------------
 
 import argparse
@@ -547,18 +547,377 @@ def draw_congestion(args):
 
 
 # ----------------------------------------------------------------------
+# Metal-only change
+# ----------------------------------------------------------------------
+
+METAL_COLOURS = [
+    ("Metal1", 0x1e88e5),
+    ("Metal2", 0xe53935),
+    ("Metal3", 0x43a047),
+    ("Metal4", 0xfb8c00),
+    ("Metal5", 0x8e24aa),
+]
+
+CHANGE_STYLES = [
+    ("rows", 0xf0f0f0, 0xf0f0f0, 0, 0),
+    ("macro", 0xcfcfcf, 0x9e9e9e, 0, 1),
+] + [(f"wire_{name}", colour, colour, 0, 0) for name, colour in METAL_COLOURS] + [
+    ("via", 0x212121, 0x212121, 0, 0),
+    ("gate", 0x00897b, 0x004d40, 0, 2),
+    ("buffer", 0xd81b60, 0x880e4f, 0, 2),
+    ("gate_mark", 0x00897b, 0x00695c, 1, 3),
+    ("buffer_mark", 0xd81b60, 0xad1457, 1, 3),
+    ("pin", 0x000000, 0x000000, 0, 0),
+    ("window", 0x424242, 0x424242, 1, 2),
+    ("frame", 0x000000, 0x000000, 1, 2),
+    ("text", 0x000000, 0x000000, 0, 0),
+]
+
+ROUTE_KEYWORDS = {"TAPER", "TAPERRULE", "STYLE", "SHAPE", "MASK"}
+
+
+def read_routes(path, names):
+    """Wires, patches and vias of the named nets, in DEF units."""
+    statements = {}
+    inside = False
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            if not inside:
+                inside = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                break
+            stripped = line.strip()
+            if stripped.startswith("- "):
+                name = unescape(stripped.split()[1])
+                current = statements.setdefault(name, []) if name in names else None
+            if current is not None:
+                current.append(stripped)
+    return {name: parse_routing(name, " ".join(lines)) for name, lines in statements.items()}
+
+
+def parse_routing(net, statement):
+    route = {"wires": [], "patches": [], "vias": []}
+    start = re.search(r"\+\s+(?:ROUTED|FIXED|COVER)\b(.*?)(?:\s\+\s|;|$)", statement, re.S)
+    if not start:
+        return route
+    for piece in re.split(r"\bNEW\b", start.group(1)):
+        tokens = re.findall(r"\([^)]*\)|\S+", piece)
+        if not tokens:
+            continue
+        layer = tokens.pop(0)
+        last = None
+        drawing = False
+        while tokens:
+            token = tokens.pop(0)
+            if token in ROUTE_KEYWORDS:
+                if token != "TAPER":
+                    tokens.pop(0)
+            elif token == "RECT":
+                offsets = [int(v) for v in tokens.pop(0).strip("()").split()]
+                route["patches"].append((layer, last[0] + offsets[0], last[1] + offsets[1],
+                                         last[0] + offsets[2], last[1] + offsets[3]))
+            elif token == "VIRTUAL":
+                last = read_point(tokens.pop(0), last)
+                drawing = False
+            elif token.startswith("("):
+                point = read_point(token, last)
+                if drawing:
+                    route["wires"].append((layer, last[0], last[1], point[0], point[1]))
+                last = point
+                drawing = True
+            else:
+                route["vias"].append((layer, last[0], last[1]))
+                cut = re.match(r"via(\d)", token, re.I)
+                if cut:
+                    lower = f"Metal{cut.group(1)}"
+                    layer = f"Metal{int(cut.group(1)) + 1}" if layer == lower else lower
+    known = {name for name, colour in METAL_COLOURS}
+    for kind in ("wires", "patches", "vias"):
+        for item in route[kind]:
+            if item[0] not in known:
+                sys.exit(f"net {net} is routed on {item[0]}, outside {', '.join(sorted(known))}")
+    return route
+
+
+def read_point(token, last):
+    values = token.strip("()").split()
+    x = last[0] if values[0] == "*" else int(values[0])
+    y = last[1] if values[1] == "*" else int(values[1])
+    return (x, y)
+
+
+def read_eco_report(path):
+    """Spare gates and buffers that the change names, in report order."""
+    used = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("spare "):
+                match = re.match(r"spare (\S+) (\S+): (\S+), ", line)
+                if not match:
+                    sys.exit(f"{path}: spare line not understood: {line.strip()}")
+                used.append({"name": match.group(3), "kind": "gate"})
+            elif line.startswith("buffer "):
+                match = re.match(r"buffer (\S+) for (.+?): ", line)
+                if not match:
+                    sys.exit(f"{path}: buffer line not understood: {line.strip()}")
+                used.append({"name": match.group(1), "kind": "buffer"})
+    if not used:
+        sys.exit(f"{path}: no spare or buffer lines")
+    return used
+
+
+class View:
+    """Maps a window of the layout onto a place of the canvas."""
+
+    def __init__(self, window, origin, scale):
+        self.window = window
+        self.origin = origin
+        self.scale = scale
+
+    def place(self, box):
+        x0, y0 = max(box[0], self.window[0]), max(box[1], self.window[1])
+        x1, y1 = min(box[2], self.window[2]), min(box[3], self.window[3])
+        if x0 > x1 or y0 > y1:
+            return None
+        return (self.origin[0] + (x0 - self.window[0]) * self.scale,
+                self.origin[1] + (y0 - self.window[1]) * self.scale,
+                self.origin[0] + (x1 - self.window[0]) * self.scale,
+                self.origin[1] + (y1 - self.window[1]) * self.scale)
+
+    def frame(self):
+        return self.place(self.window)
+
+
+def draw_routes(canvas, view, routes, units, line, via_scale):
+    """Wires LINE wide on the canvas, whatever the zoom, and vias VIA_SCALE times that."""
+    half = line / 2 / view.scale
+    for route in routes.values():
+        for layer, x0, y0, x1, y1 in route["wires"]:
+            box = (min(x0, x1) / units - half, min(y0, y1) / units - half,
+                   max(x0, x1) / units + half, max(y0, y1) / units + half)
+            placed = view.place(box)
+            if placed:
+                canvas.box(f"wire_{layer}", placed)
+        for layer, x0, y0, x1, y1 in route["patches"]:
+            placed = view.place((x0 / units, y0 / units, x1 / units, y1 / units))
+            if placed:
+                canvas.box(f"wire_{layer}", placed)
+    via = half * via_scale
+    for route in routes.values():
+        for layer, x, y in route["vias"]:
+            placed = view.place((x / units - via, y / units - via, x / units + via, y / units + via))
+            if placed:
+                canvas.box("via", placed)
+
+
+def spare_groups(spares, reach):
+    """Spare clusters of the used cells, merged while their centres are within REACH."""
+    clusters = {}
+    for spare in spares:
+        match = re.match(r"spare_(\d+)_", spare["name"])
+        clusters.setdefault(match.group(1) if match else spare["name"], []).append(spare)
+    groups = [{"clusters": [name], "spares": members} for name, members in sorted(clusters.items())]
+
+    def centre(group):
+        boxes = [spare["box"] for spare in group["spares"]]
+        return ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+
+    merged = True
+    while merged:
+        merged = False
+        for one in range(len(groups)):
+            for other in range(one + 1, len(groups)):
+                a, b = centre(groups[one]), centre(groups[other])
+                if max(abs(a[0] - b[0]), abs(a[1] - b[1])) <= reach:
+                    groups[one]["clusters"] += groups[other]["clusters"]
+                    groups[one]["spares"] += groups[other]["spares"]
+                    del groups[other]
+                    merged = True
+                    break
+            if merged:
+                break
+    for group in groups:
+        group["centre"] = centre(group)
+    return groups
+
+
+def draw_change(args):
+    design = read_def(args.def_path)
+    cells = read_cell_lef(args.cell_lef)
+    units = design["units"]
+    die = tuple(v / units for v in design["die"])
+    width, height = die[2] - die[0], die[3] - die[1]
+    size = width / 45
+    canvas = Canvas(CHANGE_STYLES)
+
+    # rerouted nets, each present and routed in the changed layout
+    with open(args.touched) as handle:
+        touched = {unescape(line.strip()) for line in handle if line.strip()}
+    if not touched:
+        sys.exit(f"{args.touched} names no nets")
+    routes = read_routes(args.def_path, touched)
+    # a net that the change left without loads keeps no wires
+    missing = sorted(touched - set(routes))
+    bare = [name for name, route in routes.items() if not route["wires"] and not route["vias"]]
+    unrouted = sorted(name for name in bare if len(design["nets"][name]["pins"]) > 1)
+    if missing or unrouted:
+        sys.exit(f"{args.def_path}: rerouted nets absent ({', '.join(missing) or 'none'}) "
+                 f"or connecting pins without wires ({', '.join(unrouted) or 'none'})")
+    wire_length = sum(abs(x1 - x0) + abs(y1 - y0) for route in routes.values()
+                      for layer, x0, y0, x1, y1 in route["wires"]) / units
+    via_count = sum(len(route["vias"]) for route in routes.values())
+
+    # A spare that the report names but whose output is still open would be
+    # drawn as used, so the changed layout must drive a net from it.
+    spares = read_eco_report(args.report)
+    driven = set()
+    for net in design["nets"].values():
+        if len(net["pins"]) > 1:
+            driven.update(net["pins"])
+    for spare in spares:
+        entry = design["components"].get(spare["name"])
+        if entry is None or entry["placed"] is None:
+            sys.exit(f"{spare['name']} of {args.report} is not placed in {args.def_path}")
+        cell = cells[entry["master"]]
+        if not any((spare["name"], pin) in driven for pin in cell["outputs"]):
+            sys.exit(f"{spare['name']} of {args.report} drives no net in {args.def_path}")
+        spare["box"] = placed_box(entry, (cell["width"], cell["height"]), units)
+    gate_count = sum(1 for spare in spares if spare["kind"] == "gate")
+    buffer_count = len(spares) - gate_count
+
+    pin = design["pins"].get("test_mode")
+    if pin is None or pin["at"] is None:
+        sys.exit(f"{args.def_path} has no placed test_mode pin")
+    pin_at = (pin["at"][0] / units, pin["at"][1] / units)
+
+    # rows are as high as their pitch
+    heights = sorted({row[1] for row in design["rows"]})
+    row_height = min(b - a for a, b in zip(heights, heights[1:])) / units
+    rows = [(x / units, y / units, (x + count_x * step_x) / units, y / units + row_height)
+            for x, y, count_x, count_y, step_x, step_y in design["rows"]]
+    macros = find_macros(design, args.lef_dir)
+
+    def draw_base(view, labels):
+        for row in rows:
+            placed = view.place(row)
+            if placed:
+                canvas.box("rows", placed)
+        for macro in macros:
+            placed = view.place(macro["box"])
+            if placed:
+                canvas.box("macro", placed)
+                if labels:
+                    box = macro["box"]
+                    label_size = size * (1.1 if macro["kind"] == "capture" else 0.85)
+                    canvas.text("text", macro_label(macro), (box[0] + box[2]) / 2, (box[1] + box[3]) / 2,
+                                label_size)
+
+    # die with every rerouted wire
+    line = size * 0.16
+    whole = View(die, (die[0], die[1]), 1.0)
+    draw_base(whole, True)
+    canvas.box("frame", die)
+    draw_routes(canvas, whole, routes, units, line, 1.3)
+    mark = size * 0.3
+    for spare in spares:
+        box = spare["box"]
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        canvas.box(f"{spare['kind']}_mark", (x - mark, y - mark, x + mark, y + mark))
+
+    # test_mode pin, with its name above the north edge
+    tick = size * 0.9
+    canvas.box("pin", (pin_at[0] - size * 0.12, die[3], pin_at[0] + size * 0.12, die[3] + tick))
+    canvas.text("text", "test_mode", pin_at[0], die[3] + tick + size * 0.3, size * 0.7, "south centre")
+
+    # zoomed windows on the busiest spare groups, lettered on the die
+    groups = sorted(spare_groups(spares, size * 1.7), key=lambda group: -len(group["spares"]))[:args.insets]
+    inset_count = len(groups)
+    groups.sort(key=lambda group: (-group["centre"][1], group["centre"][0]))
+    gap = size * 0.8
+    side = (width - gap * (inset_count - 1)) / inset_count if inset_count else 0
+    inset_title = size * 0.6
+    inset_top = die[1] - size * 1.2 - inset_title * 1.8
+    for number, group in enumerate(groups):
+        letter = chr(ord("A") + number)
+        boxes = [spare["box"] for spare in group["spares"]]
+        extent = max(max(b[2] for b in boxes) - min(b[0] for b in boxes),
+                     max(b[3] for b in boxes) - min(b[1] for b in boxes))
+        span = max(extent + size * 1.2, size * 2.0)
+        x, y = group["centre"]
+        window = (x - span / 2, y - span / 2, x + span / 2, y + span / 2)
+        origin = (die[0] + number * (side + gap), inset_top - side)
+        view = View(window, origin, side / span)
+
+        canvas.box("window", window)
+        canvas.text("text", letter, window[0], window[3] + size * 0.15, size * 0.6, "south west")
+
+        draw_base(view, False)
+        draw_routes(canvas, view, routes, units, line, 1.4)
+        for spare in group["spares"]:
+            canvas.box(spare["kind"], view.place(spare["box"]))
+        placed_pin = view.place((pin_at[0] - 0.5, pin_at[1] - 0.5, pin_at[0] + 0.5, pin_at[1] + 0.5))
+        if placed_pin:
+            canvas.text("text", "test_mode", (placed_pin[0] + placed_pin[2]) / 2, placed_pin[1] - size * 0.2,
+                        size * 0.4, "north centre")
+        canvas.box("frame", view.frame())
+        clusters = ", ".join(sorted(group["clusters"]))
+        text = f"{letter}: cluster{'s' if len(group['clusters']) > 1 else ''} {clusters}, {span:.0f} um wide"
+        text_size = inset_title
+        while canvas.text_width(text, text_size) > side and text_size > size * 0.3:
+            text_size *= 0.9
+        canvas.text("text", text, origin[0], origin[1] + side + inset_title * 0.5, text_size, "south west")
+    bottom_of_insets = inset_top - side if inset_count else die[1]
+
+    # title, legend and counts
+    margin = size * 1.5
+    left = die[0] - margin * 0.5
+    title = f"{revision_name(args.rev)} metal-only change, rerouted nets"
+    boxes = [canvas.text("text", title, left, die[3] + tick + size * 2.0, size * 1.0, "south west")]
+    entries = [([f"wire_{name}"], f"{name} wire") for name, colour in METAL_COLOURS] + [
+        (["via"], "via"),
+        (["gate_mark", "gate"], f"spare gate used ({gate_count})"),
+        (["buffer_mark", "buffer"], f"spare buffer of test_mode ({buffer_count})"),
+        (["macro"], "SRAM"),
+        (["rows"], "standard-cell rows"),
+        (["window"], "zoomed window"),
+    ]
+    bottom, right = legend(canvas, entries, left, bottom_of_insets - size * 1.0, size)
+    lines = [(f"{len(routes)} nets rerouted with {wire_length / 1000:.2f} mm of wire and {via_count} vias, "
+              f"{len(spares)} spares used", 0.7)]
+    if bare:
+        lines.append((f"{len(bare)} rerouted net{'s' if len(bare) > 1 else ''} left without loads "
+                      f"and without wires: {', '.join(sorted(bare))}", 0.7))
+    lines += [(caption(args, args.def_path), 0.55),
+              (f"rerouted nets from {args.touched}, spares from {args.report}", 0.55)]
+    y = bottom - size * 0.2
+    for string, scale in lines:
+        boxes.append(canvas.text("text", string, left, y, size * scale, "north west"))
+        y = boxes[-1][1] - size * 0.45
+
+    area = (die[0] - margin, y - size * 0.6, max(die[2] + margin, right + size, max(b[2] for b in boxes) + size),
+            die[3] + tick + size * 3.8)
+    save_sizes(canvas, args, area)
+
+
+# ----------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("picture", choices=["floorplan", "congestion"])
+    parser.add_argument("picture", choices=["floorplan", "congestion", "change"])
     parser.add_argument("--rev", required=True)
     parser.add_argument("--settings", help="revision settings (floorplan)")
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF of the stage")
     parser.add_argument("--lef-dir", required=True, help="folder of the SRAM LEF files")
     parser.add_argument("--cell-lef", help="standard-cell LEF (floorplan)")
     parser.add_argument("--usage", help="gcell capacity and usage dump (congestion)")
+    parser.add_argument("--touched", help="rerouted nets, one a line (change)")
+    parser.add_argument("--report", help="report of the metal-only change (change)")
+    parser.add_argument("--insets", type=int, default=4, help="zoomed windows on spare groups (change)")
     parser.add_argument("--run", help="run name for the caption")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=2000)
@@ -570,6 +929,13 @@ def main():
         if not args.settings or not args.cell_lef:
             parser.error("the floorplan needs --settings and --cell-lef")
         draw_floorplan(args)
+    elif args.picture == "change":
+        if not args.touched or not args.report or not args.cell_lef:
+            parser.error("the change picture needs --touched, --report and --cell-lef")
+        absent = [path for path in (args.def_path, args.touched, args.report) if not os.path.isfile(path)]
+        if absent:
+            sys.exit(f"the change is not complete, missing {', '.join(absent)}")
+        draw_change(args)
     else:
         if not args.usage:
             parser.error("the congestion map needs --usage")
