@@ -143,7 +143,7 @@ eco_plan: $(ECO_PLAN)
 # Layout: plan applied, touched nets routed, final files
 # ----------------------------------------------------------------------
 
-ECO_LAYOUT_INPUTS = $(ECO_PLAN) scripts/eco_prune.py $(ECO_BASE_REV)/12_final.odb $(ECO_BASE_REV)/12_final_max.spef \
+ECO_LAYOUT_INPUTS = $(ECO_PLAN) flow/metal_eco.mk scripts/eco_prune.py $(ECO_BASE_REV)/12_final.odb $(ECO_BASE_REV)/12_final_max.spef \
                     $(ECO_BASE_REV)/12_final_min.spef flow/metal_eco.tcl flow/common.tcl $(SETTINGS_FILES) $(SDC)
 
 ifneq ($(abspath $(REV_DIR)),$(abspath $(ECO_REV_DIR)))
@@ -151,16 +151,17 @@ $(ECO_FINAL).sig: $(ECO_PLAN) FORCE
 	$(call content_signature,md5sum $(ECO_LAYOUT_INPUTS); echo '$(SETTING_VALUES)')
 
 # A spare pin that the router can't reach without breaking a held wire
-# leaves markers on its net. Such spares, and a loaded base net whose
-# markers lie away from any spare, are avoided in the next attempt, which
-# also takes the router's next seed. The router's exit status counts
-# the held wires' markers too, so the route step is judged by the markers
-# on the rerouted nets alone.
+# leaves markers on its net. Each attempt takes the router's next seed, and
+# a spare (or a loaded base net whose markers lie away from any spare) that
+# was marked in two attempts is avoided from then on, as a far spare costs
+# slew and slack. The router's exit status counts the held wires' markers
+# too, so the route step is judged by the markers on the rerouted nets
+# alone.
 ECO_ATTEMPTS ?= 6
 
 $(ECO_FINAL): $(ECO_FINAL).sig
 	@rm -rf $@ $(ECO_REV_DIR)/final $(ECO_REV_DIR)/handoff $(ECO_REV_DIR)/model $(ECO_REV_DIR)/reports
-	@rm -f $(ECO_REV_DIR)/eco_avoid.txt
+	@rm -f $(ECO_REV_DIR)/eco_avoid.txt $(ECO_REV_DIR)/eco_marked.txt
 	@mkdir -p $(ECO_REV_DIR)/logs
 	@start=$$(date +%s); attempt=1; \
 	while :; do \
@@ -183,7 +184,8 @@ $(ECO_FINAL): $(ECO_FINAL).sig
 	        || { tail -n 40 $(ECO_REV_DIR)/logs/metal_eco_route_$$attempt.log; exit 1; }; \
 	    [ "$$(cat $(ECO_REV_DIR)/eco_route_markers.txt)" = 0 ] && break; \
 	    [ $$attempt -lt $(ECO_ATTEMPTS) ] || { echo "router markers on rerouted nets after $$attempt attempts"; exit 1; }; \
-	    { cat $(ECO_REV_DIR)/eco_blocked.txt; echo; } >>$(ECO_REV_DIR)/eco_avoid.txt; \
+	    { cat $(ECO_REV_DIR)/eco_blocked.txt; echo; } >>$(ECO_REV_DIR)/eco_marked.txt; \
+	    grep -v '^$$' $(ECO_REV_DIR)/eco_marked.txt | sort | uniq -d >$(ECO_REV_DIR)/eco_avoid.txt; \
 	    attempt=$$((attempt + 1)); \
 	done; \
 	echo "metal_eco $(REV) finish"; \

@@ -379,6 +379,13 @@ if {$step eq "apply"} {
 
     set spare_of {}
     set used {}
+    set chosen_kind {}
+    set steps_kind {}
+    foreach fields $plan_lines {
+        if {[lindex $fields 0] eq "spare"} {
+            dict set steps_kind [lindex $fields 1] [lindex $fields 2]
+        }
+    }
     foreach fields $plan_lines {
         lassign $fields action name kind origin
         if {$action ne "spare"} continue
@@ -422,19 +429,31 @@ if {$step eq "apply"} {
             set y [expr {$y + [lindex $point 1]}]
         }
         set middle [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+        # the planned kind, or an option of the same function whose free
+        # spare lies nearer
+        set kinds [list $kind]
+        foreach other $plan_lines {
+            if {[lindex $other 0] eq "option" && [lindex $other 1] eq $name} {
+                lappend kinds [lindex $other 2]
+            }
+        }
         set best NULL
         set best_distance {}
-        foreach inst [expr {[dict exists $free $kind] ? [dict get $free $kind] : {}}] {
-            if {[dict exists $used [$inst getName]]} continue
-            set length [distance [centre $inst] $middle]
-            if {$best eq "NULL" || $length < $best_distance} {
-                set best $inst
-                set best_distance $length
+        foreach candidate_kind $kinds {
+            foreach inst [expr {[dict exists $free $candidate_kind] ? [dict get $free $candidate_kind] : {}}] {
+                if {[dict exists $used [$inst getName]]} continue
+                set length [distance [centre $inst] $middle]
+                if {$best eq "NULL" || $length < $best_distance} {
+                    set best $inst
+                    set best_distance $length
+                    set kind $candidate_kind
+                }
             }
         }
         if {$best eq "NULL"} {
             error "no free spare $kind for $name"
         }
+        dict set chosen_kind $name $kind
         # a spare is held from the repairs until a change takes it
         $best setDoNotTouch 0
         dict set used [$best getName] 1
@@ -459,7 +478,14 @@ if {$step eq "apply"} {
     foreach fields $plan_lines {
         lassign $fields action name pin target
         switch $action {
-            input {
+            input -
+            optinput {
+                if {$action eq "input"} {
+                    if {[dict get $chosen_kind $name] ne [lindex [dict get $steps_kind $name] 0]} continue
+                } else {
+                    lassign [split $pin :] option_kind pin
+                    if {[dict get $chosen_kind $name] ne $option_kind} continue
+                }
                 set inst [dict get $spare_of $name]
                 set iterm [$inst findITerm $pin]
                 # a spare input that its own cluster already ties as wanted stays
@@ -527,6 +553,21 @@ if {$step eq "apply"} {
         return $best
     }
 
+    proc nearest_free_buffer {place} {
+        upvar #0 free free used used
+        set best NULL
+        set best_distance 0
+        foreach inst [expr {[dict exists $free buf] ? [dict get $free buf] : {}}] {
+            if {[dict exists $used [$inst getName]]} continue
+            set length [distance [centre $inst] $place]
+            if {$best eq "NULL" || $length < $best_distance} {
+                set best $inst
+                set best_distance $length
+            }
+        }
+        list $best $best_distance
+    }
+
     # one spare buffer takes over a set of loads of a net
     proc buffer_loads {net loads label} {
         upvar #0 released released block block
@@ -550,6 +591,40 @@ if {$step eq "apply"} {
         note "buffer [plain [$buffer getName]] for $label: [llength $loads] loads of [plain [$net getName]],\
               [format %.1f [expr {[distance [centre $buffer] $middle] / double([$block getDbUnitsPerMicron])}]] um from their middle"
         return $buffer
+    }
+
+    # A spare that lies far from the SRAM pin it drives, because the near
+    # ones of its kind are taken or out of the router's reach, gets a free
+    # spare buffer beside the pin, as the macros allow 0.6 ns of slew. These
+    # come before the fanout trees, which can do without some buffers.
+    set pin_buffer_reach [um 100]
+    foreach fields $plan_lines {
+        lassign $fields action name pin target
+        if {$action ne "rewire" || ![string match "new *" $target]} continue
+        set inst [dict get $insts $name]
+        if {![[$inst getMaster] isBlock]} continue
+        set spare [dict get $spare_of [lindex [split $target " "] 1]]
+        set iterm [$inst findITerm $pin]
+        set box [$iterm getBBox]
+        set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {[distance [centre $spare] $place] <= $pin_buffer_reach} continue
+        lassign [nearest_free_buffer $place] buffer length
+        if {$buffer eq "NULL" || $length > $pin_buffer_reach} {
+            note "no free buffer within reach of $name/$pin, driven from [plain [$spare getName]]"
+            continue
+        }
+        $buffer setDoNotTouch 0
+        dict set used [$buffer getName] 1
+        dict incr ::spare_count buf
+        set source [$iterm getNet]
+        set output [odb::dbNet_create $block eco_buffer_[$buffer getName]]
+        [$buffer findITerm X] connect $output
+        touch $output
+        move_pin $iterm $output
+        set old [move_pin [$buffer findITerm A] $source]
+        if {$old ne "NULL"} { dict set released [$old getName] $old }
+        note "buffer [plain [$buffer getName]] for $name/$pin, [format %.1f [expr {$length / double([$block getDbUnitsPerMicron])}]] um\
+              from the pin, after [plain [$spare getName]]"
     }
 
     set gained_now $gained
@@ -595,15 +670,30 @@ if {$step eq "apply"} {
         dict for {member label} $group {
             dict lappend clusters $label [lindex $loads $member]
         }
+        # a cluster with no free buffer within reach stays on the net itself
         set leaves {}
+        set direct {}
         dict for {label members} $clusters {
             if {[llength $members] > $max_fanout} {
                 error "[llength $members] loads of [plain $name] lie together, more than one buffer can drive"
             }
-            lappend leaves [buffer_loads $net $members "cluster [llength $leaves]"]
+            set x 0
+            set y 0
+            foreach iterm $members {
+                lassign [iterm_place $iterm] px py
+                set x [expr {$x + $px}]
+                set y [expr {$y + $py}]
+            }
+            lassign [nearest_free_buffer [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]] nearest length
+            if {$nearest eq "NULL" || $length > $cluster_reach} {
+                lappend direct {*}$members
+                note "cluster of [llength $members] loads of [plain $name] without a buffer within reach"
+                continue
+            }
+            lappend leaves [buffer_loads $net $members "cluster [expr {[llength $leaves] + [llength $direct]}]"]
         }
-        if {[llength $leaves] > $max_fanout} {
-            error "[plain $name] needs [llength $leaves] buffers, more than one level of the tree can drive"
+        if {[llength $leaves] + [llength $direct] > $max_fanout} {
+            error "[plain $name] needs [expr {[llength $leaves] + [llength $direct]}] loads at its first level, more than one buffer can drive"
         }
 
         # a port's buffers hang on one buffer beside the pin
@@ -617,9 +707,12 @@ if {$step eq "apply"} {
             foreach leaf $leaves {
                 move_pin [$leaf findITerm A] $output
             }
+            foreach iterm $direct {
+                move_pin $iterm $output
+            }
             set old [move_pin [$root findITerm A] $net]
             if {$old ne "NULL"} { dict set released [$old getName] $old }
-            note "buffer [plain [$root getName]] for the pin of [plain $name]: [llength $leaves] buffers,\
+            note "buffer [plain [$root getName]] for the pin of [plain $name]: [llength $leaves] buffers and [llength $direct] loads,\
                   [format %.1f [expr {[distance [centre $root] $pin] / double([$block getDbUnitsPerMicron])}]] um from the pin"
         }
     }

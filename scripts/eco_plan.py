@@ -812,6 +812,10 @@ class Planner:
                 continue
             known.add(value)
             sources.append((("net", net), value))
+        # the first match of each kind; the first kind is the recipe, the
+        # others are options that the layout may take where their spares
+        # lie nearer
+        found = []
         for kind in SINGLE_SPARE_KINDS:
             master = f"sg13g2_{kind}_1"
             cell = self.cells.get(master)
@@ -822,8 +826,11 @@ class Planner:
                 if all(recipe[0] == "const" for recipe, _ in chosen):
                     continue
                 if function(*(value for _, value in chosen)) == target:
-                    return ("cell", master, [(pin, recipe) for pin, (recipe, _) in zip(cell.inputs, chosen)])
-        return None
+                    found.append(("cell", master, [(pin, recipe) for pin, (recipe, _) in zip(cell.inputs, chosen)]))
+                    break
+        if not found:
+            return None
+        return found[0] + (found[1:],)
 
     # ------------------------------------------------------------------
     # one root
@@ -1047,9 +1054,21 @@ class Planner:
             return self.add_gate("inv", {"A": ("net", recipe[1])}, "inverse of " + recipe[1])
         inputs = {pin: self.build(part) for pin, part in recipe[2]}
         if kind == "cell":
-            return self.add_gate(self.cells[recipe[1]].kind, inputs, "one spare from base nets", recipe[1])
+            handle = self.add_gate(self.cells[recipe[1]].kind, inputs, "one spare from base nets", recipe[1])
+            options = []
+            for option in (recipe[3] if len(recipe) > 3 else []):
+                option_inputs = {pin: self.build_source(part) for pin, part in option[2]}
+                options.append((self.cells[option[1]].kind, option_inputs))
+            self.new_gates[handle[1]]["options"] = options
+            return handle
         master = self.changed.instances[recipe[1]][0]
         return self.add_gate(self.cells[master].kind, inputs, recipe[1], master)
+
+    def build_source(self, recipe):
+        """Handle of an option's input, which is a net or a constant only."""
+        if recipe[0] in ("net", "const"):
+            return self.build(recipe)
+        raise Refusal(f"an option's input is a {recipe[0]}")
 
     def add_gate(self, kind, inputs, origin, master=None):
         index = len(self.new_gates)
@@ -1147,11 +1166,18 @@ def expand(new_gates, free, cells):
     gate's output."""
     steps = {}
     output_of = {}
+    options_of = {}
     wanted = defaultdict(int)
     for name, gate in new_gates.items():
         kind = gate["kind"]
         single = None if kind in OUTPUT_OF and free.get(kind, 0) > wanted[kind] \
             else single_spare(gate, cells, free, wanted)
+        if gate.get("options") and kind in OUTPUT_OF:
+            steps[name] = (kind, dict(gate["inputs"]), gate["from"])
+            options_of[name] = [(option_kind, dict(option_inputs)) for option_kind, option_inputs in gate["options"]]
+            wanted[kind] += 1
+            output_of[name] = name
+            continue
         if kind in OUTPUT_OF and free.get(kind, 0) > wanted[kind]:
             recipe = [(kind, {pin: pin for pin in gate["inputs"]})]
         elif single is not None:
@@ -1177,7 +1203,7 @@ def expand(new_gates, free, cells):
             steps[step] = (step_kind, inputs, gate["from"])
             wanted[step_kind] += 1
         output_of[name] = names[-1]
-    return steps, output_of, wanted
+    return steps, output_of, wanted, options_of
 
 
 # ----------------------------------------------------------------------
@@ -1432,7 +1458,7 @@ def main():
                 if all(pins.get(pin) is None for pin in cells[master].outputs):
                     free[cells[master].kind] += 1
 
-        steps, output_of, wanted = expand(planner.new_gates, free, cells)
+        steps, output_of, wanted, options_of = expand(planner.new_gates, free, cells)
         if args.patched:
             base.write(args.patched, cells)
 
@@ -1444,6 +1470,12 @@ def main():
                 target = target_text(handle, base, layout, output_of, base_value)
                 kept.update(target.split()[1:] if target.startswith("net ") else [])
                 lines.append(["input", step, pin, target])
+            for option_kind, option_inputs in options_of.get(step, []):
+                lines.append(["option", step, option_kind, "-"])
+                for pin, handle in sorted(option_inputs.items()):
+                    target = target_text(handle, base, layout, output_of, base_value)
+                    kept.update(target.split()[1:] if target.startswith("net ") else [])
+                    lines.append(["optinput", step, f"{option_kind}:{pin}", target])
         moved_from = {}
         for base_pin, handle in planner.edits:
             (name, pin), net = layout.load_pin(base_copy, base_pin)

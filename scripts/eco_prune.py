@@ -120,6 +120,16 @@ def prune(lines, removed, kept):
     left = [edge for index, edge in enumerate(edges) if index not in gone]
     if not left:
         return None, "nothing would be left"
+
+    # nothing that is left may still touch a removed pin
+    margin = 200
+    for kind, a, b, data in left:
+        low = (min(a[1][0], b[1][0]), min(a[1][1], b[1][1]))
+        high = (max(a[1][0], b[1][0]), max(a[1][1], b[1][1]))
+        for box in removed:
+            if low[0] <= box[2] + margin and high[0] >= box[0] - margin \
+                    and low[1] <= box[3] + margin and high[1] >= box[1] - margin:
+                return None, "wiring that is left still reaches a removed pin"
     alive = set()
     for kind, a, b, data in left:
         alive.update((a, b))
