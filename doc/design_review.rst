@@ -225,4 +225,30 @@ U3   The revision in ID is a constant      medium    ID[15:8] from a tie-high an
 U4   The base layers hold no spare cells,  medium    54 spare clusters (section 7.9)     floorplan checks spare_set,
      so a late functional change needs               and a metal-only ECO stage.         spare_connections, spare_reach,
      every layer again.                                                                  spares_held; runs c04, e01
+
+V1   ``test_mode`` is unread, so in every  medium    Release 1.2 holds A_MEN, A_WEN and  test=test_mode with the SRAM models'
+     shift and capture cycle the scan                A_REN of each macro low while       access counter (RTL and both final
+     flip-flops read and write all ten               ``test_mode`` is high, as a         netlists in the sign-off's gatesim);
+     SRAMs at random: test power, and no             metal-only change of release 1.1,   ``make check_scan SCAN_MACRO_IDLE=1``
+     test leaves their contents alone.               with entry and exit sequences       on revision A's changed netlist, run
+                                                     (specification section 2.6,         e02 (fails on release 1.1's); ``make
+                                                     integration notes section 6).       check_eco_mutants``, 74 of 74
+
+V2   The sign-off configuration holds      medium    The change's configurations take    equiv and rtl of the change's
+     ``test_mode`` at 0 and lists it                 ``test_mode`` out of the inserted   sign-off; the ECO stage's own proof
+     among the inserted ports, and the               hold and ports and the unread-      (``EQ_FREE_INPUTS``)
+     ECO stage's proof holds it low, so              input allowance, and the stage's
+     a change that reads it would be                 own proof leaves it free.
+     compared in one value only.
+
+V3   The spare path of the ECO stage (new  low       Release 1.2 is made on spares: new  open: run e02 (a whole sign-off of
+     gates on spares, nets rerouted                  gates and a buffer tree for         an earlier layout of revision A
+     across the die) ran on a test input             ``test_mode``, to be signed off     failed only on slew at two SRAM
+     only, not under sign-off.                       whole.                              pins)
+
+V4   The README gave the estimate bound    low       The README and specification 4.7    none (documents)
+     as 42,000 cycles at 24 lanes, where             give the requirements' 40,000, the
+     the requirements speak of about                 bound of 1,008,000 lane-cycles and
+     40,000.                                         the measured 937,954 (39,081
+                                                     cycles at 24 lanes).
 ===  ====================================  ========  ==================================  ====================================

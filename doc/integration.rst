@@ -262,15 +262,51 @@ Chains         Domain  Flip-flops each   Flip-flops in all
 1 to 15        core    526 or 527        7,898
 =============  ======  ================  ======================
 
-A shift holds ``scan_en`` and ``test_mode`` high and both resets released,
-and drives the same scan clock into both clock ports. The chip applies a new
-``scan_in`` bit while the scan clock is low, and each flip-flop takes its
-scan input at the rising edge. ``scan_out[i]`` changes after a rising edge
-and is read before the next one, so a chain of L flip-flops returns the bit
-applied in cycle t in cycle t + L. Outside a shift, ``scan_en`` and
-``test_mode`` are held low. The
-SRAM outputs are observed through the registers next to the macros, and the
+A shift holds ``scan_en`` high and both resets released, and drives the
+same scan clock into both clock ports. The chip applies a new ``scan_in``
+bit while the scan clock is low, and each flip-flop takes its scan input at
+the rising edge. ``scan_out[i]`` changes after a rising edge and is read
+before the next one, so a chain of L flip-flops returns the bit applied in
+cycle t in cycle t + L. A capture cycle holds ``scan_en`` low. The SRAM
+outputs are observed through the registers next to the macros, and the
 SRAMs' BIST inputs are tied inactive.
+
+From release 1.2, ``test_mode`` holds all ten SRAMs idle (A_MEN, A_WEN and
+A_REN low), so that no scan load or capture cycle reads or writes them. The
+chip's test controller holds ``test_mode`` high through every shift and
+capture of a test and low in functional operation. Both modes hold it
+constant by case analysis, so it may change only while both resets hold
+every SRAM select low, in the following sequences (Fumaria-SDC Design
+Specification, section 2.6).
+
+=====  =====================================================================
+Step   Entering a test
+=====  =====================================================================
+1      With ``scan_en`` low and both clocks running, assert ``rst_n`` and
+       ``s_axi_aresetn`` for at least 16 core cycles.
+2      Raise ``test_mode``. Keep both resets asserted for at least one more
+       core cycle.
+3      Release both resets and start the first shift.
+=====  =====================================================================
+
+=====  =====================================================================
+Step   Leaving a test
+=====  =====================================================================
+1      After the last shift, with ``scan_en`` low and ``test_mode`` still
+       high, assert ``rst_n`` and ``s_axi_aresetn`` for at least 16 core
+       cycles with both clocks running.
+2      Drop ``test_mode``. Keep both resets asserted for at least one more
+       core cycle.
+3      Release both resets. The block starts as after power-up.
+=====  =====================================================================
+
+Until ``test_mode`` falls at the end of a test, the ports and registers hold
+whatever the scan flip-flops left, so the chip must ignore ``irq`` and the
+egress stream. The SRAM contents from before the test are kept, but no
+function reads them back: after the exit reset the delay lines read zero
+until they refill and the next START takes a new snapshot. Release 1.1 and
+earlier read no ``test_mode``, so their SRAMs are read and written at random
+in every shift and capture cycle.
 
 7 Hand-off views
 ================
@@ -391,8 +427,12 @@ to the chip or to other checks.
 * Power comes from a simulation without cell delays, so glitch power is left
   out.
 * Equivalence of the final netlist with the RTL is proved with ``scan_en``
-  and ``test_mode`` low. The chains themselves are checked by a scan shift
-  simulation of the final netlist through every chain.
+  low. Release 1.1 proves it with ``test_mode`` low as well, as its RTL
+  does not read it, and release 1.2 leaves ``test_mode`` free. The chains
+  themselves are checked by a scan shift simulation of the final netlist
+  through every chain.
+* No timing check covers ``test_mode``, which both modes hold constant, so
+  the chip must change it only inside the resets (section 6).
 * Capture cycles with ``scan_en`` low in a scan session are not timed by a
   mode of their own.
 
@@ -422,21 +462,48 @@ section 3.1). The cells are ``u_regs.u_revision.g_bit[N].u_high`` and
 9.3 Metal-only ECO stage
 ------------------------
 
-``make metal_eco REV=<rev> ECO_BASE=<commit> ECO_PATCH=<patch>`` makes a
-change of a released base in metal only. The base is named by its build
-commit from the list of releases, because a copy of the main branch carries
-no tags. The stage exports that commit, rebuilds its layout in a folder of
-its own, applies the patch to a copy of the RTL and testbench, synthesizes
+``make metal_eco REV=<rev>`` makes release 1.2's change, the patch
+``eco/test_mode_idle.patch``, on release 1.1's layout of that revision as
+this checkout builds it, in ``build/eco/<rev>/``. ``ECO_PATCH=<patch>``
+names another change, and ``ECO_BASE=<commit>`` rebuilds the base from a
+build commit of the list of releases in a folder of its own. Either way the
+stage first holds the base's final DEF and GDS to the digests of the
+released layout and stops with a reason where they differ.
+
+The stage applies the patch to a copy of the RTL and testbench, synthesizes
 the copy, and finds the logic that changed by matching the two netlists
 from the registers, whose names match, back through the gates, whose names
-do not. New gates are mapped onto the nearest free spares of their kind,
-changed connections are rewired, and only the changed nets are routed
-again. The stage then extracts, writes the GDS and the hand-off views of
-section 7, and proves the patched netlist equal to the changed RTL. It
-stops with a reason where a change can't be made in metal, for example a
-new register kind with no spare left or a changed clock.
+do not. It plans the edits in the synthesized base netlist, maps them to
+the layout's netlist by simulated value (the layout's repairs keep gate
+names but may change their polarity), and simulates the layout's netlist
+with the plan applied before it touches the layout. New gates go on the
+free spares nearest the pins they drive, and a gate that drives an SRAM pin
+on the spare nearest that pin. A changed net with more than eight loads, or
+an input port's net spread over more than 500 um, is carried by free spare
+buffers. Only the changed nets are routed again, with every other wire held
+as it is. A net that only lost loads keeps its wiring, cut back from the
+pins that it lost. A spare whose pin the router can't reach is avoided in
+the next attempt, up to six. The stage then extracts, checks that the
+change adds no slew, capacitance or fanout violation, writes the GDS and
+the hand-off views of section 7, and proves the final netlist equal to the
+changed RTL with ``test_mode`` free. It stops with a reason where a change
+can't be made in metal, for example a new register kind with no spare left
+or a changed clock.
 
 Each revision has a sign-off configuration for such a change
 (``signoff/fumaria_sdc_eco.toml`` and ``signoff/fumaria_sdc_revb_eco.toml``)
 with the same limits and a ``[frozen]`` section that holds the base layers,
 pins and outline to the base's layout.
+
+9.4 Release 1.2
+---------------
+
+Release 1.2's change gates the three enables of each SRAM with
+``test_mode`` on spares beside the SRAM pin edges, carries ``test_mode``
+from its north pin through spare buf_8 cells (one beside the pin, one at
+each SRAM pair's channel and capture bank), and moves one join of the
+revision field. It adds, moves and resizes no cell and changes Metal1 to
+Metal5 and Via1 to Via4 only. It is not yet released: no layout of it has
+yet passed both the change stage and sign-off (run e02), so no hand-off
+view of release 1.2 is delivered, and the chip uses release 1.1's views,
+whose ``test_mode`` has no function.

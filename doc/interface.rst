@@ -46,7 +46,8 @@ Port               Dir  Width  Clock       Description
 ``s_axi_rready``   in   1      s_axi_aclk
 ``irq``            out  1      s_axi_aclk  interrupt, active high level
 ``scan_en``        in   1      clk, scan   scan shift enable, low in ``func``
-``test_mode``      in   1      clk, scan   high in ``shift``, low in ``func``
+``test_mode``      in   1      clk, scan   high through a test, low in ``func``; holds
+                                           the SRAMs idle, changes only in reset
 ``scan_in``        in   16     scan        chain inputs
 ``scan_out``       out  16     scan        chain outputs, tied low in the RTL and
                                            stitched in layout
@@ -54,6 +55,12 @@ Port               Dir  Width  Clock       Description
 
 Samples are accepted and delayed as given in Fumaria-SDC Design
 Specification, section 3. The AXI4-Lite interface has no PROT signals.
+
+From release 1.2, ``test_mode`` holds all ten SRAMs idle while it is high.
+It may change only while both resets are asserted, after at least their
+minimum length and at least one core cycle before either is released. The
+entry and exit sequences, and what the ports show during a test, are given
+in Fumaria-SDC Design Specification, section 2.6.
 
 2 Bus behaviour
 ===============
@@ -122,7 +129,7 @@ table, where ``k`` runs from 0 to 7 and the reset values are hexadecimal.
 ==========  ===============  ======  ========  =================================================
 Offset      Name             Access  Reset     Fields
 ==========  ===============  ======  ========  =================================================
-0x000       ID               RO      F5DC02xx  [31:16] 0xF5DC, [15:8] REVISION (0x02),
+0x000       ID               RO      F5DC03xx  [31:16] 0xF5DC, [15:8] REVISION (0x03),
                                                [7:0] LANES (xx, 0x13 at 19 lanes)
 0x004       CTRL             RW      0         [0] START, [1] CONTINUOUS, [2] AUTO_APPLY,
                                                [3] APPLY
@@ -164,6 +171,7 @@ Release  REVISION  Masks
 =======  ========  =================================================
 1.0      0x01      all layers
 1.1      0x02      all layers
+1.2      0x03      metal only, on the base layers of release 1.1
 =======  ========  =================================================
 
 Each bit of REVISION comes from a pair of tie cells, one tied high and one

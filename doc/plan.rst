@@ -192,8 +192,66 @@ There are two modes. ``func`` is normal operation with ``scan_en`` and
 ``test_mode`` low. ``shift`` holds ``scan_en`` and ``test_mode`` high, and
 both clock ports carry the 20 MHz scan clock. Every clock gate is the kit
 cell ``sg13g2_slgcp_1`` behind ``fsdc_clock_gate`` (instance ``u_cell``), and
-its SCE pin is driven by ``scan_en``, so all gated registers shift. No other
-logic depends on ``test_mode``.
+its SCE pin is driven by ``scan_en``, so all gated registers shift.
+
+From release 1.2, ``test_mode`` holds the ten SRAMs idle. It is high through
+every shift and every capture cycle of a test, and low in ``func``. While it
+is high, each wrapper holds A_MEN, A_WEN and A_REN of its macro low, which is
+the macro's idle cycle with no clock power in its Liberty, so no SRAM is read
+or written whatever the scan flip-flops hold. With ``test_mode`` low the block
+behaves as in release 1.1, cycle for cycle. Release 1.1 and earlier read no
+``test_mode``, and their SRAMs are accessed at random in every shift and
+capture cycle.
+
+2.6 Entering and leaving a test
+-------------------------------
+
+Both modes hold ``test_mode`` constant by case analysis, so no timing check
+covers its paths. It must therefore change only while the core and bus
+resets hold every SRAM select low. The chip's test controller uses the
+following sequences, with both clocks running.
+
+=====  ======================================================================
+Step   Entry
+=====  ======================================================================
+1      With ``scan_en`` low, assert ``rst_n`` and ``s_axi_aresetn``, in the
+       same core cycle or in either order, and hold both for at least the
+       minimum length of section 2.3 (16 core cycles).
+2      Raise ``test_mode`` while both resets are still asserted, and keep them
+       asserted for at least one more core cycle.
+3      Release both resets. Shift and capture cycles of the test follow, with
+       ``test_mode`` high throughout.
+=====  ======================================================================
+
+=====  ======================================================================
+Step   Exit
+=====  ======================================================================
+1      With ``test_mode`` still high, assert ``rst_n`` and ``s_axi_aresetn``
+       for at least 16 core cycles, with ``scan_en`` low.
+2      Drop ``test_mode`` while both resets are still asserted, and keep them
+       asserted for at least one more core cycle.
+3      Release both resets. The block then starts as after power-up.
+=====  ======================================================================
+
+If ``test_mode`` fell before the exit reset, a select or write enable left
+set by the last scan load would reach its macro in the cycles between the
+fall and the reset taking effect. Counting the core edge that first samples
+``rst_n`` low as the first, ``core_rst_n`` falls at the third, and every
+select is low from the fourth.
+
+During a test, and during the exit reset until ``test_mode`` falls, the
+ports show whatever the scan flip-flops hold: ``irq``, the egress stream, the
+bus outputs and the scan outputs change at random, and the register map
+holds no defined values. The SRAM contents are left as they
+were before the test. After the exit sequence the block is in the state
+that section 2.4 gives for both resets: every register at its reset value,
+the delay lines reading zero until they refill, and a new snapshot taken by
+the next START. The first SRAM access after the exit is the delay-line
+write of the first ingress group accepted after the reset (section 2.2),
+two core edges after that group is sampled. That group issues no SRAM read,
+because a delay line reads its SRAM only when its offset is neither 0
+(bypass) nor above the fill counter (zero fill), and both are 0 after the
+reset.
 
 3 Combining path
 ================
@@ -481,8 +539,10 @@ REF_SEL  Passes later than 518  E     C       EST_CYCLES  Discarded
 7        6                      16    49,275  49,365      49,277
 =======  =====================  ====  ======  ==========  =========
 
-The period in continuous mode must keep the product of estimate cycles and
-``LANES`` at or below 1,008,000 (42,000 cycles at 24 lanes). The following
+The requirements give about 40,000 cycles at 24 lanes, scaled inversely
+with the lane count. The period in continuous mode must keep the product of
+estimate cycles and ``LANES`` at or below 1,008,000 (42,000 cycles at 24
+lanes, 5 % above that figure). The following
 table gives the period over all REF_SEL values at four lane counts. Over the
 whole range of 16 to 32 lanes the largest product is 955,792, at 31 lanes.
 
@@ -510,7 +570,8 @@ and ``FIGURE latency_cycles N`` for the combining path. Because ``irq`` rises
 only at bus edges, the interrupts of an odd period lie one cycle more or less
 apart than EST_CYCLES. At 19 lanes and REF_SEL 0 they were 49,366 cycles
 apart (run r03), against the 49,365 of EST_CYCLES, and the product is
-937,954 lane-cycles against the limit of 1,008,000.
+937,954 lane-cycles against the limit of 1,008,000, which is 39,081 cycles at
+24 lanes against the requirements' 40,000.
 
 5 Offset solver
 ===============
@@ -568,7 +629,13 @@ in several streams at every estimate.
 
 The ten macros are the kit's single-port SRAMs listed in the following
 table. The wrappers tie the BIST inputs to 0 and A_DLY to 1, drive A_REN with
-``select & ~write``, and tie the delay lines' bit masks to all ones.
+``select & ~write``, and tie the delay lines' bit masks to all ones. From
+release 1.2 each wrapper also takes ``test_mode`` and drives A_MEN with
+``select & ~test_mode``, A_WEN with ``write & ~test_mode`` and A_REN with the
+gated select and ``~write``, so that all three are low while ``test_mode`` is
+high (section 2.5). The kit's data sheet needs only A_MEN low for a cycle
+with no operation. Its Liberty gives clock power to a cycle with A_MEN low
+and A_WEN or A_REN high, and none to one with all three low.
 
 ======================================  ===============================  ===============  =====
 Instance of the macro                   Macro                            Size (um)        Count
@@ -944,13 +1011,23 @@ every bit stay in the base layers through synthesis and layout, side by
 side next to the gate that reads the bit, LOCKED and kept from the repairs.
 A later code is set by moving each changed bit's join to the other cell, a
 change of Metal1 to Metal5 and vias only. Release 1.0 read 0x01 from folded
-constants, and release 1.1 reads 0x02.
+constants, release 1.1 reads 0x02, and release 1.2, a metal-only change of
+release 1.1, reads 0x03.
 
-A change of a released base in metal only is made by ``make metal_eco``,
-which rebuilds the base from its build commit, synthesizes the changed RTL,
-maps the changed logic onto the nearest free spares, reroutes only the
-changed nets and proves the patched netlist equal to the changed RTL. Its
-use is described in Fumaria-SDC Integration Notes, section 9.
+A change of a released base in metal only is made by ``make metal_eco``.
+The base is release 1.1's layout as this checkout builds it, held to the
+digests of the released layout (Fumaria-SDC Releases, section 2). The stage
+applies the change's patch from eco/ to a copy of the sources, synthesizes
+it, plans the edits of the base netlist that give every register, macro
+and output pin its changed function, and checks that plan by simulating the
+base layout's own netlist with it applied. New gates go on the free spares
+nearest the pins that they drive, a changed net with more loads than the
+cells' fanout limit of 8, or an input port's net spread over more than
+500 um, is carried by free spare buffers, and only the changed nets are
+routed again, every other wire held as it is. The stage then extracts,
+writes the GDS and hand-off views and proves the final netlist equal to the
+changed RTL. Release 1.2's change is given in Fumaria-SDC Integration
+Notes, section 9.
 
 8 Timing budgets
 ================
@@ -1033,11 +1110,19 @@ The project's part of each configuration adds the following.
 * The data slew limit of section 8 as ``max_slew_ns``, which the sign-off
   holds every mode's constraints and the layout to.
 
-A metal-only change of a released base is signed off in a configuration of
-its own for each revision, ``signoff/fumaria_sdc_eco.toml`` and
-``signoff/fumaria_sdc_revb_eco.toml``. Each includes the same locked limits
-and shared settings, names the changed RTL's design file and netlist, and
-adds a ``[frozen]`` section whose start is the base's final layout. It keeps
-the base layers, placement, clock tree, ports, pins, pin order and outline,
-and the TopMetal1 and TopMetal2 layers with their vias. Its goals allow no
-added, moved or resized cell.
+The scan entries differ between the releases. Release 1.1's RTL does not
+read ``test_mode``, so ``signoff/fumaria_sdc_released.toml`` holds it at 0
+with ``scan_en`` and allows it as an unread input. Release 1.2's change
+reads it, so ``signoff/fumaria_sdc_changed.toml`` holds only ``scan_en``,
+and equivalence and the RTL check compare both values of ``test_mode``. It
+also names the testbench's models of the two SRAMs, which count the clock
+edges at which a macro is enabled (section 2.6).
+
+Release 1.2, a metal-only change of release 1.1, is signed off in a
+configuration of its own for each revision, ``signoff/fumaria_sdc_eco.toml``
+and ``signoff/fumaria_sdc_revb_eco.toml``. Each includes the same locked
+limits and shared settings, names the changed RTL's design file and
+netlist, and adds a ``[frozen]`` section whose start is release 1.1's final
+layout. It keeps the base layers, placement, clock tree, ports, pins, pin
+order and outline, and the TopMetal1 and TopMetal2 layers with their vias.
+Its goals allow no added, moved or resized cell.

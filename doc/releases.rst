@@ -17,26 +17,59 @@ same build commit. A release is rebuilt from its build commit by
 ``make signoff`` in a clean checkout of that commit. The releases are listed
 in the following table, and their runs are recorded in runs/.
 
-=======  ============  ===========  ==========  ====================================================
-Release  Build commit  Recorded at  Runs        Change
-=======  ============  ===========  ==========  ====================================================
-1.0      47ab6f2       f3cf8ea      c02, v01    first release, revisions A and B, REVISION 0x01
-1.1      38a837b       this row     r05, c03,   528 spare cells, REVISION from tie cells (0x02),
-                                    e01, v02    data slew limit of 1.263 ns, metal-only ECO
-                                                stage, revisions A and B
-=======  ============  ===========  ==========  ====================================================
+=======  =======  ============  ===========  ==========  ==============================================
+Release  Base     Build commit  Recorded at  Runs        Change
+=======  =======  ============  ===========  ==========  ==============================================
+1.0      -        47ab6f2       f3cf8ea      c02, v01    first release, revisions A and B, REVISION 0x01
+1.1      -        38a837b       7bd8836      r05, c03,   528 spare cells, REVISION from tie cells
+                                             e01, v02    (0x02), data slew limit of 1.263 ns,
+                                                         metal-only ECO stage, revisions A and B
+=======  =======  ============  ===========  ==========  ==============================================
 
 The commit that records a release adds its row, so a row can't name that
-commit itself. Release 1.1 is recorded at the commit that added its row.
+commit itself.
+
+Release 1.2, a metal-only change of release 1.1 in which ``test_mode``
+holds the ten SRAMs idle and REVISION reads 0x03, is not yet in the table:
+its change is made and proved for both revisions, but its layouts have not
+yet passed sign-off (runs s06 and e02).
+
+A metal-only release names its base release. Its build commit holds the base
+release's sources unchanged, so that ``make`` rebuilds the base layout, and
+the change as a patch in eco/, which the ECO stage applies to a copy
+(Fumaria-SDC Integration Notes, section 9).
 
 The annotated tag of a release (for example ``v1.0``) lies on its recorded
 commit where the repository carries tags. The table is the reference, since
 a copy of the main branch alone carries no tags.
 
-2 Building a release
+2 Released layouts
+==================
+
+The final DEF and GDS of release 1.1 are the base of every metal-only
+release on it, so their digests are recorded in the following table and in
+``eco/release_1.1.digests``, from which the ECO stage checks a rebuilt base
+before it starts. The GDS writer stamps the date into the file, so the GDS is
+held by a digest of its shapes layer by layer (``scripts/layout_digest.py``).
+The layouts were rebuilt from 38a837b in run s06, whose sign-off figures
+equal those of run c04 for both revisions.
+
+========  ====================  ======================================================================
+Revision  File                  sha256
+========  ====================  ======================================================================
+A         final DEF             409fae36e0b2e2c51416648c2df443c0ba0c6cb604e2b4fc3c8e3d9ac7041ec3
+A         GDS, shapes by layer  d783b33d95fdf1259b2a40003b3e3178bc5afc6cacaae341778bf74cad19c3d2
+B         final DEF             84a050e451ab4a2612c81d9cd6875321610938a5399f71891c7a49326b2ff069
+B         GDS, shapes by layer  fc04c0117de3e6c5405a5decc966caad88f255ad0fe63cd9cbb5575574f8504b
+========  ====================  ======================================================================
+
+3 Building a release
 ====================
 
 A release is rebuilt by checking out its build commit, linking ``build/`` to
-an empty folder outside the checkout and running ``make signoff``. The
-metal-only ECO stage rebuilds the base layout in the same way from the
-commit that it is given (Fumaria-SDC Integration Notes, section 9).
+an empty folder outside the checkout and running ``make signoff``. For
+release 1.2 this builds release 1.1's layout of each revision, checks its
+digests, applies the change and signs off both the base and the change.
+Releases 1.0 and 1.1 are rebuilt from their own build commits in the same
+way. The ECO stage can also rebuild a base from any commit that it is given
+with ``ECO_BASE`` (Fumaria-SDC Integration Notes, section 9).

@@ -53,6 +53,11 @@ c04    19     A    sign-off     +1.136     0      +0.080     0         0      84
 c04    19     B    sign-off     +1.532     0      +0.068     0         0      834,296 (55.99 %)
 v02    19     A    release      +1.136     0      +0.080     0         0      843,979 (51.5 %)
 v02    19     B    release      +1.532     0      +0.068     0         0      834,296 (55.99 %)
+s06    19     A    sign-off     +1.136     0      +0.080     0         0      843,979 (51.5 %)
+s06    19     B    sign-off     +1.532     0      +0.068     0         0      834,296 (55.99 %)
+e02    19     A    release      +1.122     0      +0.080     0         0      843,979 (51.5 %)
+e02    19     A    metal ECO    +1.080     0      +0.079     0         0      843,979 (51.5 %)
+e02    19     B    metal ECO    n/a        n/a    n/a        0         n/a    834,296 (55.99 %)
 =====  =====  ===  ===========  =========  =====  =========  ========  =====  ======================
 
 The first row of r01 is the placement before its fix, the second after it.
@@ -65,6 +70,13 @@ them, the second the kept configuration. Run c03 failed on the record check
 and the view check alone (its record), and its figures are otherwise those
 of c04. The rows of e01 are the trial of the metal-only change, which is not
 released, with the figures of their whole sign-off runs.
+Runs s06 rebuilt release 1.1 as the base of release 1.2. The first row of
+e02 is the sign-off command's release run on an earlier layout of revision
+A's change, which failed the electrical check alone; the second gives the
+flow figures of the one revision A layout that passed the whole change
+stage, which was not signed off; the row of revision B is its change, which
+has not yet passed the stage. The area of a metal-only change is its
+base's, as it adds no cell.
 The overflow of r01 comes from a trial global route outside the flow. The
 routed runs r02 and r03 were judged at global route before detailed routing
 started, with no overflow and timing met.
@@ -95,6 +107,10 @@ started, with no overflow and timing met.
 - c04_clean_signoff.rst, ``make signoff`` from a clean checkout of release
   1.1 (passed)
 - v02_release.rst, the sign-off command's release runs of release 1.1
+- s06_release11_rebuilt.rst, release 1.1 rebuilt and signed off as the
+  base of release 1.2 (passed)
+- e02_test_mode_change.rst, release 1.2's change on both revisions (not
+  yet signed off)
 
 The pictures of each revision are drawn from the databases of run c03 by
 ``make run_pictures`` and ``make routed_picture``: the floorplan at detailed

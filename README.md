@@ -21,7 +21,9 @@ The block is delivered in two outlines from one netlist. Revision A is the
 planned outline, and revision B is the same outline less a 21-row strip along
 the south edge, for the case that the downlink block south of it grows. Both
 carry 528 spare cells and a revision code in ID that a change in metal alone
-can set, and `make metal_eco` makes such a change on a released base.
+can set, and `make metal_eco` makes such a change on release 1.1's layout:
+release 1.2, in which `test_mode` holds the ten SRAMs idle, is made that
+way and is not yet signed off.
 
 ![Revision A at placement](runs/reva_floorplan.png)
 
@@ -47,55 +49,70 @@ build inputs of release 1.1 (doc/releases.rst).
 | Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing check passes, no signal above Metal5 | same | c04 |
 | Static IR drop | 3 % per rail (block share 2 %) | 0.071 % | 0.069 % | c04 |
 | Latency | at most 6 cycles | 5 | 5 | bench |
-| Estimate | 42,000 cycles at 24 lanes, scaled inversely with the lanes | 49,365 cycles at 19 lanes in EST_CYCLES, 49,366 between interrupts (937,954 lane-cycles of 1,008,000) | same | bench |
+| Estimate | about 40,000 cycles at 24 lanes, scaled inversely with the lanes (the specification bounds the product at 1,008,000 lane-cycles, 42,000 cycles at 24 lanes) | 49,365 cycles at 19 lanes in EST_CYCLES, 49,366 between interrupts: 937,954 lane-cycles, 39,081 cycles at 24 lanes | same | bench |
 | DRC, LVS | none | 0 markers, clean | 0 markers, clean | c04 |
 | Coverage, mutants | 90 % lines and branches; mutant bars 85 % and 70 % | 100 %, 100 %; 100 % and 90 % caught | same bench | c04 |
 | Timing models | not kinder than the block's sign-off | within 2 ps at every corner | within 2 ps | c04, `make model_check` |
 | Power | | 42.1 mW on the workload | 40.7 mW | c04 |
-| Metal-only change | base layers, pins and outline kept | revision code 0x02 to 0x03: one pin moved, 2 nets rerouted, Metal1 to Metal3, no cell added or moved; whole sign-off of the change SIGNOFF PASS, frozen 11 of 11 items | same, SIGNOFF PASS, frozen 11 of 11 items | e01 |
+| Metal-only change, trial (not released) | base layers, pins and outline kept | revision code 0x02 to 0x03: one pin moved, 2 nets rerouted, Metal1 to Metal3, no cell added or moved; whole sign-off of the change SIGNOFF PASS, frozen 11 of 11 items | same, SIGNOFF PASS, frozen 11 of 11 items | e01 |
 
 ## Status
 
-This is release 1.1 of Fumaria-SDC, whose build inputs are those of commit
-38a837b (doc/releases.rst lists every release). Both revisions are signed
-off. `make signoff` from a clean checkout of 38a837b with an empty build
-folder (run c04) rebuilt both revisions from the RTL to GDS and hand-off
-views, and the whole `signoff run` ended in SIGNOFF PASS for revision A
-(`signoff/fumaria_sdc.toml`) and for revision B
-(`signoff/fumaria_sdc_revb.toml`), with 30 checks passed each, and
-nothing is pending. The project's own checks passed (`signoff: 16 passed, 0 failed`).
-`signoff run --release` ended in SIGNOFF PASS for both revisions, with 30 checks passed each (run v02). `make ci` on commit
-6d14da0, whose build inputs are the same, ends with `ci: 13 passed, 0
-failed`. The commits after 38a837b change only documents and run records.
+Release 1.1 of Fumaria-SDC, whose build inputs are those of commit 38a837b,
+is signed off in both revisions (doc/releases.rst lists every release).
+`make signoff` from a clean checkout of 38a837b with an empty build folder
+(run c04) rebuilt both revisions from the RTL to GDS and hand-off views, and
+the whole `signoff run` ended in SIGNOFF PASS for revision A
+(`signoff/fumaria_sdc.toml`) and revision B (`signoff/fumaria_sdc_revb.toml`),
+with 30 checks passed each; `signoff run --release` passed for both (run
+v02). Run s06 rebuilt both layouts from this checkout's sources, which are
+still those of 38a837b, and signed them off again with every recorded
+figure of c04 (SIGNOFF PASS, record check 34 of 34 items); their digests
+are recorded in `eco/release_1.1.digests`.
 
-Release 1.1 adds the following to release 1.0, whose RTL it keeps apart from
-the revision field.
+Release 1.2 is a metal-only change of release 1.1 that makes `test_mode`
+hold the ten SRAMs idle and sets REVISION to 0x03. It is not yet released:
+the change is made and proved for both revisions, but its layouts have not
+yet passed sign-off (run e02). The following parts of it are in place.
 
-- 528 spare cells in 54 clusters in both revisions, counted apart from the
-  logic cells (specification, section 7.9). Revision B holds them at
-  55.99 % with the spares counted (run r05 shows how).
-- ID[15:8] from a tie-high and a tie-low cell per bit, joined in metal,
-  reading 0x02 (interface, section 3.1).
-- A data slew limit of 1.263 ns in both modes, met with no area that the
-  tries could show. Revision B's setup margin went from +0.580 ns (c02) to
-  +1.532 ns, and its power from 41.5 to 40.7 mW (run c04).
-- `make metal_eco`, the metal-only change of a released base. Its trial on
-  the revision code of each revision (run e01) changed one pin and two nets
-  on Metal1 to Metal3 and Via1 and Via2, with no cell added, moved or
-  resized, and was proved equal to the changed RTL. Revision A's change passed its whole sign-off with the `[frozen]` section
-  (SIGNOFF PASS, 30 passed), and revision B's too (SIGNOFF PASS, 30 passed). The trial is
-  not released.
+- The function and its entry and exit sequences are specified
+  (specification 2.5, 2.6 and 6; interface section 1 and 3.1; integration
+  notes section 6).
+- The change is the patch `eco/test_mode_idle.patch`, applied by
+  `make metal_eco` to a copy; release 1.1's sources are unchanged.
+- The testbench's run `test_mode` sees, through its SRAM models' counts, no
+  macro enabled from the raising of `test_mode` to the end of the exit
+  reset, the first access after it, and ID 0x03; it fails on release 1.1's
+  RTL (6,619 accesses). All twelve runs pass on the changed RTL.
+- `make check_eco_mutants` draws 74 mutants from the patch's new RTL lines
+  and all 74 are caught; without the `test_mode` run 20 survive.
+- `make check_scan SCAN_MACRO_IDLE=1` finds no macro enabled at any of 1,080
+  clock edges from the first shift to the end of the exit reset on the
+  changed revision A netlist of run e02, and 559 to 808 enabled edges at
+  each macro of release 1.1's netlists.
+- The ECO stage checks the base against the released digests, plans the
+  change on spares with `test_mode` buffered by spare buffers, routes only
+  the changed nets, checks slew, capacitance and fanout, and proves the
+  final netlist equal to the changed RTL with `test_mode` free.
+- The change's sign-off configurations (`signoff/fumaria_sdc_eco.toml`,
+  `signoff/fumaria_sdc_revb_eco.toml`) compare `test_mode` free, name the
+  bench's SRAM models and hold release 1.1's layout by `[frozen]`.
 
-The following is open or listed, and none of it fails a check.
+The following is open or listed, and none of it fails a release 1.1 check.
 
-- Revision B is at 55.99 % against the 56.0 % ceiling with the spares in. Any
-  change before routing moved it by up to 0.4 points in the tries of run
-  r05, so a later flow change must be checked against the ceiling again.
-- The spare path of the metal-only change (a new gate on a spare) has run
-  on a test input only (tests/cases/eco_logic_change.patch, run e01), not
-  under sign-off.
-- The equivalence proofs of the metal-only change hold scan_en and
-  test_mode low, as the other proofs do.
+- Release 1.2 is not signed off (run e02). A whole sign-off of an earlier
+  layout of revision A's change passed 30 checks and failed only the
+  electrical check, on two SRAM pins of capture bank 1 (A_MEN 0.88 ns and
+  A_WEN 0.75 ns of slew against the macros' 0.595 ns), driven from spares
+  too far away. The stage now places such spares by the pin and checks
+  limits itself, but several spare kinds in the SRAM anchor clusters can't
+  be reached by the router without touching the held wiring, so the later
+  layouts still need far spares; the state of each revision is given in
+  run e02. `make signoff` from a clean checkout and `signoff run --release`
+  of the change were not run.
+- Revision B is at 55.99 % against the 56.0 % ceiling with the spares in
+  (about 55 um2 of room at routing in run c04). A later all-layer release
+  that folds the patch into rtl/ must check that figure first.
 - Two mutants survive the bench, both in `fsdc_lag_engine.sv`, and they
   change nothing at the ports or in a register read. The queue head load
   (mutant 107) fires only at a pass's last count, and the head is loaded
@@ -108,10 +125,12 @@ The following is open or listed, and none of it fails a check.
   (run `race`). For cases 1 and 18 at IRQ_STATUS the ports can't tell the
   same-cycle outcome from one more cycle of bus latency, and the DONE event
   of case 18 is not swept.
-- `test_mode` has no function inside the block and is listed as an unread
-  input.
+- In release 1.1, `test_mode` has no function inside the block and is
+  listed as an unread input.
 - The timing models cover `func` only. The shift constraints are handed off
   for the chip's own timing of the scan paths.
+- The twelve bench runs took 40.5 s in a row on a loaded machine, against
+  the 40 s that the sign-off's bench rules ask, and 21.3 s on a quiet one.
 
 ## Building
 
@@ -126,11 +145,15 @@ folder outside the checkout before the first run.
 |---|---|
 | `make ci` | the test command: locked limits, model tests, bench, coverage and mutants, both revisions through placement with their floorplan checks, early sign-off, equivalence of the placed netlist, scan shift, unknown-output and lag-queue checks; ends with `N passed, N failed` |
 | `make all REV=reva` | revision A from RTL to GDS and hand-off views (`REV=revb` for revision B) |
-| `make signoff` | both revisions to GDS, the whole `signoff run` of each, and the project's own checks of the routed designs and their views |
+| `make signoff` | both revisions of release 1.1 to GDS and their digests, release 1.2's change of each, the whole `signoff run` of all four configurations, and the project's own checks of the routed designs, the change and their views |
 | `make synth`, `layout`, `cts`, `groute`, `route`, `eco`, `final`, `gds`, `handoff` | single stages; each reruns only when the content of its inputs changes |
 | `make check_views`, `make model_check` | hand-off views read back against the netlist, and the timing models against the block's sign-off timing |
 | `make ir_pitch REV=reva PITCH=400` | the sign-off IR check with chip straps at another pitch |
-| `make metal_eco REV=reva ECO_BASE=<commit> ECO_PATCH=<patch>` | a metal-only change of the release built from that commit, in `build/eco/`: plan, spares, routing of the changed nets, GDS, hand-off views and equivalence with the changed RTL; signed off by `signoff/fumaria_sdc_eco.toml` (`_revb_eco` for B) |
+| `make metal_eco REV=reva` | release 1.2's change (`eco/test_mode_idle.patch`) on release 1.1's layout, held to its digests, in `build/eco/`: plan, spares, routing of the changed nets, GDS, hand-off views and equivalence with the changed RTL; signed off by `signoff/fumaria_sdc_eco.toml` (`_revb_eco` for B). `ECO_PATCH=` names another change and `ECO_BASE=<commit>` rebuilds the base from a commit |
+| `make check_scan REV=reva SCAN_NETLIST=build/eco/reva/final/fumaria_sdc.v SCAN_MACRO_IDLE=1` | the scan shift check, and no SRAM enabled from the first shift to the end of the exit reset |
+| `make check_eco_mutants` | every mutant of the change's new RTL lines against the testbench |
+| `make change_picture REV=reva` | the change's rerouted nets and spares on the routed layout |
+| `python3 scripts/layout_digest.py check --digests eco/release_1.1.digests --rev reva --def ... --gds ...` | a final layout against release 1.1's digests |
 | `make run_pictures`, `make routed_picture` | floorplan, congestion and routed pictures of one revision |
 | `python3 -m pytest model` | reference model self-tests |
 
@@ -158,7 +181,9 @@ modes (Fumaria-SDC Integration Notes, section 7).
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact Python reference model and its vector generator |
+| `eco/` | release 1.2's change as a patch, and release 1.1's layout digests |
 | `tests/cases/` | vectors generated by the model, and the patches that test the metal-only change |
+| `tests/eco_mutants/` | mutant run of a change's new RTL lines |
 | `tests/scan/`, `tests/xprop/`, `tests/lag_queues/` | harnesses of the scan shift, unknown-output and lag-queue checks |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | layout stages (OpenROAD Tcl) and the settings of each revision |
