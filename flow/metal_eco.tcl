@@ -692,6 +692,26 @@ if {$step eq "apply"} {
             }
             lappend leaves [buffer_loads $net $members "cluster [expr {[llength $leaves] + [llength $direct]}]"]
         }
+        # loads over the root's fanout go to the nearest buffer with room
+        while {[llength $leaves] + [llength $direct] > $max_fanout && [llength $direct]} {
+            set iterm [lindex $direct end]
+            set best NULL
+            set best_length 0
+            foreach leaf $leaves {
+                set leaf_net [[$leaf findITerm X] getNet]
+                if {[real_loads $leaf_net] >= $max_fanout} continue
+                set length [distance [centre $leaf] [iterm_place $iterm]]
+                if {$best eq "NULL" || $length < $best_length} {
+                    set best $leaf
+                    set best_length $length
+                }
+            }
+            if {$best eq "NULL"} break
+            move_pin $iterm [[$best findITerm X] getNet]
+            set direct [lrange $direct 0 end-1]
+            note "load [plain [[$iterm getInst] getName]] of [plain $name] on buffer [plain [$best getName]],\
+                  [format %.1f [expr {$best_length / double([$block getDbUnitsPerMicron])}]] um away"
+        }
         if {[llength $leaves] + [llength $direct] > $max_fanout} {
             error "[plain $name] needs [expr {[llength $leaves] + [llength $direct]}] loads at its first level, more than one buffer can drive"
         }
@@ -904,8 +924,14 @@ if {$step eq "route"} {
             set marked 0
             set units [$block getDbUnitsPerMicron]
             set under 0
+            # only a spare that the change uses, not an idle neighbour
             foreach inst [$block getInsts] {
                 if {![string match spare_* [plain [$inst getName]]]} continue
+                set in_use 0
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set in_use 1 }
+                }
+                if {!$in_use} continue
                 set box [$inst getBBox]
                 if {[$box xMin] <= $x2 * $units && [$box xMax] >= $x1 * $units
                     && [$box yMin] <= $y2 * $units && [$box yMax] >= $y1 * $units} {
