@@ -66,6 +66,12 @@ each fixed in the stage before the next try.
 7   Slew at two SRAM pins of bank 1, 0.88 and 0.75 ns       the stage checks slew, capacitance and
     against 0.595 ns (sign-off electrical check)            fanout; spares that drive SRAM pins go by
                                                             the pin, with a spare buffer where far
+8   Far spares again, where the near one of the planned     the layout takes the nearest spare of any
+    kind was avoided (stage limit check, 4 and 14           kind that makes the same gate; a spare is
+    violations)                                             avoided only after two marked attempts
+9   Idle spares beside a marker blamed with the used one,   only used spares are blamed; surplus
+    and revision B's test_mode tree 9 loads wide at its     first-level loads go to the nearest leaf
+    root (stage route and buffer steps)                     buffer with room
 ==  ======================================================  ===========================================
 
 The repeated failure is the last two. In both revisions, spare pins of
