@@ -123,8 +123,13 @@ where release 1.1's netlist gives 559 to 808 enabled edges at each macro.
 Left open
 =========
 
-Neither revision's change has yet a layout that passes the stage with the
-final stage scripts and then the whole sign-off, so ``make signoff`` from a
+With the final stage scripts, revision B's last try rerouted its changed
+nets with no router marker, and the stage's limit check then stopped it on
+4 slew violations: A_MEN of g_delay[1] at 2.89 ns and of
+g_delay[5] at 1.13 ns (against 0.595 ns), where an inverter that reads the
+new enable lies in a cluster 170 um away because the near ones were
+blocked. Neither revision's change has yet a layout that passes the stage
+with the final stage scripts and then the whole sign-off, so ``make signoff`` from a
 clean checkout and ``signoff run --release`` of the change configurations
 were not run, and no hand-off view of the change was read back. The next
 step is to free the blocked spare pins without rerouting other nets, or to
