@@ -128,7 +128,11 @@ nets with no router marker, and the stage's limit check then stopped it on
 4 slew violations: A_MEN of g_delay[1] at 2.89 ns and of
 g_delay[5] at 1.13 ns (against 0.595 ns), where an inverter that reads the
 new enable lies in a cluster 170 um away because the near ones were
-blocked. Neither revision's change has yet a layout that passes the stage
+blocked. Revision A's last try avoided nine blocked spares in its first two
+attempts and then kept 5 router markers in each later attempt, all "same
+net" spacing inside one spare cluster's tie net (``spare_51_low_1``), which
+is routed again because a spare input left it and which no attempt can
+avoid. Neither revision's change has yet a layout that passes the stage
 with the final stage scripts and then the whole sign-off, so ``make signoff`` from a
 clean checkout and ``signoff run --release`` of the change configurations
 were not run, and no hand-off view of the change was read back. The next
