@@ -83,6 +83,12 @@ $(EQ_LAYOUT_JOB): $(EQ_LAYOUT_NETLIST) $(SYNTH_NETLIST) $(TOOLS_DIR)/eq_job.py
 ECO_ROUTE_ARGS ?= -skip_antennas
 export ECO_ROUTE_ARGS
 
+# Held nets that the router found open and left as they were (a wire of
+# a held net cut back too far), one line of names per route log. The
+# router does not count them among its violations.
+# usage: $(ECO_ROUTE_OPENS) ROUTE.log
+ECO_ROUTE_OPENS = sed -n 's/.*DRT-9828\].*: open \(.*\)$$/\1/p'
+
 # points where two netlists differ, with witnesses
 # usage: $(EQ_POINTS) GOLDEN.v CANDIDATE.v FOLDER OUT.tsv
 EQ_POINTS = $(TOOLS_DIR)/eq_points.py
