@@ -175,11 +175,14 @@ $(ECO_FINAL): $(ECO_FINAL).sig
 	        if [ $$step = apply ] && [ $$status -ne 0 ]; then \
 	            tail -n 40 $(ECO_REV_DIR)/logs/metal_eco_apply_$$attempt.log; exit 1; fi; \
 	        if [ $$step = apply ]; then \
-	            python3 scripts/eco_prune.py --def $(ECO_REV_DIR)/eco_patched.def --pruned $(ECO_REV_DIR)/eco_pruned.txt \
+	            python3 scripts/eco_prune.py --partial --def $(ECO_REV_DIR)/eco_patched.def --pruned $(ECO_REV_DIR)/eco_pruned.txt \
 	                --touched $(ECO_REV_DIR)/eco_touched.txt >$(ECO_REV_DIR)/logs/eco_prune_$$attempt.log 2>&1 \
 	                || { cat $(ECO_REV_DIR)/logs/eco_prune_$$attempt.log; exit 1; }; \
 	            tail -n 1 $(ECO_REV_DIR)/logs/eco_prune_$$attempt.log; fi; \
 	    done; \
+	    cp -f $(ECO_REV_DIR)/reports/metal_eco_drc.rpt $(ECO_REV_DIR)/reports/metal_eco_drc_$$attempt.rpt 2>/dev/null; \
+	    opens="$$($(ECO_ROUTE_OPENS) $(ECO_REV_DIR)/logs/metal_eco_route_$$attempt.log)"; \
+	    if [ -n "$$opens" ]; then echo "held nets left open by the route: $$opens"; exit 1; fi; \
 	    [ -f $(ECO_REV_DIR)/eco_route_markers.txt ] \
 	        || { tail -n 40 $(ECO_REV_DIR)/logs/metal_eco_route_$$attempt.log; exit 1; }; \
 	    [ "$$(cat $(ECO_REV_DIR)/eco_route_markers.txt)" = 0 ] && break; \

@@ -53,6 +53,43 @@ proc wire_layers {net} {
     dict keys $layers
 }
 
+# A pin's own shapes in the die, one "xmin ymin xmax ymax" each: the pin's
+# box alone covers its neighbours where a pin is L-shaped.
+proc pin_shapes {iterm} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    set shapes {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+            set x0 [$geometry xMin]; set y0 [$geometry yMin]
+            set x1 [$geometry xMax]; set y1 [$geometry yMax]
+            switch $orient {
+                R0 { }
+                MX { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+                MY { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+                R180 {
+                    lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+                    lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+                }
+                default {
+                    set pin [$iterm getBBox]
+                    return [list "[$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax] -"]
+                }
+            }
+            set layer [$geometry getTechLayer]
+            set layer [expr {$layer eq "NULL" ? "-" : [$layer getName]}]
+            lappend shapes "[expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] $layer"
+        }
+    }
+    return $shapes
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -320,8 +357,7 @@ if {$step eq "apply"} {
         set old [$iterm getNet]
         touch $old
         if {$old ne "NULL"} {
-            set box [$iterm getBBox]
-            dict lappend ::removed_pins [$old getName] "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+            dict lappend ::removed_pins [$old getName] [pin_shapes $iterm]
         }
         set held {}
         foreach object [list [$iterm getInst] $old $net] {
@@ -358,6 +394,128 @@ if {$step eq "apply"} {
 
     if {[dict size $avoided]} {
         note "avoided [join [dict keys $avoided] {, }]"
+    }
+
+    # Spare pins under another net's Metal2 wire. The base's router reached
+    # such a pin on Metal1 alone, from its tie net's via beside it, and held
+    # wiring leaves the new net no way in: the router then marks it. A spare
+    # whose pins that the change uses lie so is passed over.
+    set spare_pins {}
+    set bucket {}
+    set pitch [um 20]
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [plain [$inst getName]]]} continue
+        if {[string match *tie* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set box [$iterm getBBox]
+            set own [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+            set index [llength $spare_pins]
+            lappend spare_pins [list [plain [$inst getName]] [[$iterm getMTerm] getName] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] $own]
+            for {set bx [expr {[$box xMin] / $pitch}]} {$bx <= [$box xMax] / $pitch} {incr bx} {
+                for {set by [expr {[$box yMin] / $pitch}]} {$by <= [$box yMax] / $pitch} {incr by} {
+                    dict lappend bucket $bx,$by $index
+                }
+            }
+        }
+    }
+    set ::covered {}
+    set blocked_spans {}
+    set over {}
+    set clear [um 0.31]
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set net_name [$net getName]
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "Metal2"} continue
+            set box [$shape getBox]
+            set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+            for {set bx [expr {($x0 - $clear) / $pitch}]} {$bx <= ($x1 + $clear) / $pitch} {incr bx} {
+                for {set by [expr {($y0 - $clear) / $pitch}]} {$by <= ($y1 + $clear) / $pitch} {incr by} {
+                    if {![dict exists $bucket $bx,$by]} continue
+                    foreach index [dict get $bucket $bx,$by] {
+                        lassign [lindex $spare_pins $index] spare pin px0 py0 px1 py1 own
+                        if {$own eq $net_name} continue
+                        # the via pad beside this wire keeps 0.21 um of
+                        # spacing and is 0.2 um wide
+                        if {$x0 - $clear < $px1 && $x1 + $clear > $px0 && $y0 - $clear < $py1 && $y1 + $clear > $py0} {
+                            dict lappend blocked_spans $index [list [expr {$x0 - $clear}] [expr {$x1 + $clear}]]
+                        }
+                        if {$x0 < $px1 && $x1 > $px0 && $y0 < $py1 && $y1 > $py0} {
+                            dict set over $index 1
+                        }
+                    }
+                }
+            }
+        }
+    }
+    # A pin is out of reach where such a wire runs over it and those spans
+    # leave no room for a via on it, 0.1 um inside its ends. Beside a wire
+    # that only passes close, the router still reaches the pin on Metal1.
+    dict for {index spans} $blocked_spans {
+        if {![dict exists $over $index]} continue
+        lassign [lindex $spare_pins $index] spare pin px0 py0 px1 py1 own
+        set at [expr {$px0 + [um 0.1]}]
+        set end [expr {$px1 - [um 0.1]}]
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span from to
+            if {$from > $at} break
+            if {$to > $at} { set at $to }
+        }
+        if {$at > $end} {
+            dict set ::covered $spare $pin 1
+        }
+    }
+    set list [open $reports/eco_covered_pins.txt w]
+    dict for {spare pins} $::covered {
+        puts $list "$spare [join [dict keys $pins] { }]"
+    }
+    close $list
+    note "spare pins under another net's Metal2: [llength [concat {*}[dict values [dict map {k v} $::covered {dict keys $v}]]]] on [dict size $::covered] spares"
+
+    # the input pins of a spare of a kind that a step moves (its output
+    # pin, with no wiring yet, has been reached in every try)
+    proc moved_pins {plan_lines name kind planned} {
+        set pins {}
+        foreach fields $plan_lines {
+            lassign $fields action step pin target
+            if {$step ne $name || [string match "tie 0*" $target]} continue
+            if {$action eq "input" && $kind eq $planned} { lappend pins $pin }
+            if {$action eq "optinput" && [lindex [split $pin :] 0] eq $kind} { lappend pins [lindex [split $pin :] 1] }
+        }
+        return $pins
+    }
+    # A covered pin that stays tied is reached on Metal1 through its
+    # neighbour's via, so a spare whose moved pin lies beside one would cut
+    # it off: such a spare is passed over too.
+    set ::pin_box {}
+    foreach entry $spare_pins {
+        lassign $entry spare pin x0 y0 x1 y1
+        dict set ::pin_box $spare $pin [list $x0 $y0 $x1 $y1]
+    }
+    set ::beside [um 0.6]
+    proc reachable {inst pins} {
+        set name [plain [$inst getName]]
+        foreach pin $pins {
+            if {[dict exists $::covered $name $pin]} { return 0 }
+            if {![dict exists $::pin_box $name $pin]} continue
+            lassign [dict get $::pin_box $name $pin] x0 y0 x1 y1
+            dict for {spare covered_pins} $::covered {
+                dict for {other ignored} $covered_pins {
+                    lassign [dict get $::pin_box $spare $other] a0 b0 a1 b1
+                    if {$a0 - $::beside < $x1 && $a1 + $::beside > $x0
+                        && $b0 - $::beside < $y1 && $b1 + $::beside > $y0} {
+                        return 0
+                    }
+                }
+            }
+        }
+        return 1
     }
 
     set free {}
@@ -439,9 +597,12 @@ if {$step eq "apply"} {
         }
         set best NULL
         set best_distance {}
+        set planned $kind
         foreach candidate_kind $kinds {
+            set pins [moved_pins $plan_lines $name $candidate_kind $planned]
             foreach inst [expr {[dict exists $free $candidate_kind] ? [dict get $free $candidate_kind] : {}}] {
                 if {[dict exists $used [$inst getName]]} continue
+                if {![reachable $inst $pins]} continue
                 set length [distance [centre $inst] $middle]
                 if {$best eq "NULL" || $length < $best_distance} {
                     set best $inst
@@ -538,6 +699,7 @@ if {$step eq "apply"} {
         set best_distance {}
         foreach inst [expr {[dict exists $free buf] ? [dict get $free buf] : {}}] {
             if {[dict exists $used [$inst getName]]} continue
+            if {![reachable $inst A]} continue
             set length [distance [centre $inst] $place]
             if {$best eq "NULL" || $length < $best_distance} {
                 set best $inst
@@ -559,6 +721,7 @@ if {$step eq "apply"} {
         set best_distance 0
         foreach inst [expr {[dict exists $free buf] ? [dict get $free buf] : {}}] {
             if {[dict exists $used [$inst getName]]} continue
+            if {![reachable $inst A]} continue
             set length [distance [centre $inst] $place]
             if {$best eq "NULL" || $length < $best_distance} {
                 set best $inst
@@ -805,11 +968,18 @@ if {$step eq "apply"} {
         if {[$net getWire] eq "NULL"} continue
         if {[dict exists $::removed_pins $name] && ![dict exists $::gained $name]
             && [net_driver $net] ne "NULL" && [real_loads $net] > 0 && ![llength [$net getBTerms]]} {
-            foreach box [dict get $::removed_pins $name] {
-                puts $pruned "removed [plain $name] $box"
+            set pin 0
+            foreach shapes [dict get $::removed_pins $name] {
+                foreach box $shapes {
+                    puts $pruned "removed [plain $name] $pin $box"
+                }
+                incr pin
             }
             foreach iterm [$net getITerms] {
-                puts $pruned "kept [plain $name] [box_text [$iterm getBBox]]"
+                foreach box [pin_shapes $iterm] {
+                    puts $pruned "kept [plain $name] $pin $box"
+                }
+                incr pin
             }
             dict unset touched $name
             continue
@@ -927,6 +1097,7 @@ if {$step eq "route"} {
             # only a spare that the change uses, not an idle neighbour
             foreach inst [$block getInsts] {
                 if {![string match spare_* [plain [$inst getName]]]} continue
+                if {[string match *tie* [[$inst getMaster] getName]]} continue
                 set in_use 0
                 foreach iterm [$inst getITerms] {
                     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set in_use 1 }
@@ -940,10 +1111,36 @@ if {$step eq "route"} {
                 }
             }
             # away from a spare, the base net that the change loaded is
-            # taken from another copy, where it has one
+            # taken from another copy, where it has one; a spare cluster's
+            # tie net is rejoined because the cluster's used spares left it,
+            # so those spares are blamed
             if {!$under} {
                 foreach {item name} [regexp -all -inline {net:(\S+)} $sources] {
-                    if {[dict exists $touched $name] && ![string match eco_* $name]} {
+                    if {![dict exists $touched $name] || [string match eco_* $name]} continue
+                    if {[regexp {^(spare_\d+)_low_\d+$} [plain $name] -> cluster]} {
+                        # the used spares of the cluster beside the marker,
+                        # or all of them where none is
+                        set near [expr {2.0 * $units}]
+                        set beside {}
+                        set all {}
+                        foreach inst [$block getInsts] {
+                            if {![string match ${cluster}_* [plain [$inst getName]]]} continue
+                            if {[string match *tie* [[$inst getMaster] getName]]} continue
+                            foreach iterm [$inst getITerms] {
+                                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                                    lappend all [plain [$inst getName]]
+                                    set box [$inst getBBox]
+                                    if {[$box xMin] - $near <= $x2 * $units && [$box xMax] + $near >= $x1 * $units
+                                        && [$box yMin] - $near <= $y2 * $units && [$box yMax] + $near >= $y1 * $units} {
+                                        lappend beside [plain [$inst getName]]
+                                    }
+                                }
+                            }
+                        }
+                        foreach spare [expr {[llength $beside] ? $beside : $all}] {
+                            dict set blocked $spare 1
+                        }
+                    } else {
                         dict set blocked net:[plain $name] 1
                     }
                 }

@@ -1051,7 +1051,15 @@ class Planner:
         if kind == "const":
             return recipe
         if kind == "not":
-            return self.add_gate("inv", {"A": ("net", recipe[1])}, "inverse of " + recipe[1])
+            handle = self.add_gate("inv", {"A": ("net", recipe[1])}, "inverse of " + recipe[1])
+            # a nor2 or an a21oi with the other inputs low inverts too, and
+            # keeps those inputs on the spare cluster's own low tie
+            low = ("const", 0, "")
+            self.new_gates[handle[1]]["options"] = [
+                ("nor2", {"A": ("net", recipe[1]), "B": low}),
+                ("a21oi", {"A1": low, "A2": low, "B1": ("net", recipe[1])}),
+            ]
+            return handle
         inputs = {pin: self.build(part) for pin, part in recipe[2]}
         if kind == "cell":
             handle = self.add_gate(self.cells[recipe[1]].kind, inputs, "one spare from base nets", recipe[1])

@@ -21,16 +21,23 @@ def layer_index(name):
 
 
 def read_pruned(path):
-    """net -> {"removed": [boxes], "kept": [boxes]}, boxes in DEF units"""
+    """net -> {"removed": [boxes], "kept": [[boxes of one pin], ...]}, the
+    shapes of each pin in DEF units"""
     nets = {}
     with open(path) as source:
         for line in source:
             fields = line.split()
             if not fields:
                 continue
-            kind, name = fields[0], fields[1]
-            box = tuple(int(value) for value in fields[2:6])
-            nets.setdefault(name, {"removed": [], "kept": []})[kind].append(box)
+            kind, name, pin = fields[0], fields[1], fields[2]
+            box = tuple(int(value) for value in fields[3:7]) + (layer_index(fields[7]) if len(fields) > 7 else None,)
+            entry = nets.setdefault(name, {"removed": [], "kept": {}})
+            if kind == "removed":
+                entry["removed"].append(box)
+            else:
+                entry["kept"].setdefault(pin, []).append(box)
+    for entry in nets.values():
+        entry["kept"] = list(entry["kept"].values())
     return nets
 
 
@@ -69,10 +76,23 @@ def parse(lines):
     return segments, vias, patches
 
 
+def touches(a, b, box, margin=0):
+    """Whether the piece from node a to node b meets a box on its layer."""
+    low = (min(a[1][0], b[1][0]), min(a[1][1], b[1][1]))
+    high = (max(a[1][0], b[1][0]), max(a[1][1], b[1][1]))
+    return low[0] <= box[2] + margin and high[0] >= box[0] - margin \
+        and low[1] <= box[3] + margin and high[1] >= box[1] - margin
+
+
 def prune(lines, removed, kept):
+    """The net's wiring without what served only its removed pins.
+
+    Returns (lines, note, whole): whole is False where a kept pin lost its
+    connection with the cut, so that the router must join it again to the
+    wiring that is left; lines is None where no cut is made."""
     parsed = parse(lines)
     if parsed is None:
-        return None, "a routing statement is not understood"
+        return None, "a routing statement is not understood", False
     segments, vias, patches = parsed
 
     # nodes on each layer, segments split at every node that lies on them
@@ -100,39 +120,74 @@ def prune(lines, removed, kept):
         adjacent[a].add(index)
         adjacent[b].add(index)
 
-    # from each end inside a removed pin, back to the first branch point
+    pins = kept
+    kept = [box for shapes in pins for box in shapes]
+
+    def on_pin(node, boxes, layer=None):
+        """Whether a node lies on one of a pin's shapes, on its layer where
+        the shape names one."""
+        return (layer is None or node[0] == layer) and any(
+            inside(node[1], box) and (len(box) < 5 or box[4] is None or box[4] == node[0]) for box in boxes)
+
+    # What meets a removed pin goes: a wire end on it, and on Metal1, where
+    # a cell's pins lie, every piece and via that lies on it or closer to it
+    # than the spacing rule, with the Metal2 pieces and vias just above it,
+    # so that the new net's access to the pin has room. A wire's box is its
+    # centre line; a Via1 pad reaches 0.145 um from its centre.
+    near = {("wire", 1): 270, ("via", 1): 330, ("wire", 2): 300, ("via", 2): 350}
     gone = set()
-    starts = [node for node in adjacent if len(adjacent[node]) == 1
-              and any(inside(node[1], box) for box in removed)]
-    if not starts:
-        return None, "no wire end lies on the removed pin"
-    for node in starts:
-        while len(adjacent[node] - gone) == 1:
-            if any(inside(node[1], box) for box in kept) and not any(inside(node[1], box) for box in removed):
-                break
-            index = next(iter(adjacent[node] - gone))
+    for index, (kind, a, b, data) in enumerate(edges):
+        layer = data if kind == "wire" else a[0]
+        if (kind, layer) not in near:
+            continue
+        ends = (a, b) if kind == "wire" else (a, a)
+        if any(touches(*ends, box, near[(kind, layer)]) for box in removed):
             gone.add(index)
-            kind, a, b, data = edges[index]
-            node = b if node == a else a
-            if any(inside(node[1], box) for box in kept) and len(adjacent[node] - gone) == 0:
-                return None, "the cut reached a kept pin"
+    for node, indices in adjacent.items():
+        if len(indices) == 1 and on_pin(node, removed):
+            gone.update(indices)
+    # then every dangling piece, back to where the net still branches; the
+    # ends on kept pins stay
+    changed = True
+    while changed:
+        changed = False
+        for node, indices in adjacent.items():
+            live = indices - gone
+            if len(live) == 1 and not on_pin(node, kept):
+                gone.update(live)
+                changed = True
 
     left = [edge for index, edge in enumerate(edges) if index not in gone]
     if not left:
-        return None, "nothing would be left"
+        return None, "nothing would be left", False
 
-    # nothing that is left may still touch a removed pin
-    margin = 200
-    for kind, a, b, data in left:
-        low = (min(a[1][0], b[1][0]), min(a[1][1], b[1][1]))
-        high = (max(a[1][0], b[1][0]), max(a[1][1], b[1][1]))
-        for box in removed:
-            if low[0] <= box[2] + margin and high[0] >= box[0] - margin \
-                    and low[1] <= box[3] + margin and high[1] >= box[1] - margin:
-                return None, "wiring that is left still reaches a removed pin"
     alive = set()
     for kind, a, b, data in left:
         alive.update((a, b))
+
+    # the kept pins that the wiring left still reaches, and in how many
+    # pieces that wiring lies
+    parent = {}
+
+    def root(node):
+        while parent.setdefault(node, node) != node:
+            parent[node] = parent[parent[node]]
+            node = parent[node]
+        return node
+    for kind, a, b, data in left:
+        parent[root(a)] = root(b)
+    pieces = {root(node) for node in alive}
+    degree = defaultdict(int)
+    for kind, a, b, data in left:
+        degree[a] += 1
+        degree[b] += 1
+    reached = 0
+    for shapes in pins:
+        if any(on_pin(node, shapes, 1) or (degree[node] == 1 and on_pin(node, shapes)) for node in alive) or any(
+                kind == "wire" and data == 1 and touches(a, b, box) for kind, a, b, data in left for box in shapes):
+            reached += 1
+    whole = len(pieces) == 1 and reached == len(pins)
+
     output = []
     for kind, a, b, data in left:
         word = "+ ROUTED" if not output else "NEW"
@@ -145,7 +200,10 @@ def prune(lines, removed, kept):
             text = line.strip()
             text = re.sub(r"^\+\s*ROUTED", "NEW", text)
             output.append("      " + text.rstrip(";").rstrip())
-    return output, f"{len(gone)} of {len(edges)} pieces cut"
+    note = f"{len(gone)} of {len(edges)} pieces cut"
+    if not whole:
+        note += f", {len(pins) - reached} of {len(pins)} kept pins and {len(pieces)} pieces of wiring to join"
+    return output, note, whole
 
 
 def main():
@@ -153,6 +211,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="patched DEF, rewritten in place")
     parser.add_argument("--pruned", required=True, help="nets with their removed and kept pin boxes")
     parser.add_argument("--touched", required=True, help="nets to route, appended to where a cut fails")
+    parser.add_argument("--partial", action="store_true",
+                        help="keep what is left of a cut that leaves kept pins apart, for the router to join")
     args = parser.parse_args()
 
     nets = read_pruned(args.pruned)
@@ -163,6 +223,7 @@ def main():
     result = []
     index = 0
     rerouted = []
+    joined = []
     while index < len(lines):
         line = lines[index]
         if line.startswith("NETS "):
@@ -188,28 +249,30 @@ def main():
                 head.append(part)
         if head and head[-1].rstrip().endswith(";"):
             head[-1] = head[-1].rstrip()[:-1].rstrip()
-        pruned, note = (None, "the net has no wiring") if not routing else \
+        pruned, note, whole = (None, "the net has no wiring", False) if not routing else \
             prune(routing, nets[name]["removed"], nets[name]["kept"])
+        if pruned is not None and not whole and not args.partial:
+            pruned, note = None, note + ", which is not kept"
+        result.extend(head)
         if pruned is None:
             rerouted.append(match.group(1))
             print(f"eco_prune: {name}: {note}, so it is routed again")
-            result.extend(head)
-            result[-1] = result[-1] + " ;"
         else:
-            print(f"eco_prune: {name}: {note}")
-            result.extend(head)
+            print(f"eco_prune: {name}: {note}" + ("" if whole else ", by the router"))
             result.extend(pruned)
-            result[-1] = result[-1] + " ;"
+            if not whole:
+                joined.append(match.group(1))
+        result[-1] = result[-1] + " ;"
         index = end + 1
 
     with open(args.def_path, "w") as target:
         target.write("\n".join(result))
-    if rerouted:
+    if rerouted or joined:
         with open(args.touched, "a") as target:
-            for name in rerouted:
+            for name in rerouted + joined:
                 target.write(f"{name}\n")
-    print(f"eco_prune: {len(nets) - len(rerouted)} nets cut back, {len(rerouted)} to route again")
-
+    print(f"eco_prune: {len(nets) - len(rerouted) - len(joined)} nets cut back, "
+          f"{len(joined)} cut back for the router to join, {len(rerouted)} to route again")
 
 if __name__ == "__main__":
     sys.exit(main())
