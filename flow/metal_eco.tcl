@@ -1201,7 +1201,15 @@ if {$step eq "route"} {
             if {![llength $routing]} continue
             set head_from [dict get $patched_entries $key start]
             set head_to [dict get $patched_entries $key end]
-            set head [lrange $patched_lines $head_from $head_to]
+            # the entry's head without its old routing: a net cut back for
+            # the router to join has wiring here, which the router loaded,
+            # may have moved, and wrote out whole
+            set head {}
+            for {set index $head_from} {$index <= $head_to} {incr index} {
+                set line [lindex $patched_lines $index]
+                if {[regexp {^\s*\+ ROUTED} $line]} break
+                lappend head $line
+            }
             set last [regsub {\s*;\s*$} [lindex $head end] ""]
             set head [lreplace $head end end {*}[expr {$last eq "" ? {} : [list $last]}]]
             dict set replace $head_from [list $head_to [concat $head $routing]]
