@@ -653,13 +653,15 @@ def read_eco_report(path):
     used = []
     with open(path) as handle:
         for line in handle:
+            if line.startswith("spare pins under "):
+                continue
             if line.startswith("spare "):
                 match = re.match(r"spare (\S+) (\S+): (\S+), ", line)
                 if not match:
                     sys.exit(f"{path}: spare line not understood: {line.strip()}")
                 used.append({"name": match.group(3), "kind": "gate"})
             elif line.startswith("buffer "):
-                match = re.match(r"buffer (\S+) for (.+?): ", line)
+                match = re.match(r"buffer (\S+) for (.+?)(?:: |, )", line)
                 if not match:
                     sys.exit(f"{path}: buffer line not understood: {line.strip()}")
                 used.append({"name": match.group(1), "kind": "buffer"})
@@ -879,7 +881,7 @@ def draw_change(args):
     entries = [([f"wire_{name}"], f"{name} wire") for name, colour in METAL_COLOURS] + [
         (["via"], "via"),
         (["gate_mark", "gate"], f"spare gate used ({gate_count})"),
-        (["buffer_mark", "buffer"], f"spare buffer of test_mode ({buffer_count})"),
+        (["buffer_mark", "buffer"], f"spare buffer, of test_mode or at an SRAM pin ({buffer_count})"),
         (["macro"], "SRAM"),
         (["rows"], "standard-cell rows"),
         (["window"], "zoomed window"),
