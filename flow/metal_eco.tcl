@@ -490,13 +490,14 @@ if {$step eq "apply"} {
         }
         return $pins
     }
-    # A covered pin that stays tied is reached on Metal1 through its
-    # neighbour's via, so a spare whose moved pin lies beside one would cut
-    # it off: such a spare is passed over too.
+    # A covered pin that stays tied is reached on Metal1 through a
+    # neighbour's via on the same tie net, so a spare whose moved pin lies
+    # beside one on its own net would cut it off: such a spare is passed
+    # over too.
     set ::pin_box {}
     foreach entry $spare_pins {
-        lassign $entry spare pin x0 y0 x1 y1
-        dict set ::pin_box $spare $pin [list $x0 $y0 $x1 $y1]
+        lassign $entry spare pin x0 y0 x1 y1 own
+        dict set ::pin_box $spare $pin [list $x0 $y0 $x1 $y1 $own]
     }
     set ::beside [um 0.6]
     proc reachable {inst pins} {
@@ -504,10 +505,11 @@ if {$step eq "apply"} {
         foreach pin $pins {
             if {[dict exists $::covered $name $pin]} { return 0 }
             if {![dict exists $::pin_box $name $pin]} continue
-            lassign [dict get $::pin_box $name $pin] x0 y0 x1 y1
+            lassign [dict get $::pin_box $name $pin] x0 y0 x1 y1 own
             dict for {spare covered_pins} $::covered {
                 dict for {other ignored} $covered_pins {
-                    lassign [dict get $::pin_box $spare $other] a0 b0 a1 b1
+                    lassign [dict get $::pin_box $spare $other] a0 b0 a1 b1 other_net
+                    if {$other_net ne $own} continue
                     if {$a0 - $::beside < $x1 && $a1 + $::beside > $x0
                         && $b0 - $::beside < $y1 && $b1 + $::beside > $y0} {
                         return 0
@@ -598,15 +600,28 @@ if {$step eq "apply"} {
         set best NULL
         set best_distance {}
         set planned $kind
+        set planned_later {}
+        set later 0
+        foreach other $plan_lines {
+            if {[lindex $other 0] ne "spare"} continue
+            if {[lindex $other 1] eq $name} { set later 1; continue }
+            if {$later} { dict set planned_later [lindex $other 2] 1 }
+        }
         foreach candidate_kind $kinds {
             set pins [moved_pins $plan_lines $name $candidate_kind $planned]
             foreach inst [expr {[dict exists $free $candidate_kind] ? [dict get $free $candidate_kind] : {}}] {
                 if {[dict exists $used [$inst getName]]} continue
                 if {![reachable $inst $pins]} continue
-                set length [distance [centre $inst] $middle]
+                # an option's kind gives way to the planned kind within
+                # 10 um, and within 40 um where a later step plans that
+                # kind, so that a later step finds its spare
+                set length [expr {[distance [centre $inst] $middle]
+                                  + ($candidate_kind eq $planned ? 0
+                                     : ([dict exists $planned_later $candidate_kind] ? [um 40] : [um 10]))}]
                 if {$best eq "NULL" || $length < $best_distance} {
                     set best $inst
                     set best_distance $length
+                    set best_length [distance [centre $inst] $middle]
                     set kind $candidate_kind
                 }
             }
@@ -628,7 +643,7 @@ if {$step eq "apply"} {
             }
         }
         touch $output
-        note "spare $name $kind: [plain [$best getName]], [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from its pins, for $origin"
+        note "spare $name $kind: [plain [$best getName]], [format %.1f [expr {$best_length / double([$block getDbUnitsPerMicron])}]] um from its pins, for $origin"
     }
 
     # ------------------------------------------------------------------

@@ -1053,11 +1053,13 @@ class Planner:
         if kind == "not":
             handle = self.add_gate("inv", {"A": ("net", recipe[1])}, "inverse of " + recipe[1])
             # a nor2 or an a21oi with the other inputs low inverts too, and
-            # keeps those inputs on the spare cluster's own low tie
+            # keeps those inputs on the spare cluster's own low tie; so does
+            # a nand2 with both inputs on the net
             low = ("const", 0, "")
             self.new_gates[handle[1]]["options"] = [
                 ("nor2", {"A": ("net", recipe[1]), "B": low}),
                 ("a21oi", {"A1": low, "A2": low, "B1": ("net", recipe[1])}),
+                ("nand2", {"A": ("net", recipe[1]), "B": ("net", recipe[1])}),
             ]
             return handle
         inputs = {pin: self.build(part) for pin, part in recipe[2]}
