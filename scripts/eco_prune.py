@@ -195,8 +195,12 @@ def prune(lines, removed, kept):
             output.append(f"      {word} Metal{data} ( {a[1][0]} {a[1][1]} ) ( {b[1][0]} {b[1][1]} )")
         else:
             output.append(f"      {word} Metal{a[0]} ( {a[1][0]} {a[1][1]} ) {data}")
+    # A patch hangs on a node of its layer, sometimes a few units aside.
+    def near_alive(number, point, reach=300):
+        return any(node[0] == number and abs(node[1][0] - point[0]) + abs(node[1][1] - point[1]) <= reach
+                   for node in alive)
     for number, point, line in patches:
-        if (number, point) in alive:
+        if near_alive(number, point):
             text = line.strip()
             text = re.sub(r"^\+\s*ROUTED", "NEW", text)
             output.append("      " + text.rstrip(";").rstrip())
@@ -212,7 +216,7 @@ def main():
     parser.add_argument("--pruned", required=True, help="nets with their removed and kept pin boxes")
     parser.add_argument("--touched", required=True, help="nets to route, appended to where a cut fails")
     parser.add_argument("--partial", action="store_true",
-                        help="keep what is left of a cut that leaves kept pins apart, for the router to join")
+                        help="leave every cut net, with what is left of its wiring, for the router to finish")
     args = parser.parse_args()
 
     nets = read_pruned(args.pruned)
@@ -251,6 +255,12 @@ def main():
             head[-1] = head[-1].rstrip()[:-1].rstrip()
         pruned, note, whole = (None, "the net has no wiring", False) if not routing else \
             prune(routing, nets[name]["removed"], nets[name]["kept"])
+        # Under --partial every cut net goes to the router with what is
+        # left of its wiring: it joins kept pins that the cut left apart and
+        # mends the minimum area and notches that a cut can leave, and its
+        # markers on the net are counted.
+        if pruned is not None and args.partial:
+            whole = False
         if pruned is not None and not whole and not args.partial:
             pruned, note = None, note + ", which is not kept"
         result.extend(head)
@@ -258,7 +268,7 @@ def main():
             rerouted.append(match.group(1))
             print(f"eco_prune: {name}: {note}, so it is routed again")
         else:
-            print(f"eco_prune: {name}: {note}" + ("" if whole else ", by the router"))
+            print(f"eco_prune: {name}: {note}" + ("" if whole else ", finished by the router"))
             result.extend(pruned)
             if not whole:
                 joined.append(match.group(1))
@@ -271,8 +281,8 @@ def main():
         with open(args.touched, "a") as target:
             for name in rerouted + joined:
                 target.write(f"{name}\n")
-    print(f"eco_prune: {len(nets) - len(rerouted) - len(joined)} nets cut back, "
-          f"{len(joined)} cut back for the router to join, {len(rerouted)} to route again")
+    print(f"eco_prune: {len(nets) - len(rerouted)} nets cut back, "
+          f"{len(joined)} of them finished by the router, {len(rerouted)} to route again")
 
 if __name__ == "__main__":
     sys.exit(main())
