@@ -286,6 +286,13 @@ change_picture: scripts/layout_picture.py
 run_change_picture: change_picture
 	cp $(CHANGE_PICTURE_DIR)/change_small.png runs/$(REV)_change.png
 
+# spares that the metal-only change uses, with the pins they drive
+.PHONY: eco_spares
+eco_spares:
+	REV_DIR=$(ECO_REV_DIR) $(STA_RUN) flow/eco_spares.tcl >$(ECO_REV_DIR)/logs/eco_spares.log 2>&1 \
+	    || { tail -n 20 $(ECO_REV_DIR)/logs/eco_spares.log; exit 1; }
+	@tail -n 1 $(ECO_REV_DIR)/logs/eco_spares.log
+
 # insertion delay, skew and SRAM clock advance of the last stage
 clock_report: $(REV_DIR)/11_eco.odb
 	CLOCK_REPORT_STAGE=11_eco $(STA_RUN) flow/clock_report.tcl \

@@ -41,6 +41,8 @@ eco_checks() {
     [ "$rev" = revb ] && reference=PIN_REFERENCE=eco/reva
     step scan_idle_$rev   make check_scan REV=$rev SCAN_NETLIST=build/eco/$rev/final/fumaria_sdc.v SCAN_MACRO_IDLE=1
     step views_eco_$rev   make check_views REV=$rev REV_DIR=build/eco/$rev $reference
+    step spares_$rev      make eco_spares REV=$rev
+    step picture_$rev     make change_picture REV=$rev
 }
 
 # release 1.1's layouts, built side by side, each held to its digest
@@ -69,7 +71,8 @@ collect floorplan_reva scan_shift_reva clocks_reva views_reva model_reva
 step signoff_eco_reva signoff run "$(eco_config_of reva)" -j "$THREADS"
 wait
 collect floorplan_revb scan_shift_revb clocks_revb views_revb model_revb \
-        scan_idle_reva views_eco_reva scan_idle_revb views_eco_revb
+        scan_idle_reva views_eco_reva spares_reva picture_reva \
+        scan_idle_revb views_eco_revb spares_revb picture_revb
 
 step model_eco_reva make model_check REV=reva REV_DIR=build/eco/reva SIGNOFF_CONFIG="$(eco_config_of reva)" &
 step signoff_eco_revb signoff run "$(eco_config_of revb)" -j "$THREADS"
