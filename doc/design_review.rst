@@ -230,9 +230,9 @@ V1   ``test_mode`` is unread, so in every  medium    Release 1.2 holds A_MEN, A_
      shift and capture cycle the scan                A_REN of each macro low while       access counter (RTL and both final
      flip-flops read and write all ten               ``test_mode`` is high, as a         netlists in the sign-off's gatesim);
      SRAMs at random: test power, and no             metal-only change of release 1.1,   ``make check_scan SCAN_MACRO_IDLE=1``
-     test leaves their contents alone.               with entry and exit sequences       on revision A's changed netlist, run
-                                                     (specification section 2.6,         e02 (fails on release 1.1's); ``make
-                                                     integration notes section 6).       check_eco_mutants``, 74 of 74
+     test leaves their contents alone.               with entry and exit sequences       on both revisions' changed netlists,
+                                                     (specification section 2.6,         run c05 (fails on release 1.1's);
+                                                     integration notes section 6).       ``make check_eco_mutants``, 74 of 74
 
 V2   The sign-off configuration holds      medium    The change's configurations take    equiv and rtl of the change's
      ``test_mode`` at 0 and lists it                 ``test_mode`` out of the inserted   sign-off; the ECO stage's own proof
@@ -241,10 +241,10 @@ V2   The sign-off configuration holds      medium    The change's configurations
      a change that reads it would be                 own proof leaves it free.
      compared in one value only.
 
-V3   The spare path of the ECO stage (new  low       Release 1.2 is made on spares: new  open: run e02 (a whole sign-off of
-     gates on spares, nets rerouted                  gates and a buffer tree for         an earlier layout of revision A
-     across the die) ran on a test input             ``test_mode``, to be signed off     failed only on slew at two SRAM
-     only, not under sign-off.                       whole.                              pins)
+V3   The spare path of the ECO stage (new  low       Release 1.2 is made on spares: 36   run e02 (the stage, 15 failures
+     gates on spares, nets rerouted                  in each revision, new gates and a   found and fixed); run c05, whole
+     across the die) ran on a test input             buffer tree for ``test_mode``,      sign-off of both changes; run v03,
+     only, not under sign-off.                       signed off whole.                   ``--release`` of both
 
 V4   The README gave the estimate bound    low       The README and specification 4.7    none (documents)
      as 42,000 cycles at 24 lanes, where             give the requirements' 40,000, the

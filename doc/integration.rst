@@ -478,12 +478,22 @@ the layout's netlist by simulated value (the layout's repairs keep gate
 names but may change their polarity), and simulates the layout's netlist
 with the plan applied before it touches the layout. New gates go on the
 free spares nearest the pins they drive, and a gate that drives an SRAM pin
-on the spare nearest that pin. A changed net with more than eight loads, or
-an input port's net spread over more than 500 um, is carried by free spare
-buffers. Only the changed nets are routed again, with every other wire held
-as it is. A net that only lost loads keeps its wiring, cut back from the
-pins that it lost. A spare whose pin the router can't reach is avoided in
-the next attempt, up to six. The stage then extracts, checks that the
+on the spare nearest that pin, with a spare buffer beside the pin where that
+spare lies more than 100 um away. Where a step can be made by spares of
+several kinds (an inverse also by a nor2 or an a21oi with its other inputs
+low, or by a nand2 with both inputs on the net), the nearest spare of any
+of them is taken, and an option gives way to the planned kind of a later
+step. A spare is passed over where an input pin that the change moves lies
+under another net's Metal2 with no room for a via, or beside such a pin
+that stays on the same tie net, since the base reached those pins on
+Metal1 alone. A changed net with more than eight loads, or an input port's
+net spread over more than 500 um, is carried by free spare buffers. Only
+the changed nets are routed again, with every other wire held as it is. A
+net that only lost loads keeps its wiring, cut back by the pin shapes from
+the pins that it lost and cleared around them on Metal1 and Metal2, and the
+router finishes it from what is left. A spare under a router marker in two
+attempts is avoided from then on, up to six attempts, and a held net that
+the router reports open stops the stage. The stage then extracts, checks that the
 change adds no slew, capacitance or fanout violation, writes the GDS and
 the hand-off views of section 7, and proves the final netlist equal to the
 changed RTL with ``test_mode`` free. It stops with a reason where a change
@@ -502,8 +512,29 @@ Release 1.2's change gates the three enables of each SRAM with
 ``test_mode`` on spares beside the SRAM pin edges, carries ``test_mode``
 from its north pin through spare buf_8 cells (one beside the pin, one at
 each SRAM pair's channel and capture bank), and moves one join of the
-revision field. It adds, moves and resizes no cell and changes Metal1 to
-Metal5 and Via1 to Via4 only. It is not yet released: no layout of it has
-yet passed both the change stage and sign-off (run e02), so no hand-off
-view of release 1.2 is delivered, and the chip uses release 1.1's views,
-whose ``test_mode`` has no function.
+revision field to read 0x03. It adds, moves and resizes no cell, keeps the
+ports, pins and TopMetal layers, and changes Metal1 to Metal5 and Via1 to
+Via4 only. Each revision uses 36 spares (run e02):
+
+========================================  ===========================  ===========================
+Part of the change                        Revision A                   Revision B
+========================================  ===========================  ===========================
+gated A_MEN, A_WEN and A_REN              8 a21oi, 9 nor2, 4 mux2,     6 a21oi, 9 nor2, 5 mux2,
+                                          6 inv, 2 xor2                5 inv, 2 nand2, 2 xor2
+``test_mode`` tree and SRAM pin buffer    7 buf_8                      7 buf_8
+SRAM pins driven from a spare             23, 13.8 to 63.5 um away     22, 15.0 to 98.8 um away
+nets routed (new, loaded, cut back)       94 of 43,478                 96 of 42,672
+========================================  ===========================  ===========================
+
+Release 1.2's hand-off views (section 7) are written from the changed
+layout by the same rules, in ``build/eco/<rev>/handoff/``, and read back
+by ``make check_views`` in ``make signoff`` (run c05). ``make
+model_check`` fails on them: their models are kinder than the change's
+sign-off by up to 11 ps (A) and 21 ps (B), against 2 ps for release 1.1's
+models, and the cause is not yet found; leave that margin at the chip's
+hold checks or time the block from its netlist and SPEF. Their ports and pins equal release 1.1's, so the chip's floorplan and
+routing to the block stand; its timing takes the new Liberty, in which the
+block's ports keep their arcs, and its netlist the new final netlist with
+the spares in use. ``test_mode`` now has a function: the chip's test
+controller follows the entry and exit sequences of section 6, and the
+block's scan ports and chains are unchanged.

@@ -24,15 +24,20 @@ Release  Base     Build commit  Recorded at  Runs        Change
 1.1      -        38a837b       7bd8836      r05, c03,   528 spare cells, REVISION from tie cells
                                              e01, v02    (0x02), data slew limit of 1.263 ns,
                                                          metal-only ECO stage, revisions A and B
+1.2      1.1      23c75ee       see below    s06, e02,   metal only: ``test_mode`` holds the ten
+                                             c05, v03    SRAMs idle, REVISION 0x03, 36 spares in
+                                                         each revision, Metal1 to Metal5 and Via1
+                                                         to Via4 changed, revisions A and B
 =======  =======  ============  ===========  ==========  ==============================================
 
 The commit that records a release adds its row, so a row can't name that
-commit itself.
+commit itself; release 1.2's is the commit that adds its row, and the next
+release's row names it.
 
-Release 1.2, a metal-only change of release 1.1 in which ``test_mode``
-holds the ten SRAMs idle and REVISION reads 0x03, is not yet in the table:
-its change is made and proved for both revisions, but its layouts have not
-yet passed sign-off (runs s06 and e02).
+Release 1.2's build commit holds release 1.1's RTL, testbench,
+constraints and layout flow unchanged, and ``make`` rebuilt release 1.1's
+layouts from it to their digests (section 2, run c05). The change is
+``eco/test_mode_idle.patch``, with the stage that makes it.
 
 A metal-only release names its base release. Its build commit holds the base
 release's sources unchanged, so that ``make`` rebuilds the base layout, and

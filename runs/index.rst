@@ -56,8 +56,12 @@ v02    19     B    release      +1.532     0      +0.068     0         0      83
 s06    19     A    sign-off     +1.136     0      +0.080     0         0      843,979 (51.5 %)
 s06    19     B    sign-off     +1.532     0      +0.068     0         0      834,296 (55.99 %)
 e02    19     A    release      +1.122     0      +0.080     0         0      843,979 (51.5 %)
-e02    19     A    metal ECO    +1.080     0      +0.079     0         0      843,979 (51.5 %)
-e02    19     B    metal ECO    n/a        n/a    n/a        0         n/a    834,296 (55.99 %)
+e02    19     A    metal ECO    +1.079     0      +0.079     0         0      843,979 (51.5 %)
+e02    19     B    metal ECO    +1.580     0      +0.078     0         0      834,296 (55.99 %)
+c05    19     A    sign-off     +1.136     0      +0.080     0         0      843,979 (51.5 %)
+c05    19     B    sign-off     +1.532     0      +0.068     0         0      834,296 (55.99 %)
+c05    19     A    change       +1.127     0      +0.080     0         0      843,979 (51.5 %)
+c05    19     B    change       +1.568     0      +0.065     0         0      834,296 (55.99 %)
 =====  =====  ===  ===========  =========  =====  =========  ========  =====  ======================
 
 The first row of r01 is the placement before its fix, the second after it.
@@ -72,11 +76,12 @@ of c04. The rows of e01 are the trial of the metal-only change, which is not
 released, with the figures of their whole sign-off runs.
 Runs s06 rebuilt release 1.1 as the base of release 1.2. The first row of
 e02 is the sign-off command's release run on an earlier layout of revision
-A's change, which failed the electrical check alone; the second gives the
-flow figures of the one revision A layout that passed the whole change
-stage, which was not signed off; the row of revision B is its change, which
-has not yet passed the stage. The area of a metal-only change is its
-base's, as it adds no cell.
+A's change, which failed the electrical check alone; the other two give the
+flow figures of the change as made with the final stage, at the stage's own
+extraction. Run c05 is ``make signoff`` of release 1.2 from a clean
+checkout: release 1.1's layouts (stage sign-off) and both changes (stage
+change), each by its whole sign-off. The area of a
+metal-only change is its base's, as it adds no cell.
 The overflow of r01 comes from a trial global route outside the flow. The
 routed runs r02 and r03 were judged at global route before detailed routing
 started, with no overflow and timing met.
@@ -109,13 +114,17 @@ started, with no overflow and timing met.
 - v02_release.rst, the sign-off command's release runs of release 1.1
 - s06_release11_rebuilt.rst, release 1.1 rebuilt and signed off as the
   base of release 1.2 (passed)
-- e02_test_mode_change.rst, release 1.2's change on both revisions (not
-  yet signed off)
+- e02_test_mode_change.rst, release 1.2's change on both revisions, what
+  the stage met and the change as made
+- c05_clean_signoff.rst, ``make signoff`` from a clean checkout of release
+  1.2: release 1.1's layouts and both changes
 
 The pictures of each revision are drawn from the databases of run c03 by
 ``make run_pictures`` and ``make routed_picture``: the floorplan at detailed
 placement (reva_floorplan.png, revb_floorplan.png), the global router's
 usage per gcell (reva_congestion.png, revb_congestion.png) and the routed
 layout (reva_routed.png, revb_routed.png). Short excerpts of the sign-off
-reports are in excerpts/. ``signoff.csv`` holds the figures that the
+reports are in excerpts/. The change pictures (reva_change.png,
+revb_change.png) are drawn from run c05's changed layouts by
+``make change_picture``. ``signoff.csv`` holds the figures that the
 sign-off command's record check compares against.
