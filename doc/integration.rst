@@ -528,11 +528,9 @@ nets routed (new, loaded, cut back)       94 of 43,478                 96 of 42,
 
 Release 1.2's hand-off views (section 7) are written from the changed
 layout by the same rules, in ``build/eco/<rev>/handoff/``, and read back
-by ``make check_views`` in ``make signoff`` (run c05). ``make
-model_check`` fails on them: their models are kinder than the change's
-sign-off by up to 11 ps (A) and 21 ps (B), against 2 ps for release 1.1's
-models, and the cause is not yet found; leave that margin at the chip's
-hold checks or time the block from its netlist and SPEF. Their ports and pins equal release 1.1's, so the chip's floorplan and
+by ``make check_views`` (run c05) and ``make model_check``, whose 4,812
+port figures of each revision lie within 3 ps of the change's sign-off
+(section 7.3). Their ports and pins equal release 1.1's, so the chip's floorplan and
 routing to the block stand; its timing takes the new Liberty, in which the
 block's ports keep their arcs, and its netlist the new final netlist with
 the spares in use. ``test_mode`` now has a function: the chip's test

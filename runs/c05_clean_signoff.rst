@@ -44,13 +44,20 @@ moved. It counts 104 (A) and 103 (B) nets whose wiring differs from the base; th
 stage routed 94 (A) and 96 (B) and removed 10 (A) and 7 (B) nets that the change
 left without loads, which makes up both counts.
 
-The project's own checks passed but two (``signoff: 31 passed, 2
-failed``): ``make model_check`` of each revision's change failed, in A with 122 of 4,812 port figures of the change's timing model
-kinder than the change's sign-off by more than 5 ps (at worst 11 ps, the
-minimum clock-to-output of the egress ports at the slow corner), where the
-models of release 1.1's layouts stay within 2 ps; its cause is not yet
-found, and the change's models are not delivered as checked
-(revision B: 1,101 figures, at worst 21 ps, the hold of the bus inputs). The others passed: for release
+The project's own checks ended ``signoff: 31 passed, 2 failed``. The two
+failures, ``make model_check`` of each change, were made by the step
+script, not by the views: the step called ``make model_check`` with the
+change's folder, where the layout rules of the base stand behind the final
+netlist, so make built release 1.1's layout into that folder (at 09:12 for
+A, after both sign-offs of the changes had read their layouts) and compared
+its models with the change's sign-off; they were 11 ps (A) and 21 ps (B)
+kinder. The step now passes ``-o`` on the change's database, as the view
+rule does (commit after 6efabfb). ``make model_check`` of both changes then
+ran in the working checkout, whose changed final DEFs equal run c05's
+(sha256), against run c05's sign-off of the changes: 4,812 port figures
+each, none kinder by more than 5 ps, at worst 3 ps
+(``excerpts/c05_reva_eco_model.txt``, ``excerpts/c05_revb_eco_model.txt``).
+The others passed: for release
 1.1's layouts the routed floorplan check, the scan shift through all 16
 chains, the clock report, the read-back of the ten hand-off views and the
 timing models against sign-off; for the change of each revision the SRAM

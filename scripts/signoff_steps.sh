@@ -74,11 +74,13 @@ collect floorplan_revb scan_shift_revb clocks_revb views_revb model_revb \
         scan_idle_reva views_eco_reva spares_reva picture_reva \
         scan_idle_revb views_eco_revb spares_revb picture_revb
 
-step model_eco_reva make model_check REV=reva REV_DIR=build/eco/reva SIGNOFF_CONFIG="$(eco_config_of reva)" &
+# The changed database is the change stage's: -o keeps make from building
+# the base layout into the change's folder by the layout rules.
+step model_eco_reva make -o build/eco/reva/12_final.odb model_check REV=reva REV_DIR=build/eco/reva SIGNOFF_CONFIG="$(eco_config_of reva)" &
 step signoff_eco_revb signoff run "$(eco_config_of revb)" -j "$THREADS"
 wait
 collect model_eco_reva
-step model_eco_revb make model_check REV=revb REV_DIR=build/eco/revb SIGNOFF_CONFIG="$(eco_config_of revb)"
+step model_eco_revb make -o build/eco/revb/12_final.odb model_check REV=revb REV_DIR=build/eco/revb SIGNOFF_CONFIG="$(eco_config_of revb)"
 
 step unknowns make check_xprop
 step lag_queues make check_lag_queues

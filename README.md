@@ -96,17 +96,15 @@ commit (run v03).
   (run e02, picture `runs/reva_change.png`). Equivalence and the RTL check
   compare it with `test_mode` free, as does the stage's own proof.
 - The hand-off views of both revisions are written from the changed layout
-  and read back by `make check_views` (run c05).
+  and read back by `make check_views` (run c05) and `make model_check`
+  (4,812 port figures each, within 3 ps of the change's sign-off).
 
 The following is open or listed.
 
-- `make model_check` fails on both changes (run c05): the timing models
-  written from the changed layouts are kinder than the change's sign-off by
-  up to 11 ps (A, egress minimum clock-to-output) and 21 ps (B, bus input
-  hold) at 122 and 1,101 of 4,812 port figures, where release 1.1's models
-  stay within 2 ps. The cause is not yet found; until it is, the chip should
-  take release 1.2's Liberty with that margin or time the block from its
-  netlist and SPEF.
+- In run c05, `make signoff`'s two model checks of the changes failed
+  because the step built the base layout into the change's folder; fixed in
+  the step script, and rerun on the same layouts they pass (within 3 ps),
+  but `make signoff` has not been run again whole with the fix.
 - `signoff run --release` of the change configurations (run v03) is not in
   this commit.
 
