@@ -64,8 +64,7 @@ timing models against sign-off; for the change of each revision the SRAM
 idle test of the scan check (no macro enabled at any of 1,080 clock edges
 from the first shift to the end of the exit reset, seed 1), the read-back
 of the ten hand-off views written from the changed layout (revision B's
-442 pins equal to revision A's), the timing models against the change's
-sign-off, the list of spares and the change picture; once, the
+442 pins equal to revision A's), the list of spares and the change picture; once, the
 unknown-output, lag-queue and patch mutant checks (74 of 74 caught).
 
 The excerpts are ``runs/excerpts/c05_reva_signoff.txt``,
