@@ -20,7 +20,8 @@ in the following table, and their runs are recorded in runs/.
 =======  =======  ============  ===========  ==========  ==============================================
 Release  Base     Build commit  Recorded at  Runs        Change
 =======  =======  ============  ===========  ==========  ==============================================
-1.0      -        47ab6f2       f3cf8ea      c02, v01    first release, revisions A and B, REVISION 0x01
+1.0      -        47ab6f2       f3cf8ea      c02, v01,   first release, revisions A and B, REVISION 0x01
+                                             b01
 1.1      -        38a837b       7bd8836      r05, c03,   528 spare cells, REVISION from tie cells
                                              e01, v02    (0x02), data slew limit of 1.263 ns,
                                                          metal-only ECO stage, revisions A and B
@@ -66,6 +67,20 @@ A         final DEF             409fae36e0b2e2c51416648c2df443c0ba0c6cb604e2b4fc
 A         GDS, shapes by layer  d783b33d95fdf1259b2a40003b3e3178bc5afc6cacaae341778bf74cad19c3d2
 B         final DEF             84a050e451ab4a2612c81d9cd6875321610938a5399f71891c7a49326b2ff069
 B         GDS, shapes by layer  fc04c0117de3e6c5405a5decc966caad88f255ad0fe63cd9cbb5575574f8504b
+========  ====================  ======================================================================
+
+Release 1.0 was rebuilt from 47ab6f2 in run b01, whose figures of a partial
+run (size, parasitics, slack and power) equal those of run c02 for both
+revisions; run c02's files were not kept. The digests of that rebuild are
+given in the following table, for a later rebuild to be compared with.
+
+========  ====================  ======================================================================
+Revision  File                  sha256, release 1.0 (run b01)
+========  ====================  ======================================================================
+A         final DEF             558ef290cbb8b1062c4cfedfc14c8fa89a04b264eef9fffeced7294bec50e78c
+A         GDS, shapes by layer  7780336e87a6602ba8ec5cf4264fd87e26a7f3f0bac6785aefcfcd75ac6c05ce
+B         final DEF             9cae77cf1aff2136830b76738ac27f266db6ffb8a1860122072a737b9b5197be
+B         GDS, shapes by layer  75f0f7d81aebba2df0f4744f75a48c5546e33fa70c9d960ea7cc94317d247644
 ========  ====================  ======================================================================
 
 3 Building a release

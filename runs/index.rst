@@ -62,6 +62,10 @@ c05    19     A    sign-off     +1.136     0      +0.080     0         0      84
 c05    19     B    sign-off     +1.532     0      +0.068     0         0      834,296 (55.99 %)
 c05    19     A    change       +1.127     0      +0.080     0         0      843,979 (51.5 %)
 c05    19     B    change       +1.568     0      +0.065     0         0      834,296 (55.99 %)
+v03    19     A    release      +1.127     0      +0.080     0         0      843,979 (51.5 %)
+v03    19     B    release      +1.568     0      +0.065     0         0      834,296 (55.99 %)
+b01    19     A    partial      +1.232     0      +0.053     n/a       n/a    n/a
+b01    19     B    partial      +0.580     0      +0.073     n/a       n/a    n/a
 =====  =====  ===  ===========  =========  =====  =========  ========  =====  ======================
 
 The first row of r01 is the placement before its fix, the second after it.
@@ -118,6 +122,10 @@ started, with no overflow and timing met.
   the stage met and the change as made
 - c05_clean_signoff.rst, ``make signoff`` from a clean checkout of release
   1.2: release 1.1's layouts and both changes
+- v03_release.rst, the sign-off command's release runs of release 1.2's
+  change configurations
+- b01_release10_rebuilt.rst, release 1.0 rebuilt from its build commit and
+  read by a partial run of the sign-off command
 
 The pictures of each revision are drawn from the databases of run c03 by
 ``make run_pictures`` and ``make routed_picture``: the floorplan at detailed

@@ -73,8 +73,11 @@ release 1.1's layouts (`signoff/fumaria_sdc.toml`,
 figures of c04) and for the change (`signoff/fumaria_sdc_eco.toml`,
 `signoff/fumaria_sdc_revb_eco.toml`, 31 checks each with the record check; A +1.127 ns setup, +0.080 ns hold; B +1.568 ns, +0.065 ns), with `[frozen]`
 passed and no cell added, moved or resized. `signoff run --release` of both
-change configurations was started after run c05 and is not part of this
-commit (run v03).
+change configurations (run v03, on changed layouts whose final DEFs equal
+run c05's): SIGNOFF PASS, 31 checks each, `[frozen]` 11 of 11, the figures
+of c05. Release 1.0 rebuilds from its build commit 47ab6f2 (run b01, partial
+sign-off figures equal to run c02's), and release 1.1's layouts are rebuilt
+to their digests in every `make signoff` of release 1.2.
 
 - The function and its entry and exit sequences are specified
   (specification 2.5, 2.6 and 6; interface section 1 and 3.1; integration
@@ -105,9 +108,6 @@ The following is open or listed.
   because the step built the base layout into the change's folder; fixed in
   the step script, and rerun on the same layouts they pass (within 3 ps),
   but `make signoff` has not been run again whole with the fix.
-- `signoff run --release` of the change configurations (run v03) is not in
-  this commit.
-
 - Revision B is at 55.99 % against the 56.0 % ceiling with the spares in
   (about 55 um2 of room at routing in run c04). A later all-layer release
   that folds the patch into rtl/ must check that figure first.
@@ -127,12 +127,16 @@ The following is open or listed.
   listed as an unread input; from release 1.2 it holds the SRAMs idle.
 - The change stage's router checks its own markers only; sign-off's routing
   check found faults that it had passed (run e02, items 13 and 15), so a
-  change is judged by sign-off alone. Release 1.0 was not rebuilt in this
-  run.
+  change is judged by sign-off alone.
+- Release 1.0's rebuild (run b01) was read by a partial run of the
+  sign-off command (size, parasitics, slack, power), not by a whole
+  sign-off.
 - The timing models cover `func` only. The shift constraints are handed off
   for the chip's own timing of the scan paths.
 - The twelve bench runs took 40.5 s in a row on a loaded machine, against
-  the 40 s that the sign-off's bench rules ask, and 21.3 s on a quiet one.
+  the 40 s that the sign-off's bench rules ask, and 21.3 s on a quiet one;
+  in the release runs of the changes they took 46 s (A) and 48 s (B) beside
+  other runs (run v03), which the command notes and does not fail.
 
 ## Building
 
