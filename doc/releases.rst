@@ -25,9 +25,9 @@ Release  Base     Build commit  Recorded at  Runs        Change
 1.1      -        38a837b       7bd8836      r05, c03,   528 spare cells, REVISION from tie cells
                                              e01, v02    (0x02), data slew limit of 1.263 ns,
                                                          metal-only ECO stage, revisions A and B
-1.2      1.1      23c75ee       see below    s06, e02,   metal only: ``test_mode`` holds the ten
-                                             c05, v03    SRAMs idle, REVISION 0x03, 36 spares in
-                                                         each revision, Metal1 to Metal5 and Via1
+1.2      1.1      d488991       see below    s06, e02,   metal only: ``test_mode`` holds the ten
+                                             c05, c06,   SRAMs idle, REVISION 0x03, 36 spares in
+                                             v03         each revision, Metal1 to Metal5 and Via1
                                                          to Via4 changed, revisions A and B
 =======  =======  ============  ===========  ==========  ==============================================
 
@@ -37,8 +37,11 @@ release's row names it.
 
 Release 1.2's build commit holds release 1.1's RTL, testbench,
 constraints and layout flow unchanged, and ``make`` rebuilt release 1.1's
-layouts from it to their digests (section 2, run c05). The change is
-``eco/test_mode_idle.patch``, with the stage that makes it.
+layouts from it to their digests (section 2, runs c05 and c06). The change
+is ``eco/test_mode_idle.patch``, with the stage that makes it. Release
+1.2's build inputs were first those of 23c75ee (run c05); d488991 adds only
+the fixed model check step of ``make signoff``, and run c06 from it passed
+every sign-off and own check on the same final layouts (equal by sha256).
 
 A metal-only release names its base release. Its build commit holds the base
 release's sources unchanged, so that ``make`` rebuilds the base layout, and

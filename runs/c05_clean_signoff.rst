@@ -3,9 +3,9 @@
 .. make signoff from a clean checkout of release 1.2
 .. ----------------------------------------------------------------------
 
-=====================================================
+========================================================
 Run c05: make signoff from a clean checkout, release 1.2
-=====================================================
+========================================================
 
 ``make signoff`` (six threads) ran in a fresh clone of commit 23c75ee, the
 build commit of release 1.2, with an empty build folder. It synthesized the

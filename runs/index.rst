@@ -62,6 +62,10 @@ c05    19     A    sign-off     +1.136     0      +0.080     0         0      84
 c05    19     B    sign-off     +1.532     0      +0.068     0         0      834,296 (55.99 %)
 c05    19     A    change       +1.127     0      +0.080     0         0      843,979 (51.5 %)
 c05    19     B    change       +1.568     0      +0.065     0         0      834,296 (55.99 %)
+c06    19     A    sign-off     +1.136     0      +0.080     0         0      843,979 (51.5 %)
+c06    19     B    sign-off     +1.532     0      +0.068     0         0      834,296 (55.99 %)
+c06    19     A    change       +1.127     0      +0.080     0         0      843,979 (51.5 %)
+c06    19     B    change       +1.568     0      +0.065     0         0      834,296 (55.99 %)
 v03    19     A    release      +1.127     0      +0.080     0         0      843,979 (51.5 %)
 v03    19     B    release      +1.568     0      +0.065     0         0      834,296 (55.99 %)
 b01    19     A    partial      +1.232     0      +0.053     n/a       n/a    n/a
@@ -122,6 +126,9 @@ started, with no overflow and timing met.
   the stage met and the change as made
 - c05_clean_signoff.rst, ``make signoff`` from a clean checkout of release
   1.2: release 1.1's layouts and both changes
+- c06_clean_signoff.rst, ``make signoff`` from a clean checkout of release
+  1.2 with the fixed model check step: all four sign-offs and 33 own checks
+  passed
 - v03_release.rst, the sign-off command's release runs of release 1.2's
   change configurations
 - b01_release10_rebuilt.rst, release 1.0 rebuilt from its build commit and

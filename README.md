@@ -59,20 +59,23 @@ build inputs of release 1.1 (doc/releases.rst).
 
 ## Status
 
-Release 1.2 of Fumaria-SDC, built from commit 23c75ee, is signed off in both
+Release 1.2 of Fumaria-SDC, built from commit d488991, is signed off in both
 revisions (doc/releases.rst lists every release). It is a metal-only change
 of release 1.1 that makes `test_mode` hold the ten SRAMs idle and sets
 REVISION to 0x03; release 1.1's RTL, testbench, constraints and flow are
 unchanged in it, and the change is the patch `eco/test_mode_idle.patch`.
-`make signoff` from a clean checkout of 23c75ee with an empty build folder
-(run c05) rebuilt release 1.1's layout of each revision, held its final DEF
+`make signoff` from a clean checkout of d488991 with an empty build folder
+(run c06, 3 h 49 min) rebuilt release 1.1's layout of each revision, held its final DEF
 and GDS to the digests of `eco/release_1.1.digests`, made the change, and
-ran the whole `signoff run` of all four configurations: SIGNOFF PASS for
+ran the whole `signoff run` of all four configurations and the project's
+own checks (`signoff: 33 passed, 0 failed`): SIGNOFF PASS for
 release 1.1's layouts (`signoff/fumaria_sdc.toml`,
 `signoff/fumaria_sdc_revb.toml`, 30 checks each with the record check, the
 figures of c04) and for the change (`signoff/fumaria_sdc_eco.toml`,
 `signoff/fumaria_sdc_revb_eco.toml`, 31 checks each with the record check; A +1.127 ns setup, +0.080 ns hold; B +1.568 ns, +0.065 ns), with `[frozen]`
-passed and no cell added, moved or resized. `signoff run --release` of both
+passed and no cell added, moved or resized. Run c05, from 23c75ee whose
+build inputs differ only in that step script, gave the same four verdicts
+and figures on the same layouts (equal by sha256). `signoff run --release` of both
 change configurations (run v03, on changed layouts whose final DEFs equal
 run c05's): SIGNOFF PASS, 31 checks each, `[frozen]` 11 of 11, the figures
 of c05. Release 1.0 rebuilds from its build commit 47ab6f2 (run b01, partial
@@ -87,27 +90,27 @@ to their digests in every `make signoff` of release 1.2.
   reset, the first access after it, and ID 0x03; it fails on release 1.1's
   RTL (6,619 accesses). All twelve runs pass on the changed RTL, and the
   sign-off's bench and gate simulations run them on the RTL and both final
-  netlists of each revision (run c05).
+  netlists of each revision (runs c05 and c06).
 - `make check_eco_mutants` draws 74 mutants from the patch's new RTL lines
-  and all 74 are caught; without the `test_mode` run 20 survive (run c05).
+  and all 74 are caught in runs c05 and c06; without the `test_mode` run 20
+  survive (run c05).
 - `make check_scan SCAN_MACRO_IDLE=1` on each revision's changed final
   netlist finds no macro enabled at any clock edge from the first shift to
-  the end of the exit reset (run c05), and 559 to 808 enabled edges at each
+  the end of the exit reset (runs c05 and c06), and 559 to 808 enabled edges at each
   macro of release 1.1's netlists.
 - The change uses 36 spares in each revision and routes 94 (A) and 96 (B)
   nets on Metal1 to Metal5 and Via1 to Via4, with every other wire held
   (run e02, picture `runs/reva_change.png`). Equivalence and the RTL check
   compare it with `test_mode` free, as does the stage's own proof.
 - The hand-off views of both revisions are written from the changed layout
-  and read back by `make check_views` (run c05) and `make model_check`
+  and read back by `make check_views` (runs c05 and c06) and `make model_check`
   (4,812 port figures each, within 3 ps of the change's sign-off).
 
 The following is open or listed.
 
 - In run c05, `make signoff`'s two model checks of the changes failed
-  because the step built the base layout into the change's folder; fixed in
-  the step script, and rerun on the same layouts they pass (within 3 ps),
-  but `make signoff` has not been run again whole with the fix.
+  because the step built the base layout into the change's folder; with the
+  step fixed they pass in run c06 (4,812 port figures each, within 3 ps).
 - Revision B is at 55.99 % against the 56.0 % ceiling with the spares in
   (about 55 um2 of room at routing in run c04). A later all-layer release
   that folds the patch into rtl/ must check that figure first.
