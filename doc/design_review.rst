@@ -231,7 +231,7 @@ V1   ``test_mode`` is unread, so in every  medium    Release 1.2 holds A_MEN, A_
      flip-flops read and write all ten               ``test_mode`` is high, as a         netlists in the sign-off's gatesim);
      SRAMs at random: test power, and no             metal-only change of release 1.1,   ``make check_scan SCAN_MACRO_IDLE=1``
      test leaves their contents alone.               with entry and exit sequences       on both revisions' changed netlists,
-                                                     (specification section 2.6,         run c05 (fails on release 1.1's);
+                                                     (specification section 2.6,         runs c05, c06 (fails on 1.1's);   
                                                      integration notes section 6).       ``make check_eco_mutants``, 74 of 74
 
 V2   The sign-off configuration holds      medium    The change's configurations take    equiv and rtl of the change's
@@ -242,9 +242,9 @@ V2   The sign-off configuration holds      medium    The change's configurations
      compared in one value only.
 
 V3   The spare path of the ECO stage (new  low       Release 1.2 is made on spares: 36   run e02 (the stage, 15 failures
-     gates on spares, nets rerouted                  in each revision, new gates and a   found and fixed); run c05, whole
-     across the die) ran on a test input             buffer tree for ``test_mode``,      sign-off of both changes; run v03,
-     only, not under sign-off.                       signed off whole.                   ``--release`` of both
+     gates on spares, nets rerouted                  in each revision, new gates and a   found and fixed); runs c05, c06,
+     across the die) ran on a test input             buffer tree for ``test_mode``,      whole sign-off of both changes;
+     only, not under sign-off.                       signed off whole.                   run v03, ``--release`` of both
 
 V4   The README gave the estimate bound    low       The README and specification 4.7    none (documents)
      as 42,000 cycles at 24 lanes, where             give the requirements' 40,000, the

@@ -528,7 +528,7 @@ nets routed (new, loaded, cut back)       94 of 43,478                 96 of 42,
 
 Release 1.2's hand-off views (section 7) are written from the changed
 layout by the same rules, in ``build/eco/<rev>/handoff/``, and read back
-by ``make check_views`` (run c05) and ``make model_check``, whose 4,812
+by ``make check_views`` (runs c05 and c06) and ``make model_check``, whose 4,812
 port figures of each revision lie within 3 ps of the change's sign-off
 (section 7.3). Their ports and pins equal release 1.1's, so the chip's floorplan and
 routing to the block stand; its timing takes the new Liberty, in which the
