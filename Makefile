@@ -302,7 +302,9 @@ clock_report: $(REV_DIR)/11_eco.odb
 early: $(REV_DIR)/7_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(REV_DIR)/7_detail.def
 
-# placed, scan-stitched netlist against the RTL
+# Placed, scan-stitched netlist against the RTL. test_mode holds the SRAMs
+# idle, so the proof leaves it free and holds only scan_en off.
+eq_layout: export EQ_FREE_INPUTS = test_mode
 eq_layout: $(EQ_LAYOUT_JOB)
 	$(EQ_RUN) $(EQ_LAYOUT_JOB)
 
@@ -332,9 +334,10 @@ SCAN_BREAK    ?=
 XPROP_NETLIST ?=
 XPROP_BREAK   ?=
 
-# SCAN_MACRO_IDLE=1 adds the SRAM idle test, for netlists from release 1.2 on
+# the SRAM idle test under test_mode; SCAN_MACRO_IDLE= leaves it out, for
+# netlists of release 1.1 and earlier
 SCAN_STITCH_REPORT ?= $(REV_DIR)/stitch/chains.txt
-SCAN_MACRO_IDLE    ?=
+SCAN_MACRO_IDLE    ?= 1
 SCAN_IDLE_SEED     ?= 1
 
 .PHONY: check_scan check_xprop

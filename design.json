@@ -44,7 +44,8 @@
       "+test=reset_core",
       "+test=reset_bus",
       "+test=reset_both",
-      "+test=race"
+      "+test=race",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -7,6 +7,7 @@ module fsdc_capture (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_en,
+    input  logic         test_mode,
     input  logic         grp_valid,
     input  logic [255:0] grp_data,
     input  logic [15:0]  grp_count,
@@ -280,13 +281,14 @@ module fsdc_capture (
         assign bank_addr  = bank_write ? write_addr : read_addr;
 
         fsdc_sram_512x64 u_bank (
-            .clk    (clk),
-            .select (bank_write | bank_read),
-            .write  (bank_write),
-            .addr   (bank_addr),
-            .wdata  (write_data),
-            .wmask  (write_bits),
-            .rdata  (bank_rdata)
+            .clk       (clk),
+            .test_mode (test_mode),
+            .select    (bank_write | bank_read),
+            .write     (bank_write),
+            .addr      (bank_addr),
+            .wdata     (write_data),
+            .wmask     (write_bits),
+            .rdata     (bank_rdata)
         );
 
         always_ff @(posedge clk) begin

@@ -7,6 +7,7 @@ module fsdc_delay_line (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
+    input  logic        test_mode,
     input  logic        grp_valid,
     input  logic [31:0] sample,
     input  logic [7:0]  wr_ptr,
@@ -64,12 +65,13 @@ module fsdc_delay_line (
     assign ram_addr   = write_stage ? wr_ptr : wr_ptr - offset;
 
     fsdc_sram_256x32 u_ram (
-        .clk    (clk),
-        .select (ram_select),
-        .write  (write_stage),
-        .addr   (ram_addr),
-        .wdata  (sample),
-        .rdata  (ram_rdata)
+        .clk       (clk),
+        .test_mode (test_mode),
+        .select    (ram_select),
+        .write     (write_stage),
+        .addr      (ram_addr),
+        .wdata     (sample),
+        .rdata     (ram_rdata)
     );
 
     // output registers, the SRAM one taking the macro output directly

@@ -85,7 +85,7 @@ module fsdc_regs #(
     localparam logic [6:0]  BANK_STRENGTH        = 7'h04;
 
     localparam logic [15:0] ID_CODE              = 16'hF5DC;
-    localparam logic [7:0]  ID_REVISION          = 8'h02;
+    localparam logic [7:0]  ID_REVISION          = 8'h03;
     localparam logic [7:0]  ID_LANES             = 8'(LANES);
 
     // ----------------------------------------------------------------------

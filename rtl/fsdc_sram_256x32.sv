@@ -5,6 +5,7 @@
 
 module fsdc_sram_256x32 (
     input  logic        clk,
+    input  logic        test_mode,
     input  logic        select,
     input  logic        write,
     input  logic [7:0]  addr,
@@ -12,15 +13,20 @@ module fsdc_sram_256x32 (
     output logic [31:0] rdata
 );
 
+    logic enable;
+    logic write_enable;
     logic read;
 
-    assign read = select & ~write;
+    // A test's scan loads never reach the array
+    assign enable = select & ~test_mode;
+    assign write_enable = write & ~test_mode;
+    assign read = enable & ~write;
 
     // BIST port held inactive, every bit written
     RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
-        .A_MEN       (select),
-        .A_WEN       (write),
+        .A_MEN       (enable),
+        .A_WEN       (write_enable),
         .A_REN       (read),
         .A_ADDR      (addr),
         .A_DIN       (wdata),

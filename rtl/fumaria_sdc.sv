@@ -33,9 +33,9 @@ module fumaria_sdc #(
     input  logic         s_axi_rready,
     output logic         irq,
     input  logic         scan_en,
+    input  logic         test_mode,
     // scan chains are stitched in layout
     // verilator lint_off UNUSEDSIGNAL
-    input  logic         test_mode,
     input  logic [15:0]  scan_in,
     // verilator lint_on UNUSEDSIGNAL
     output logic [15:0]  scan_out
@@ -177,6 +177,7 @@ module fumaria_sdc #(
             .clk            (clk),
             .rst_n          (core_rst_n),
             .scan_en        (scan_en),
+            .test_mode      (test_mode),
             .grp_valid      (grp_valid),
             .sample         (grp_data[32*k +: 32]),
             .wr_ptr         (wr_ptr),
@@ -209,6 +210,7 @@ module fumaria_sdc #(
         .clk         (clk),
         .rst_n       (core_rst_n),
         .scan_en     (scan_en),
+        .test_mode   (test_mode),
         .grp_valid   (grp_valid),
         .grp_data    (grp_data),
         .grp_count   (grp_count),

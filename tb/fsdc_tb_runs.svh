@@ -48,7 +48,7 @@
         if (status == RESP_SLVERR)
           check("slverr_read_zero", data == 32'h0, $sformatf("SLVERR read of %03h returned %08h", addresses[index % 6], data));
         if (status == RESP_OKAY && addresses[index % 6] == REG_ID)
-          check("register_value", data[31:8] == 24'hF5DC02, $sformatf("ID read %08h during traffic", data));
+          check("register_value", data[31:8] == 24'hF5DC03, $sformatf("ID read %08h during traffic", data));
       end
       check("background_response", status != RESP_TIMEOUT, "background access timed out");
       if (status == RESP_ABORTED) @(posedge s_axi_aclk);
@@ -899,7 +899,7 @@
     check_rw_known("after SLVERR writes", "register_value");
 
     // byte address bits are ignored
-    for (int i = 1; i < 4; i++) rd_expect(REG_ID + 12'(i), 32'hF5DC_0200, 32'hFFFF_FF00, $sformatf("ID at %03h", i));
+    for (int i = 1; i < 4; i++) rd_expect(REG_ID + 12'(i), 32'hF5DC_0300, 32'hFFFF_FF00, $sformatf("ID at %03h", i));
     wr(REG_REF_SEL + 12'h3, 32'h5);
     rd_expect(REG_REF_SEL, 32'h5, 32'hFFFF_FFFF, "REF_SEL written at 01B");
     wr(REG_REF_SEL, 32'h0);
@@ -1012,7 +1012,7 @@
     rd_expect(REG_FIT, 32'hFF, 32'hFFFF_FFFF, {when_text, " FIT"});
     rd_expect(REG_ALIGN, 32'h0, 32'hFFFF_FFFF, {when_text, " ALIGN"});
     rd_expect(REG_EST_CYCLES, 32'h0, 32'hFFFF_FFFF, {when_text, " EST_CYCLES"});
-    rd_expect(REG_ID, 32'hF5DC_0200, 32'hFFFF_FF00, {when_text, " ID"});
+    rd_expect(REG_ID, 32'hF5DC_0300, 32'hFFFF_FF00, {when_text, " ID"});
   endtask
 
   // ----------------------------------------------------------------------
@@ -1061,7 +1061,7 @@
     check("transfer_across_reset", status == RESP_OKAY || (status == RESP_SLVERR && !after_reset),
           $sformatf("transfer kind %0d, reset %0d cycles in: %s", kind, offset, resp_text(status)));
     if (kind == 2)
-      check("transfer_across_reset", (status == RESP_OKAY && data[31:8] == 24'hF5DC02) || (status == RESP_SLVERR && data == 0),
+      check("transfer_across_reset", (status == RESP_OKAY && data[31:8] == 24'hF5DC03) || (status == RESP_SLVERR && data == 0),
             $sformatf("read of ID across reset: %s with %08h", resp_text(status), data));
     check("reset_first_access", first_status == RESP_OKAY
           && (kind == 2 || first_data == 32'h0 || ((kind == 0 || kind == 3) && after_reset && first_data == 32'd5)),

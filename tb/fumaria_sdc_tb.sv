@@ -6,6 +6,7 @@
 `timescale 1ns/1ps
 
 `include "fsdc_tb_pkg.svh"
+`include "models/fsdc_macro_activity.svh"
 
 module fumaria_sdc_tb;
 
@@ -692,11 +693,12 @@ module fumaria_sdc_tb;
 
   always @(posedge clk) begin : scoreboard
     if (rk_ctrl[2]) auto_apply_seen = cyc;
-    // outputs are judged from the edge after the one at which reset acts
+    // outputs are judged from the edge after the one at which reset acts,
+    // and not while test_mode is high, when they have no defined values
     if (!sb_on && core_in_reset) begin
       sb_on = 1'b1;
       core_reset_edge();
-    end else if (sb_on && !tb_log::run_over) begin
+    end else if (sb_on && !tb_log::run_over && !test_mode) begin
       egress_edge();
       if (core_in_reset) core_reset_edge();
       else ingress_edge();
@@ -1163,7 +1165,7 @@ module fumaria_sdc_tb;
 
   always @(posedge s_axi_aclk) begin : bus_monitor
     if (!bus_mon_on && !bus_reset_stages[0]) bus_mon_on = 1'b1;
-    if (bus_mon_on && !tb_log::run_over) begin
+    if (bus_mon_on && !tb_log::run_over && !test_mode) begin
       if (!bus_reset_stages[1]) begin
         // the slave has been in reset for a bus edge
         protocol(!s_axi_awready && !s_axi_wready && !s_axi_arready,
@@ -1633,7 +1635,7 @@ module fumaria_sdc_tb;
   // reset values; the reference stream (REF_SEL 0) reads VALID in PEAK0
   function automatic void reset_table(output register_expect_t list [$], input bit with_flags);
     list.delete();
-    list.push_back('{REG_ID, 32'hF5DC_0200, 32'hFFFF_FF00, "ID"});
+    list.push_back('{REG_ID, 32'hF5DC_0300, 32'hFFFF_FF00, "ID"});
     list.push_back('{REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL"});
     list.push_back('{REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS"});
     list.push_back('{REG_IRQ_STATUS, 32'h0, with_flags ? 32'hFFFF_FFFF : 32'hFFFF_FFF3, "IRQ_STATUS"});
@@ -1856,6 +1858,7 @@ module fumaria_sdc_tb;
   end
 
   `include "fsdc_tb_runs.svh"
+  `include "fsdc_tb_test_mode.svh"
 
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1874,6 +1877,7 @@ module fumaria_sdc_tb;
       "reset_bus":  run_reset_bus();
       "reset_both": run_reset_both();
       "race":       run_race();
+      "test_mode":  run_test_mode();
       default: fail({"unknown run ", test_name});
     endcase
     finish_run();
