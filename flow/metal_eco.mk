@@ -7,7 +7,7 @@
 # rebuild it from. Either way its final DEF and GDS must match the digests
 # of the released layout, so that the change starts from what was released.
 ECO_BASE    ?=
-ECO_PATCH   ?= eco/test_mode_idle.patch
+ECO_PATCH   ?= tests/cases/eco_revision_0x04.patch
 ECO_DIGESTS ?= eco/release_1.1.digests
 ECO_DIR     ?= $(BUILD_DIR)/eco
 
