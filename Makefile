@@ -293,11 +293,19 @@ eco_spares:
 	    || { tail -n 20 $(ECO_REV_DIR)/logs/eco_spares.log; exit 1; }
 	@tail -n 1 $(ECO_REV_DIR)/logs/eco_spares.log
 
-# insertion delay, skew and SRAM clock advance of the last stage
-clock_report: $(REV_DIR)/11_eco.odb
-	CLOCK_REPORT_STAGE=11_eco $(STA_RUN) flow/clock_report.tcl \
+# Clock tree depth, insertion delay by register group, cell area by level,
+# hold cells and SRAM clock advance of one stage database, also in another
+# folder (REV_DIR=...). The stage is read as it stands and never rebuilt,
+# since the stages from the clock tree on list clock_report.tcl among
+# their inputs.
+CLOCK_REPORT_STAGE ?= 11_eco
+
+clock_report:
+	@test -f $(REV_DIR)/$(CLOCK_REPORT_STAGE).odb || { echo "no $(REV_DIR)/$(CLOCK_REPORT_STAGE).odb"; exit 1; }
+	@mkdir -p $(REV_DIR)/logs
+	CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE) $(STA_RUN) flow/clock_report.tcl \
 	    >$(REV_DIR)/logs/clock_report.log 2>&1 || { tail -n 20 $(REV_DIR)/logs/clock_report.log; exit 1; }
-	@cat $(REV_DIR)/reports/clock_11_eco.txt
+	@cat $(REV_DIR)/reports/clock_$(CLOCK_REPORT_STAGE).txt
 
 early: $(REV_DIR)/7_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(REV_DIR)/7_detail.def

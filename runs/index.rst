@@ -70,6 +70,8 @@ v03    19     A    release      +1.127     0      +0.080     0         0      84
 v03    19     B    release      +1.568     0      +0.065     0         0      834,296 (55.99 %)
 b01    19     A    partial      +1.232     0      +0.053     n/a       n/a    n/a
 b01    19     B    partial      +0.580     0      +0.073     n/a       n/a    n/a
+k01    19     A    clocks       n/a        n/a    n/a        n/a       n/a    n/a
+k01    19     B    clocks       n/a        n/a    n/a        n/a       n/a    n/a
 =====  =====  ===  ===========  =========  =====  =========  ========  =====  ======================
 
 The first row of r01 is the placement before its fix, the second after it.
@@ -90,6 +92,8 @@ extraction. Run c05 is ``make signoff`` of release 1.2 from a clean
 checkout: release 1.1's layouts (stage sign-off) and both changes (stage
 change), each by its whole sign-off. The area of a
 metal-only change is its base's, as it adds no cell.
+The rows of k01 give no slack, as the run measured only the clock trees of
+release 1.2's layouts (run c06).
 The overflow of r01 comes from a trial global route outside the flow. The
 routed runs r02 and r03 were judged at global route before detailed routing
 started, with no overflow and timing met.
@@ -133,6 +137,8 @@ started, with no overflow and timing met.
   change configurations
 - b01_release10_rebuilt.rst, release 1.0 rebuilt from its build commit and
   read by a partial run of the sign-off command
+- k01_clock_baseline.rst, the clock trees of release 1.2 measured by the
+  clock report as the baseline of release 1.3
 
 The pictures of each revision are drawn from the databases of run c03 by
 ``make run_pictures`` and ``make routed_picture``: the floorplan at detailed
