@@ -29,24 +29,29 @@ Release  Base     Build commit  Recorded at  Runs        Change
                                              c05, c06,   SRAMs idle, REVISION 0x03, 36 spares in
                                              v03         each revision, Metal1 to Metal5 and Via1
                                                          to Via4 changed, revisions A and B
+1.3      -        not set       -            k01, k02    in progress: all layers, release 1.2's RTL
+                                                         (REVISION 0x03), clock trees rebuilt for
+                                                         power and area, revisions A and B
 =======  =======  ============  ===========  ==========  ==============================================
 
 The commit that records a release adds its row, so a row can't name that
-commit itself; release 1.2's is the commit that adds its row, and the next
-release's row names it.
+commit itself. Release 1.2's is the commit that adds its row, and release
+1.3's record will name it.
 
 Release 1.2's build commit holds release 1.1's RTL, testbench,
 constraints and layout flow unchanged, and ``make`` rebuilt release 1.1's
 layouts from it to their digests (section 2, runs c05 and c06). The change
-is ``eco/test_mode_idle.patch``, with the stage that makes it. Release
-1.2's build inputs were first those of 23c75ee (run c05); d488991 adds only
-the fixed model check step of ``make signoff``, and run c06 from it passed
-every sign-off and own check on the same final layouts (equal by sha256).
+is ``eco/test_mode_idle.patch`` of that commit, with the stage that makes
+it. Release 1.2's build inputs were first those of 23c75ee (run c05);
+d488991 adds only the fixed model check step of ``make signoff``, and run
+c06 from it passed every sign-off and own check on the same final layouts
+(equal by sha256).
 
 A metal-only release names its base release. Its build commit holds the base
 release's sources unchanged, so that ``make`` rebuilds the base layout, and
 the change as a patch in eco/, which the ECO stage applies to a copy
-(Fumaria-SDC Integration Notes, section 9).
+(Fumaria-SDC Integration Notes, section 9). An all-layer release such as 1.3
+names no base (section 5).
 
 The annotated tag of a release (for example ``v1.0``) lies on its recorded
 commit where the repository carries tags. The table is the reference, since
@@ -74,8 +79,9 @@ B         GDS, shapes by layer  fc04c0117de3e6c5405a5decc966caad88f255ad0fe63cd9
 
 Release 1.0 was rebuilt from 47ab6f2 in run b01, whose figures of a partial
 run (size, parasitics, slack and power) equal those of run c02 for both
-revisions; run c02's files were not kept. The digests of that rebuild are
-given in the following table, for a later rebuild to be compared with.
+revisions; run c02's files were not kept. A whole sign-off of the rebuild
+was not run. The digests of that rebuild are given in the following table,
+for a later rebuild to be compared with.
 
 ========  ====================  ======================================================================
 Revision  File                  sha256, release 1.0 (run b01)
@@ -91,8 +97,139 @@ B         GDS, shapes by layer  75f0f7d81aebba2df0f4744f75a48c5546e33fa70c9d960e
 
 A release is rebuilt by checking out its build commit, linking ``build/`` to
 an empty folder outside the checkout and running ``make signoff``. For
-release 1.2 this builds release 1.1's layout of each revision, checks its
-digests, applies the change and signs off both the base and the change.
-Releases 1.0 and 1.1 are rebuilt from their own build commits in the same
-way. The ECO stage can also rebuild a base from any commit that it is given
-with ``ECO_BASE`` (Fumaria-SDC Integration Notes, section 9).
+release 1.2 (d488991) this builds release 1.1's layout of each revision,
+checks its digests, applies the change and signs off both the base and the
+change. Releases 1.0 and 1.1 are rebuilt from their own build commits in
+the same way. The ECO stage can also rebuild a base from any commit that it
+is given with ``ECO_BASE`` (Fumaria-SDC Integration Notes, section 9).
+
+After release 1.2 the patch was folded into the sources, so it left
+``make signoff``, which can't apply it to RTL that already holds it.
+``make signoff`` now builds both revisions of the sources as they stand and
+signs them off, and release 1.2 is rebuilt only from its build commit.
+
+4 Metal-only changes of release 1.1
+===================================
+
+Release 1.1's ECO stage was first tried on the revision code alone, from
+0x02 to 0x03 on both revisions (run e01). The trial is not released. In
+each revision it moved one pin and rerouted 2 nets on Metal1 to Metal3, and
+no cell was added or moved. The whole sign-off of each change ended in
+SIGNOFF PASS, with ``[frozen]`` 11 of 11 items.
+
+In release 1.1, ``test_mode`` has no function inside the block and is
+listed as an unread input. Release 1.2 makes it hold the ten SRAMs idle and
+sets REVISION to 0x03, as a metal-only change of release 1.1 (run e02). The
+function and its entry and exit sequences are specified in the Fumaria-SDC
+Design Specification, sections 2.5, 2.6 and 6, in Fumaria-SDC Ports and
+Registers, sections 1 and 3.1, and in the Fumaria-SDC Integration Notes,
+sections 6 and 9.4. The change uses 36 spares in each revision and routes
+94 (A) and 96 (B) nets on Metal1 to Metal5 and Via1 to Via4, with every
+other wire held (picture ``runs/reva_change.png``). Equivalence and the RTL
+check compare it with ``test_mode`` free, as does the stage's own proof.
+The stage's router checks its own markers only, and sign-off's routing
+check found faults that it had passed (run e02, items 13 and 15), so a
+change is judged by sign-off alone.
+
+``make signoff`` from a clean checkout of d488991 with an empty build folder
+(run c06, 3 h 49 min) rebuilt release 1.1's layout of each revision, held
+its final DEF and GDS to the digests of section 2, made the change, and ran
+the whole ``signoff run`` of all four configurations with the project's own
+checks, which ended ``signoff: 33 passed, 0 failed``. The sign-off figures
+are given in the following table (setup at the slow corner, hold at the
+fast corner, func mode).
+
+=============================  ===============  ==========  ==========  =========  ========
+Configuration                  Layout           Checks      Setup (ns)  Hold (ns)  Power
+=============================  ===============  ==========  ==========  =========  ========
+``fumaria_sdc.toml``           A, release 1.1   30 passed   +1.1365     +0.0801    42.10 mW
+``fumaria_sdc_revb.toml``      B, release 1.1   30 passed   +1.5321     +0.0678    40.75 mW
+``fumaria_sdc_eco.toml``       A, change        31 passed   +1.127      +0.0801    42.13 mW
+``fumaria_sdc_revb_eco.toml``  B, change        31 passed   +1.5678     +0.0649    40.78 mW
+=============================  ===============  ==========  ==========  =========  ========
+
+Each of the four ended in SIGNOFF PASS with the record check's 34 of 34
+items. Both changes passed ``[frozen]`` with 11 of 11 items and their goals
+with 7 of 7, so no cell was added, moved or resized. Run c05, from 23c75ee,
+whose build inputs differ only in the own-check step script, gave the same
+four verdicts and figures on the same final layouts (equal by sha256). Its
+own checks ended 31 passed, 2 failed. The model checks of both changes
+failed because the step built the base layout into the change's folder, and
+with the step fixed they passed in run c06. The release runs of both change
+configurations (run v03, ``signoff run --release``, on changed layouts
+whose final DEFs equal run c05's) ended in SIGNOFF PASS with 31 checks
+each, ``[frozen]`` 11 of 11 and the figures of run c05.
+
+The checks of the change itself are given in the following table.
+
+=============================  ==========================================================  ========
+Check                          Result                                                      Runs
+=============================  ==========================================================  ========
+bench run ``test_mode``        sees no SRAM enabled from the raising of ``test_mode`` to   c05, c06
+                               the end of the exit reset, then checks the first access
+                               and ID 0x03. It fails on release 1.1's RTL (6,619
+                               accesses). All twelve runs pass on the changed RTL and on
+                               both final netlists of each revision.
+``make check_eco_mutants``     74 of 74 mutants of the patch's new RTL lines caught.       c05, c06
+                               Without the ``test_mode`` run 20 survive (run c05).
+``make check_scan``            no SRAM enabled at any of 1,080 clock edges from the first  c05, c06
+``SCAN_MACRO_IDLE=1``          shift to the end of the exit reset, against 559 to 808
+                               enabled edges at each SRAM of release 1.1's netlists
+hand-off views                 written from the changed layout and read back by            c05, c06
+                               ``make check_views``
+timing models                  ``make model_check``, 4,812 port figures each, within       c06
+                               3 ps of the change's sign-off
+=============================  ==========================================================  ========
+
+The twelve bench runs took 46 s (A) and 48 s (B) in the release runs of the
+changes, beside other runs (run v03). The command notes a bench above 40 s
+as slow and does not fail it.
+
+5 Release 1.3
+=============
+
+Release 1.3 is in progress, and its build commit is not yet set. It is an
+all-layer release of both revisions. The RTL, testbench and design file
+equal release 1.1's with release 1.2's patch applied, file by file, and
+``make signoff`` builds and signs off both revisions of them. REVISION
+stays 0x03, because REVISION names the RTL, so dies of releases 1.2 and
+1.3 read the same code.
+
+The clock trees of both revisions are rebuilt for power and area. Run k01
+measured release 1.2's trees as the baseline, and the targets are given in
+the following table.
+
+=============================================  ==============================  ===================
+Figure                                         Release 1.2                     Release 1.3 target
+=============================================  ==============================  ===================
+cells from ``clk`` to a register clock pin,    14 (A), 11 to 13 (B), run k01   at most 10
+clock gates counted
+mean core insertion delay at the registers,    2.212 ns (A), 2.043 ns (B),     at most 1.6 ns
+slow corner                                    run k01
+register skew of each clock, slow corner       ``clk`` 0.439 ns (A),           at most 0.20 ns
+                                               0.381 ns (B), run k01
+cells from ``s_axi_aclk`` to a register        20 (A), 18 (B), run k01         at most 10
+bus mean arrival less core mean, slow and      -0.015 and +0.030 ns (A),       within 0.10 ns
+fast corner                                    -0.091 and +0.007 ns (B),
+                                               run k01
+clock network cell area (trees and SRAM        26,292 um2 (A), 23,896 um2      at most 75 % of
+clock buffers)                                 (B), run k01                    release 1.1's
+                                                                               (A 19,719 um2,
+                                                                               B 17,922 um2)
+hold cells (instances named ``hold*``)         727 (A), 513 (B), run k01       fewer
+``clock_power_mw``                             9.35 mW (A), 8.46 mW (B),       at most 80 %
+                                               run c06
+``power_mw``                                   42.13 mW (A), 40.78 mW (B),     at most 96 %
+                                               run c06                         (A 40.4 mW,
+                                                                               B 39.1 mW)
+utilization with spares                        51.5 % (A), 55.99 % (B),        A at most 51.2 %,
+                                               run c04                         B at most 55.7 %
+=============================================  ==============================  ===================
+
+Release 1.1's layout of revision B, which release 1.2 keeps, stood at
+55.99 % with the spares in, about 55 um2 of room at routing below the
+specification's 56 % (run c04).
+An all-layer build of release 1.2's RTL with release 1.1's clock stage
+puts revision B at 56.30 % with spares (55.90 % without), over that
+ceiling, as ``make check_floorplan_final`` measured it on that build (run
+k02).
