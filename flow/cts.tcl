@@ -5,6 +5,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/clock_report.tcl
+source [file dirname [info script]]/clock_trunk.tcl
 
 load_stage 7_detail {slow fast}
 
@@ -25,7 +26,7 @@ foreach region [$block getRegions] {
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
-# Trees
+# Trunks, taps and gate clones
 # ----------------------------------------------------------------------
 
 # The tree builder would make the SRAM clocks late, so their pins are
@@ -36,13 +37,58 @@ foreach iterm [sram_clock_pins] {
     $iterm disconnect
 }
 
+set ::macro_boxes [macro_boxes]
+set trunk_master [$db findMaster $::env(CLOCK_TRUNK_BUFFER)]
+set points [candidate_points $::env(CLOCK_BRANCH_GRID)]
+set core_net [[$block findBTerm clk] getNet]
+set bus_net [[$block findBTerm s_axi_aclk] getNet]
+
+set clones [clone_spread_gates $core_net]
+set core_taps [build_taps $core_net clock $trunk_master $::env(CLOCK_GROUPS)]
+set core_lines [build_trunk $core_net clock $trunk_master $core_taps $::env(CLOCK_BRANCHES) [port_point clk] $points]
+set bus_taps [build_taps $bus_net bus_clock $trunk_master $::env(BUS_CLOCK_GROUPS)]
+# The bus clock's path to its tap is as long as the core's median path,
+# so that its wire tracks the core trunk over the corners.
+set paths [lsort -real [lmap line $core_lines {lindex [regexp -inline {path +([0-9.]+)} $line] 1}]]
+set median_path [lindex $paths [expr {[llength $paths] / 2}]]
+set bus_lines [build_trunk $bus_net bus_clock $trunk_master $bus_taps 1 [port_point s_axi_aclk] $points $median_path]
+detailed_placement
+
+proc trunk_cells {} {
+    lsearch -all -inline -regexp [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] {^(bus_)?clock_(root|branch|tap)_?}
+}
+
+foreach name [trunk_cells] {
+    set inst [$block findInst $name]
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Local trees
+# ----------------------------------------------------------------------
+
+# Each tap is made a clock of its own for the tree builder, which then
+# builds the tree below the tap through its clock gates and balances the
+# gated branches against the rest. The trunk above the taps is left as
+# built. The block's clocks come back from the constraints afterwards.
+set core_period [get_property [get_clocks clk] period]
+set bus_period [get_property [get_clocks s_axi_aclk] period]
+delete_clock -all
+foreach tap [lmap tap $core_taps {lindex $tap 0}] {
+    create_clock -name [$tap getName] -period $core_period [get_pins [$tap getName]/X]
+}
+foreach tap [lmap tap $bus_taps {lindex $tap 0}] {
+    create_clock -name [$tap getName] -period $bus_period [get_pins [$tap getName]/X]
+}
 clock_tree_synthesis \
     -sink_clustering_size     $::env(CTS_CLUSTER_SIZE) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -buf_list                 $::env(CTS_BUFFERS) \
     -sink_clustering_buffer   $::env(CTS_LEAF_BUFFERS) \
-    -max_slew                 $::env(CTS_MAX_SLEW) \
-    -root_buf                 $::env(CTS_ROOT_BUFFER)
+    -max_slew                 $::env(CTS_MAX_SLEW)
+delete_clock -all
 
 # The spare flops are clock tree sinks, so they are kept from the repairs
 # only now.
@@ -57,6 +103,33 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Tap balance
+# ----------------------------------------------------------------------
+
+# Core taps are padded up to the latest tap's mean, then the bus tap up to
+# the core registers' mean.
+set core_tap_insts [lmap tap $core_taps {lindex $tap 0}]
+set latest 0.0
+foreach tap $core_tap_insts {
+    set latest [expr {max($latest, [tap_mean_latency [tap_register_pins $tap] clk slow])}]
+}
+set balance_lines [balance_taps $core_tap_insts clk $latest]
+set core_mean [register_mean_latency clk slow]
+lappend balance_lines {*}[balance_taps [lmap tap $bus_taps {lindex $tap 0}] s_axi_aclk $core_mean]
+
+set report [open $rev_dir/reports/clock_trunk.txt w]
+puts $report "gate copies\n[join $clones \n]\n"
+puts $report "core trunk\n[join $core_lines \n]\n"
+puts $report "bus trunk\n[join $bus_lines \n]\n"
+puts $report "tap balance, latest core tap [format %.3f $latest] ns, core mean [format %.3f $core_mean] ns\n[join $balance_lines \n]"
+close $report
+puts [exec cat $rev_dir/reports/clock_trunk.txt]
+
+foreach name [trunk_cells] {
+    [$block findInst $name] setDoNotTouch 1
+}
 
 # ----------------------------------------------------------------------
 # Early SRAM clocks
