@@ -459,6 +459,10 @@ The revision code in ID[15:8] is set in metal (Fumaria-SDC Interface,
 section 3.1). The cells are ``u_regs.u_revision.g_bit[N].u_high`` and
 ``u_low`` for bit N, and only the net of each bit moves between them.
 
+The code names the RTL, not the masks. Release 1.3 carries release 1.2's
+RTL in all layers, so dies of releases 1.2 and 1.3 both read 0x03, and
+test programs that must tell them apart can't do so from ID.
+
 9.3 Metal-only ECO stage
 ------------------------
 

@@ -163,8 +163,10 @@ Offset      Name             Access  Reset     Fields
 Every other address (0x038, 0x03C and 0x0AC to 0xFFC) is unmapped. After
 reset REF_SEL is 0, so PEAK0 reads 0x00010000 (section 3.4).
 
-REVISION identifies the masks that the block was built from. Each release
-reads its own code, as listed in the following table.
+REVISION identifies the RTL that the block was built from, as listed in
+the following table. Release 1.3 carries release 1.2's RTL in all layers,
+so dies of releases 1.2 and 1.3 read the same code and differ only in
+their layout, which software does not see.
 
 =======  ========  =================================================
 Release  REVISION  Masks
@@ -172,6 +174,7 @@ Release  REVISION  Masks
 1.0      0x01      all layers
 1.1      0x02      all layers
 1.2      0x03      metal only, on the base layers of release 1.1
+1.3      0x03      all layers, with release 1.2's RTL
 =======  ========  =================================================
 
 Each bit of REVISION comes from a pair of tie cells, one tied high and one
