@@ -38,6 +38,10 @@ $(SYNTH_NETLIST) $(SYNTH_REPORT) &: $(SYNTH_RTL) $(SYNTH_SDC) $(wildcard constra
 PNR_RUN = laypnr -no_splash -threads $(THREADS) -exit
 STA_RUN = laypnr -no_splash -threads $(THREADS) -exit
 
+# steps of the layout stages that only this router has
+LAYOUT_HOOKS := $(TOOLS_DIR)/layout_hooks.tcl
+export LAYOUT_HOOKS
+
 # ----------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------
