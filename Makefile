@@ -50,7 +50,7 @@ export TOP THREADS PLATFORM_DIR SRAM_DIR SRAM_MACROS NETLIST SDC SCRIPTS_DIR REV
 
 # A stage runs again only when the content of its inputs or the settings
 # change: its signature file is rewritten only then.
-COMMON_INPUTS := flow/common.tcl $(SETTINGS_FILES) $(SDC)
+COMMON_INPUTS := flow/common.tcl $(LAYOUT_HOOKS) $(SETTINGS_FILES) $(SDC)
 GEOMETRY      := scripts/layout_settings.py scripts/floorplan_geometry.py
 
 1_floorplan_INPUTS := $(NETLIST) flow/floorplan.tcl scripts/place_macros.py $(GEOMETRY)

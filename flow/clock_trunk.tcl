@@ -1,9 +1,11 @@
 # ----------------------------------------------------------------------
 # clock_trunk.tcl
-# Scripted clock trunks, taps and gate clones
+# Clock gate copies and clock port stages
 # ----------------------------------------------------------------------
 
-# distances in microns, positions as {x y}
+# Distances are in microns and positions {x y}. A net takes its driver's
+# name with _out (or a pad's input net _in), since a netlist can't hold a
+# net and an instance of one name.
 
 proc centre_of {inst} {
     set box [$inst getBBox]
@@ -136,20 +138,6 @@ proc place_cell {inst point} {
     $inst setPlacementStatus PLACED
 }
 
-proc inside_macro {point} {
-    set block [ord::get_db_block]
-    set units [$block getDbUnitsPerMicron]
-    set halo [expr {$::env(MACRO_HALO) + 2.0}]
-    lassign $point x y
-    foreach box $::macro_boxes {
-        lassign $box low_x low_y high_x high_y
-        if {$x > $low_x - $halo && $x < $high_x + $halo && $y > $low_y - $halo && $y < $high_y + $halo} {
-            return 1
-        }
-    }
-    return 0
-}
-
 proc macro_boxes {} {
     set block [ord::get_db_block]
     set units [expr {double([$block getDbUnitsPerMicron])}]
@@ -163,7 +151,19 @@ proc macro_boxes {} {
     return $boxes
 }
 
-# legal points of the core on a grid, for the branch buffers
+proc inside_macro {point} {
+    set halo [expr {$::env(MACRO_HALO) + 2.0}]
+    lassign $point x y
+    foreach box $::macro_boxes {
+        lassign $box low_x low_y high_x high_y
+        if {$x > $low_x - $halo && $x < $high_x + $halo && $y > $low_y - $halo && $y < $high_y + $halo} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# points of the core on a grid, clear of macros and their halos
 proc candidate_points {step} {
     set block [ord::get_db_block]
     set units [expr {double([$block getDbUnitsPerMicron])}]
@@ -248,156 +248,8 @@ proc clock_pin_of {inst net} {
 }
 
 # ----------------------------------------------------------------------
-# Sinks and taps
+# Clock port stages
 # ----------------------------------------------------------------------
-
-# {iterm point weight group} for each sink of a clock net: a register, or
-# a gate weighted by its registers. Groups come from CLOCK_GROUPS (name,
-# instance name pattern, taps); spares join their nearest tap later.
-proc clock_sink_groups {clock_net groups} {
-    set sinks {}
-    foreach iterm [input_iterms $clock_net] {
-        set inst [$iterm getInst]
-        set name [$inst getName]
-        set weight 1
-        if {[is_clock_gate $inst]} {
-            set weight [llength [gate_registers $inst]]
-        }
-        set group ""
-        foreach {group_name pattern taps} $groups {
-            if {[regexp "^($pattern)" $name]} {
-                set group $group_name
-                break
-            }
-        }
-        if {$group eq "" && [regexp "^($::env(CLOCK_NEAREST_GROUP))" $name]} {
-            set group nearest
-        }
-        if {$group eq ""} {
-            error "clock sink $name belongs to no clock group"
-        }
-        lappend sinks [list $iterm [centre_of $inst] $weight $group]
-    }
-    return $sinks
-}
-
-# Creates one tap buffer per cluster of each group, at the cluster's
-# weighted centroid, and moves the cluster's sinks onto the tap's net.
-# Returns {tap_inst point group registers} for each tap.
-proc build_taps {clock_net prefix master groups} {
-    set block [ord::get_db_block]
-    set sinks [clock_sink_groups $clock_net $groups]
-    set taps {}
-    set tap_sinks {}
-    foreach {group_name pattern count} $groups {
-        set members [lsearch -all -inline -index 3 $sinks $group_name]
-        if {![llength $members]} {
-            error "clock group $group_name has no sinks"
-        }
-        set points [lmap member $members {lindex $member 1}]
-        set weights [lmap member $members {lindex $member 2}]
-
-        # more taps while a cluster reaches beyond CLOCK_TAP_RADIUS
-        while 1 {
-            set assignment [cluster_points $points $weights $count]
-            set reach 0.0
-            for {set cluster 0} {$cluster < $count} {incr cluster} {
-                set cluster_points {}
-                set cluster_weights {}
-                foreach point $points weight $weights assigned $assignment {
-                    if {$assigned == $cluster} {
-                        lappend cluster_points $point
-                        lappend cluster_weights $weight
-                    }
-                }
-                if {![llength $cluster_points]} continue
-                set centre [centroid $cluster_points $cluster_weights]
-                foreach point $cluster_points {
-                    set reach [expr {max($reach, [manhattan $point $centre])}]
-                }
-            }
-            if {$reach <= $::env(CLOCK_TAP_RADIUS) || $count >= [llength $members]} break
-            incr count
-        }
-
-        for {set cluster 0} {$cluster < $count} {incr cluster} {
-            set cluster_members {}
-            foreach member $members assigned $assignment {
-                if {$assigned == $cluster} {
-                    lappend cluster_members $member
-                }
-            }
-            if {![llength $cluster_members]} continue
-            lappend taps [list [centroid [lmap member $cluster_members {lindex $member 1}] \
-                                         [lmap member $cluster_members {lindex $member 2}]] $group_name]
-            lappend tap_sinks $cluster_members
-        }
-    }
-
-    # single sinks outside the groups go to the nearest tap
-    foreach member [lsearch -all -inline -index 3 $sinks nearest] {
-        set best 0
-        set best_distance Inf
-        set index 0
-        foreach tap $taps {
-            set distance [manhattan [lindex $member 1] [lindex $tap 0]]
-            if {$distance < $best_distance} {
-                set best $index
-                set best_distance $distance
-            }
-            incr index
-        }
-        lset tap_sinks $best [concat [lindex $tap_sinks $best] [list $member]]
-    }
-
-    set result {}
-    set index 0
-    foreach tap $taps members $tap_sinks {
-        lassign $tap point group_name
-        set inst [odb::dbInst_create $block $master ${prefix}_tap_$index]
-        set net [odb::dbNet_create $block ${prefix}_tap_$index]
-        $net setSigType CLOCK
-        [$inst findITerm X] connect $net
-        foreach member $members {
-            set iterm [lindex $member 0]
-            $iterm disconnect
-            $iterm connect $net
-        }
-        place_cell $inst $point
-        lappend result [list $inst $point $group_name [tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]]]
-        incr index
-    }
-    return $result
-}
-
-# ----------------------------------------------------------------------
-# Trunk
-# ----------------------------------------------------------------------
-
-# The taps are clustered by place, one branch buffer to each cluster. A
-# branch lies where the paths from the root through it to its taps are
-# nearest equal in length, with short paths preferred, because one long
-# root net with all the detour wire was measured 0.3 to 0.4 ns slower.
-proc branch_point {root taps points {length ""}} {
-    set best ""
-    set best_cost Inf
-    foreach point $points {
-        set to_branch [manhattan $root $point]
-        set lengths [lmap tap $taps {expr {$to_branch + [manhattan $point [lindex $tap 1]]}}]
-        set longest [tcl::mathfunc::max {*}$lengths]
-        set cost [expr {$longest - [tcl::mathfunc::min {*}$lengths]}]
-        if {$length eq ""} {
-            set cost [expr {$cost + $::env(CLOCK_BRANCH_LENGTH_WEIGHT) * $longest}]
-        } else {
-            set cost [expr {$cost + abs($longest - $length)}]
-        }
-        if {$cost < $best_cost} {
-            set best $point
-            set best_cost $cost
-        }
-    }
-    return $best
-}
 
 # root buffer just inside the core below the clock port
 proc port_point {port_name} {
@@ -415,7 +267,7 @@ proc port_point {port_name} {
 proc add_buffer {master name input_net point} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input_net
     [$inst findITerm X] connect $net
@@ -423,158 +275,84 @@ proc add_buffer {master name input_net point} {
     return $inst
 }
 
-# Root at the port, branches, taps: every path from the root to a tap has
-# the same three cells. Returns the lines of the trunk report.
-proc build_trunk {clock_net prefix master taps branches root_point points {length ""}} {
+# Stages between a clock port and the tree that the builder made there:
+# one at the port, and the rest spread evenly along a route out to a
+# turning point and back to the tree's loads, so that each drives a like
+# share of the wire. Returns {stages centre}, where centre is the loads'
+# centroid.
+proc add_port_stages {port_name master prefix count} {
     set block [ord::get_db_block]
-    set root [odb::dbInst_create $block $master ${prefix}_root]
-    set root_net [odb::dbNet_create $block ${prefix}_root]
-    $root_net setSigType CLOCK
-    [$root findITerm X] connect $root_net
-    [$root findITerm A] connect $clock_net
-    place_cell $root $root_point
+    set port_net [[$block findBTerm $port_name] getNet]
+    set loads [input_iterms $port_net]
+    set centre [centroid [lmap iterm $loads {centre_of [$iterm getInst]}]]
+    set stages [list [add_buffer $master ${prefix}_stage_0 $port_net [port_point $port_name]]]
+    for {set index 1} {$index < $count} {incr index} {
+        lappend stages [add_buffer $master ${prefix}_stage_$index [[[lindex $stages end] findITerm X] getNet] $centre]
+    }
+    set last_net [[[lindex $stages end] findITerm X] getNet]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $last_net
+    }
+    list $stages $centre
+}
 
-    set tap_points [lmap tap $taps {lindex $tap 1}]
-    set assignment [cluster_points $tap_points [lrepeat [llength $taps] 1] $branches]
-    set lines {}
-    for {set index 0} {$index < $branches} {incr index} {
-        set members {}
-        foreach tap $taps assigned $assignment {
-            if {$assigned == $index} {
-                lappend members $tap
-            }
+# stages at even steps along the route from start through turn to end
+proc place_stages {stages start turn end} {
+    set out [manhattan $start $turn]
+    set back [manhattan $turn $end]
+    set step [expr {($out + $back) / double([llength $stages] + 1)}]
+    set index 1
+    foreach stage $stages {
+        set walked [expr {$index * $step}]
+        if {$walked <= $out} {
+            set share [expr {$out > 0 ? $walked / $out : 0.0}]
+            lassign [list $start $turn] from to
+        } else {
+            set share [expr {$back > 0 ? ($walked - $out) / $back : 0.0}]
+            lassign [list $turn $end] from to
         }
-        if {![llength $members]} continue
-        set point [branch_point $root_point $members $points $length]
-        set branch [add_buffer $master ${prefix}_branch_$index $root_net $point]
-        foreach tap $members {
-            [[lindex $tap 0] findITerm A] connect [[$branch findITerm X] getNet]
-            lappend lines [format "%-22s %-22s %-12s %6d registers  root-branch %6.0f  branch-tap %6.0f  path %6.0f um" \
-                [[lindex $tap 0] getName] [$branch getName] [lindex $tap 2] [lindex $tap 3] \
-                [manhattan $root_point $point] [manhattan $point [lindex $tap 1]] \
-                [expr {[manhattan $root_point $point] + [manhattan $point [lindex $tap 1]]}]]
+        place_cell $stage [list [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}] \
+                                [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]]
+        incr index
+    }
+}
+
+# The turning point is moved along the points of the grid, by path length
+# from the port through it to the loads' centroid, and the point is kept
+# where the port's register mean comes nearest the target means at the
+# slow and the fast corner, the larger miss counting. Returns the report
+# line of the point.
+proc tune_port_stages {port_name clock stages_centre targets points} {
+    lassign $stages_centre stages centre
+    set turning [lrange $stages 1 end]
+    set start [port_point $port_name]
+    set lengths {}
+    foreach point $points {
+        set length [expr {round(([manhattan $start $point] + [manhattan $point $centre]) / 50.0) * 50}]
+        if {![dict exists $lengths $length] || \
+                [manhattan $point $centre] < [manhattan [dict get $lengths $length] $centre]} {
+            dict set lengths $length $point
         }
     }
-    return $lines
-}
-
-# ----------------------------------------------------------------------
-# Tap balance
-# ----------------------------------------------------------------------
-
-# register clock pins behind each tap, through its gates
-proc tap_register_pins {tap} {
-    set pins {}
-    set front [list [[$tap findITerm X] getNet]]
-    while {[llength $front]} {
-        set next {}
-        foreach net $front {
-            foreach iterm [input_iterms $net] {
-                set inst [$iterm getInst]
-                set master [$inst getMaster]
-                if {[$master isBlock]} continue
-                set output ""
-                foreach candidate [$inst getITerms] {
-                    if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
-                        set output $candidate
-                    }
-                }
-                if {[is_clock_gate $inst] || [regexp {^sg13g2_buf_} [$master getName]]} {
-                    if {$output ne ""} {
-                        lappend next [$output getNet]
-                    }
-                } else {
-                    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-                }
-            }
+    set best ""
+    foreach length [lsort -integer [dict keys $lengths]] {
+        if {$length > $::env(CLOCK_PORT_STAGE_REACH)} break
+        place_stages $turning $start [dict get $lengths $length] $centre
+        estimate_parasitics -placement
+        set misses {}
+        foreach {corner target} $targets {
+            lappend misses [expr {[register_mean_latency $clock $corner] - $target}]
         }
-        set front $next
-    }
-    return $pins
-}
-
-proc tap_mean_latency {pins clock corner} {
-    set latencies {}
-    foreach pin $pins {
-        if {[catch {clock_pin_latency [get_pins $pin] $clock $corner} latency]} {
-            error "no $clock latency at $pin: $latency"
+        set worst [tcl::mathfunc::max {*}[lmap miss $misses {expr {abs($miss)}}]]
+        if {$best eq "" || $worst < [lindex $best 1]} {
+            set best [list $length $worst $misses]
         }
-        lappend latencies $latency
+        if {[tcl::mathfunc::min {*}$misses] > $::env(CLOCK_MATCH_TOLERANCE)} break
     }
-    mean_of $latencies
-}
-
-# One pad buffer right below a tap, so that every path from the root to
-# a tap keeps the same cells.
-proc add_pad {tap master index} {
-    set block [ord::get_db_block]
-    set output [$tap findITerm X]
-    set lower [$output getNet]
-    set pad [odb::dbInst_create $block $master "[$tap getName]_pad_$index"]
-    set net [odb::dbNet_create $block "[$tap getName]_pad_$index"]
-    $net setSigType CLOCK
-    $tap setDoNotTouch 0
-    $output disconnect
-    $output connect $net
-    $tap setDoNotTouch 1
-    [$pad findITerm A] connect $net
-    [$pad findITerm X] connect $lower
-    place_cell $pad [centre_of $tap]
-    return $pad
-}
-
-proc remove_pad {tap pad} {
-    set output [$tap findITerm X]
-    set lower [[$pad findITerm X] getNet]
-    set net [$output getNet]
-    $tap setDoNotTouch 0
-    $output disconnect
-    odb::dbInst_destroy $pad
-    odb::dbNet_destroy $net
-    $output connect $lower
-    $tap setDoNotTouch 1
-}
-
-# Taps whose registers arrive early are slowed towards the target by pad
-# buffers below the tap, one at a time as measured. A pad that overshoots
-# is tried in the faster cells of CLOCK_PAD_BUFFERS, and taken back where
-# none comes nearer the target than the tap without it. Returns report
-# lines.
-proc balance_taps {taps clock target} {
-    set db [ord::get_db]
-    set masters [lmap name $::env(CLOCK_PAD_BUFFERS) {$db findMaster $name}]
-    set lines {}
-    foreach tap $taps {
-        set pins [tap_register_pins $tap]
-        set latencies [lmap pin $pins {clock_pin_latency [get_pins $pin] $clock slow}]
-        set mean [mean_of $latencies]
-        set before $mean
-        set arrival [clock_pin_latency [get_pins [$tap getName]/X] $clock slow]
-        set pads 0
-        while {$target - $mean > $::env(CLOCK_TAP_TOLERANCE) && $pads < $::env(CLOCK_TAP_PADS)} {
-            set best ""
-            foreach master $masters {
-                set pad [add_pad $tap $master $pads]
-                estimate_parasitics -placement
-                set latest [tap_mean_latency $pins $clock slow]
-                remove_pad $tap $pad
-                if {$best eq "" || abs($latest - $target) < abs([lindex $best 1] - $target)} {
-                    set best [list $master $latest]
-                }
-                if {$latest - $target <= $::env(CLOCK_TAP_TOLERANCE)} break
-            }
-            if {abs([lindex $best 1] - $target) >= $target - $mean} {
-                estimate_parasitics -placement
-                break
-            }
-            add_pad $tap [lindex $best 0] $pads
-            estimate_parasitics -placement
-            set mean [lindex $best 1]
-            incr pads
-        }
-        lappend lines [format "%-22s %5d registers  tap %.3f  min %.3f  mean %.3f  max %.3f ns  pads %d  mean %.3f ns" \
-            [$tap getName] [llength $pins] $arrival [tcl::mathfunc::min {*}$latencies] $before \
-            [tcl::mathfunc::max {*}$latencies] $pads $mean]
-    }
-    return $lines
+    lassign $best length worst misses
+    place_stages $turning $start [dict get $lengths $length] $centre
+    estimate_parasitics -placement
+    format "%s: %d stages, path %d um, mean less target %s ns" $port_name [llength $stages] $length \
+        [join [lmap {corner target} $targets miss $misses {format "%s %+.3f" $corner $miss}] ", "]
 }

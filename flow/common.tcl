@@ -8,6 +8,7 @@ set sram_dir     $::env(SRAM_DIR)
 set rev_dir      $::env(REV_DIR)
 
 set_thread_count $::env(THREADS)
+source $::env(LAYOUT_HOOKS)
 
 # ----------------------------------------------------------------------
 # Libraries

@@ -23,10 +23,13 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# Clock arrivals are matched on estimates, which must follow the
+# extraction: with plain wire values they read 0.18 ns late (run k04).
+estimate_like_extraction $platform_dir/rcx_patterns.rules
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
-# Trunks, taps and gate clones
+# Gate clones
 # ----------------------------------------------------------------------
 
 # The tree builder would make the SRAM clocks late, so their pins are
@@ -38,57 +41,28 @@ foreach iterm [sram_clock_pins] {
 }
 
 set ::macro_boxes [macro_boxes]
-set trunk_master [$db findMaster $::env(CLOCK_TRUNK_BUFFER)]
-set points [candidate_points $::env(CLOCK_BRANCH_GRID)]
 set core_net [[$block findBTerm clk] getNet]
-set bus_net [[$block findBTerm s_axi_aclk] getNet]
-
 set clones [clone_spread_gates $core_net]
-set core_taps [build_taps $core_net clock $trunk_master $::env(CLOCK_GROUPS)]
-set core_lines [build_trunk $core_net clock $trunk_master $core_taps $::env(CLOCK_BRANCHES) [port_point clk] $points]
-set bus_taps [build_taps $bus_net bus_clock $trunk_master $::env(BUS_CLOCK_GROUPS)]
-# The bus clock's path to its tap is as long as the core's median path,
-# so that its wire tracks the core trunk over the corners.
-set paths [lsort -real [lmap line $core_lines {lindex [regexp -inline {path +([0-9.]+)} $line] 1}]]
-set median_path [lindex $paths [expr {[llength $paths] / 2}]]
-set bus_lines [build_trunk $bus_net bus_clock $trunk_master $bus_taps 1 [port_point s_axi_aclk] $points $median_path]
 detailed_placement
-
-proc trunk_cells {} {
-    lsearch -all -inline -regexp [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] {^(bus_)?clock_(root|branch|tap)_?}
-}
-
-foreach name [trunk_cells] {
-    set inst [$block findInst $name]
-    $inst setPlacementStatus FIRM
-    $inst setDoNotTouch 1
-}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
-# Local trees
+# Trees
 # ----------------------------------------------------------------------
 
-# Each tap is made a clock of its own for the tree builder, which then
-# builds the tree below the tap through its clock gates and balances the
-# gated branches against the rest. The trunk above the taps is left as
-# built. The block's clocks come back from the constraints afterwards.
-set core_period [get_property [get_clocks clk] period]
-set bus_period [get_property [get_clocks s_axi_aclk] period]
-delete_clock -all
-foreach tap [lmap tap $core_taps {lindex $tap 0}] {
-    create_clock -name [$tap getName] -period $core_period [get_pins [$tap getName]/X]
-}
-foreach tap [lmap tap $bus_taps {lindex $tap 0}] {
-    create_clock -name [$tap getName] -period $bus_period [get_pins [$tap getName]/X]
-}
+# The builder's own upper levels, with buffers up to CTS_BUF_DISTANCE
+# apart, reached the registers sooner and in fewer cells than a scripted
+# trunk of taps (runs k03 to k05). Tree balance is left off, because the
+# bus clock is matched to the core clock by its port stages below, not by
+# a chain at the end of its tree.
 clock_tree_synthesis \
     -sink_clustering_size     $::env(CTS_CLUSTER_SIZE) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -buf_list                 $::env(CTS_BUFFERS) \
     -sink_clustering_buffer   $::env(CTS_LEAF_BUFFERS) \
-    -max_slew                 $::env(CTS_MAX_SLEW)
-delete_clock -all
+    -max_slew                 $::env(CTS_MAX_SLEW) \
+    -root_buf                 $::env(CTS_ROOT_BUFFER) \
+    {*}[clock_tree_balance_off]
 
 # The spare flops are clock tree sinks, so they are kept from the repairs
 # only now.
@@ -105,31 +79,33 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
-# Tap balance
+# Bus clock match
 # ----------------------------------------------------------------------
 
-# Core taps are padded up to the latest tap's mean, then the bus tap up to
-# the core registers' mean.
-set core_tap_insts [lmap tap $core_taps {lindex $tap 0}]
-set latest 0.0
-foreach tap $core_tap_insts {
-    set latest [expr {max($latest, [tap_mean_latency [tap_register_pins $tap] clk slow])}]
+# The bus registers sit beside their port, so their tree alone arrives
+# about 1 ns before the core registers. Stages of buf_16 at the port and
+# at a turning point stretch the wire to the tree's root, as the core's
+# upper levels do, until the bus mean meets the core mean at both corners.
+set stage_master [$db findMaster $::env(CLOCK_PORT_STAGE_BUFFER)]
+set stages [add_port_stages s_axi_aclk $stage_master bus_clock $::env(CLOCK_PORT_STAGES)]
+set targets {}
+foreach corner {slow fast} {
+    lappend targets $corner [register_mean_latency clk $corner]
 }
-set balance_lines [balance_taps $core_tap_insts clk $latest]
-set core_mean [register_mean_latency clk slow]
-lappend balance_lines {*}[balance_taps [lmap tap $bus_taps {lindex $tap 0}] s_axi_aclk $core_mean]
+set bus_line [tune_port_stages s_axi_aclk s_axi_aclk $stages $targets [candidate_points $::env(CLOCK_STAGE_GRID)]]
+foreach stage [lindex $stages 0] {
+    $stage setDoNotTouch 1
+}
 
 set report [open $rev_dir/reports/clock_trunk.txt w]
 puts $report "gate copies\n[join $clones \n]\n"
-puts $report "core trunk\n[join $core_lines \n]\n"
-puts $report "bus trunk\n[join $bus_lines \n]\n"
-puts $report "tap balance, latest core tap [format %.3f $latest] ns, core mean [format %.3f $core_mean] ns\n[join $balance_lines \n]"
+puts $report "bus clock stages\n$bus_line"
+foreach corner $::corners {
+    puts $report [format "%s: core mean %.3f ns, bus mean %.3f ns" $corner \
+        [register_mean_latency clk $corner] [register_mean_latency s_axi_aclk $corner]]
+}
 close $report
 puts [exec cat $rev_dir/reports/clock_trunk.txt]
-
-foreach name [trunk_cells] {
-    [$block findInst $name] setDoNotTouch 1
-}
 
 # ----------------------------------------------------------------------
 # Early SRAM clocks

@@ -114,48 +114,32 @@ SPARE_REACH        = 250
 # IHP's fanout limit of 8 binds the tree too
 MAX_FANOUT         = 8
 CTS_CLUSTER_SIZE   = 8
-CTS_BUF_DISTANCE   = 300
-# The trunk carries the long wires in buf_16, so the local trees below the
-# taps are built of smaller cells. With buf_16 allowed there the leaves
-# came out twice the area of release 1.1's.
-CTS_BUFFERS        = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+# Tree buffers at most 1000 um apart. At 300 um the tree was 14 levels
+# deep with 2.2 ns of latency (release 1.1), at 1000 um 8 levels and
+# 1.46 ns on plain estimates (run k05).
+CTS_BUF_DISTANCE   = 1000
+CTS_BUFFERS        = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_ROOT_BUFFER    = sg13g2_buf_16
 # The leaves drive at most 8 pins over short wires, so they may be small.
-CTS_LEAF_BUFFERS   = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+CTS_LEAF_BUFFERS   = sg13g2_buf_2 sg13g2_buf_4
 CTS_MAX_SLEW       = 0.15
 
-# Trunk: a root at each clock port, branch buffers, and taps at the
-# weighted centroids of register groups, all of one cell. A group is a
-# name, an instance name pattern and its number of taps; a sink that
-# matches no group but the last pattern joins its nearest tap.
-CLOCK_TRUNK_BUFFER = sg13g2_buf_16
-CLOCK_GROUPS       = lag_array u_lag_engine.g_lane 4 \
-                     lag_control u_lag_engine 3 \
-                     capture u_capture 2 \
-                     solver u_solver 1 \
-                     registers u_regs|rst_stage 1 \
-                     ingress u_ingress 1 \
-                     delay g_delay 2 \
-                     combiner u_combiner 1
-# a group gets more taps while a cluster reaches further than this
-CLOCK_TAP_RADIUS   = 260
-BUS_CLOCK_GROUPS   = bus u_axil 1
-CLOCK_NEAREST_GROUP = spare_
-CLOCK_BRANCHES     = 8
-# branch places are sought on a grid of this pitch, and weigh path length
-# against the spread of their taps' path lengths
-CLOCK_BRANCH_GRID  = 20
-CLOCK_BRANCH_LENGTH_WEIGHT = 0.5
-
 # A gate whose registers spread over more than CLOCK_GATE_SPAN (half
-# perimeter) gets a copy for every CLOCK_GATE_REGISTERS registers.
-CLOCK_GATE_SPAN    = 600
+# perimeter) gets a copy for every CLOCK_GATE_REGISTERS registers: the
+# ingress data gate one per stream.
+CLOCK_GATE_SPAN    = 1000
 CLOCK_GATE_REGISTERS = 32
 
-# early taps get pad buffers below them, up to the latest tap's mean; the
-# first cell is tried first and the faster ones where it overshoots
-CLOCK_PAD_BUFFERS  = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-CLOCK_TAP_TOLERANCE = 0.02
-CLOCK_TAP_PADS     = 8
+# The bus clock's port stages, spread along a route whose turning point is
+# sought on a grid of this pitch up to this path length, and the match
+# that ends the search. Six buf_8 stages over 4,000 um met the core mean
+# within 0.02 ns at both corners on the clock stage's estimates, where six
+# buf_16 stages left the bus 0.18 ns early at the slow corner (run k05).
+CLOCK_PORT_STAGES  = 6
+CLOCK_PORT_STAGE_BUFFER = sg13g2_buf_8
+CLOCK_STAGE_GRID   = 20
+CLOCK_PORT_STAGE_REACH = 4000
+CLOCK_MATCH_TOLERANCE = 0.02
 
 # The SRAM clock pins may be reached up to 0.4 ns before the registers,
 # which eases their input hold and their read paths; never later.
