@@ -72,6 +72,13 @@ b01    19     A    partial      +1.232     0      +0.053     n/a       n/a    n/
 b01    19     B    partial      +0.580     0      +0.073     n/a       n/a    n/a
 k01    19     A    clocks       n/a        n/a    n/a        n/a       n/a    n/a
 k01    19     B    clocks       n/a        n/a    n/a        n/a       n/a    n/a
+k02    19     A    routed       +1.496     0      +0.053     0         n/a    842,649 (51.5 %)
+k02    19     B    routed       +1.481     0      +0.091     0         n/a    838,808 (56.3 %)
+k03    19     A    clock stage  n/a        n/a    n/a        n/a       n/a    n/a
+k04    19     A    routed       +1.534     0      +0.073     0         n/a    866,229 (52.9 %)
+k04    19     B    routed       +1.444     0      +0.086     0         n/a    867,200 (58.2 %)
+k05    19     B    routed       n/a        0      n/a        0         n/a    834,942 (56.0 %)
+k05    19     A    routed       n/a        0      n/a        0         n/a    835,883 (51.1 %)
 =====  =====  ===  ===========  =========  =====  =========  ========  =====  ======================
 
 The first row of r01 is the placement before its fix, the second after it.
@@ -93,7 +100,10 @@ checkout: release 1.1's layouts (stage sign-off) and both changes (stage
 change), each by its whole sign-off. The area of a
 metal-only change is its base's, as it adds no cell.
 The rows of k01 give no slack, as the run measured only the clock trees of
-release 1.2's layouts (run c06).
+release 1.2's layouts (run c06). Runs k02 to k05 give the flow's own
+figures, the first build of each routed trial where there were several, and
+k03 stopped at the clock stage. Slack is blank where the routed build's
+timing summary was not kept.
 The overflow of r01 comes from a trial global route outside the flow. The
 routed runs r02 and r03 were judged at global route before detailed routing
 started, with no overflow and timing met.
@@ -139,6 +149,13 @@ started, with no overflow and timing met.
   read by a partial run of the sign-off command
 - k01_clock_baseline.rst, the clock trees of release 1.2 measured by the
   clock report as the baseline of release 1.3
+- k02_folded_old_tree.rst, release 1.2's RTL in all layers with release
+  1.1's clock stage, which puts revision B over the 56 % ceiling
+- k03_trunk_trials.rst, scripted trunk trials at the clock stage
+- k04_trunk_routed.rst, the scripted trunk routed in both revisions, its
+  area and power, and the estimates that misjudged its balance
+- k05_builder_port_stages.rst, the builder's tree at 1,000 um and the bus
+  clock's port stages
 
 The pictures of each revision are drawn from the databases of run c03 by
 ``make run_pictures`` and ``make routed_picture``: the floorplan at detailed

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # fumaria_sdc_eco.toml
-# Sign-off of release 1.2, metal-only change of revision A
+# Sign-off of a metal-only change of revision A
 # ----------------------------------------------------------------------
 
 include = ["signoff/fumaria_sdc.limits.toml", "signoff/fumaria_sdc_common.toml", "signoff/fumaria_sdc_changed.toml", "signoff/fumaria_sdc_power_reva.toml"]
@@ -18,9 +18,9 @@ gds   = "build/eco/$rev/final/fumaria_sdc.gds"
 # Base
 # ----------------------------------------------------------------------
 
-# Release 1.1's final layout, whose digest the change stage checks before
-# it starts, keeps its cells, pins and outline, and the two top metals that
-# only the grid uses.
+# The released base's final layout, whose digest the change stage checks
+# before it starts, keeps its cells, pins and outline, and the two top metals
+# that only the grid uses.
 [frozen]
 start  = "build/$rev/final/fumaria_sdc.def"
 keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # fumaria_sdc_revb_eco.toml
-# Sign-off of release 1.2, metal-only change of revision B
+# Sign-off of a metal-only change of revision B
 # ----------------------------------------------------------------------
 
 include = ["signoff/fumaria_sdc_revb.limits.toml", "signoff/fumaria_sdc_common.toml", "signoff/fumaria_sdc_changed.toml", "signoff/fumaria_sdc_power_revb.toml"]
@@ -18,9 +18,9 @@ gds   = "build/eco/$rev/final/fumaria_sdc.gds"
 # Base
 # ----------------------------------------------------------------------
 
-# Release 1.1's final layout, whose digest the change stage checks before
-# it starts, keeps its cells, pins and outline, and the two top metals that
-# only the grid uses.
+# The released base's final layout, whose digest the change stage checks
+# before it starts, keeps its cells, pins and outline, and the two top metals
+# that only the grid uses.
 [frozen]
 start  = "build/$rev/final/fumaria_sdc.def"
 keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
