@@ -13,6 +13,11 @@ set block   [ord::get_db_block]
 set reports $rev_dir/reports
 file mkdir $reports
 
+# The flow's extraction read a data slew 1.2 % under sign-off's on one pin
+# (1.250 against 1.265 ns, run c07), so the routed database is held to a
+# data slew limit that much tighter than the constraints' 1.263 ns.
+set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+
 # ----------------------------------------------------------------------
 # Failures of the routed database
 # ----------------------------------------------------------------------

@@ -164,6 +164,9 @@ HOLD_MARGIN        = 0.1
 # 0.03, which revision B's spares could not spare (run r05).
 HOLD_FLOOR         = 0.03
 
+# data slew limit of the routed database, 2 % under the constraints' limit
+ECO_SLEW_LIMIT     = 1.24
+
 # capacitance of the maximum and minimum RC corners against nominal
 RC_SPREAD          = 1.12 0.88
 

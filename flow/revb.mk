@@ -31,3 +31,13 @@ UTILIZATION_CEILING = 56.0
 # ----------------------------------------------------------------------
 
 SIGNOFF_CONFIG     = signoff/fumaria_sdc_revb.toml
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# At the 150 ps aim the buf_2 leaves took 4 to 6 registers each, and B
+# routed at 56.10 % with the spares. At 180 ps they take larger clusters
+# (1,193 leaves against 1,297) and B routes at 55.97 %, with 106 ps of
+# clock slew at the typical corner against the limit of 150 ps (run k05).
+CTS_MAX_SLEW       = 0.18
