@@ -8,7 +8,7 @@
 # of the released layout, so that the change starts from what was released.
 ECO_BASE    ?=
 ECO_PATCH   ?= tests/cases/eco_revision_0x04.patch
-ECO_DIGESTS ?= eco/release_1.1.digests
+ECO_DIGESTS ?= eco/release_1.3.digests
 ECO_DIR     ?= $(BUILD_DIR)/eco
 
 ECO_BASE_SRC    := $(ECO_DIR)/base/src
