@@ -84,7 +84,33 @@ Against release 1.2 (run k01) the mean insertion fell from 2.04 to 2.21 ns
 to about 1.5 ns, and the depth from 11 to 14 cells to 8 at most. The clock
 network area stayed near release 1.1's (96 to 91 %), so the 75 % target is
 missed, and the bus mismatch of these two builds brought hold cells on the
-paths between the clocks. The build with the kept stages is the sign-off
-run c07.
+paths between the clocks.
 
-Not measured: the power of these two builds.
+4 Revision B's leaf aim
+=======================
+
+With the kept stages, ``make signoff`` of commit 3be4f71 (run c07) built
+revision B at 56.10 % with the spares, over the 56 % ceiling, and its
+floorplan check failed. Its leaves were buf_2 with 4 to 6 registers each
+(1,297 leaves), because a buf_2 leaf of 8 registers missed the 150 ps aim
+at the slow corner. A build of B with a 180 ps aim gave the figures in the
+following table, and its clocks, slack and electrical checks of the
+sign-off command passed (106 ps of clock slew at the typical corner, limit
+150 ps). Revision B takes the 180 ps aim, and A keeps 150 ps, where it
+routes at 51.1 %.
+
+====================================  ===========  ===========
+Figure, revision B                    150 ps       180 ps
+====================================  ===========  ===========
+Leaf buffers                          1,297        1,193
+Clock network area (um2)              23,086       22,921
+Core mean insertion, slow (ns)        1.525        1.360
+Core register skew, slow (ns)         0.180        0.302
+Hold cells                            764          754
+Utilization with spares               56.10 %      55.97 %
+====================================  ===========  ===========
+
+The skew rises over release 1.3's 0.20 ns target, which is listed, because
+the 56 % ceiling is the specification's.
+
+Not measured: the power of the routed builds of this run.
