@@ -281,16 +281,16 @@ F2   One gate drives the 256 ingress data  serious   A gate whose registers spre
 F3   buf_16 stages beside the bus pin see  minor     The bus path to its tap is as long  run k04, clock report of both clocks
      under 50 fF against the trunk's 0.2             as the core's median trunk path,    at slow and fast; the Liberty
      to 0.7 pF, so the bus tree arrives              and pad buffers below its tap       latencies in ``make model_check``
-     0.5 ns early at the slow corner.                bring it to the core mean.          (not run yet)
+     0.5 ns early at the slow corner.                bring it to the core mean.          (run c08: 6 ps over at fast, A)
 
 F4   The groups left out the reset         minor     Every clock sink belongs to a       run k04, clock report of every
      stages and the 14 spare flip-flops,             group (spares join the nearest      register clock pin (8,008 registers,
      and an SRAM tap high in the tree                tap); SRAM taps are chosen after    10 SRAMs) after the SRAM taps
      moved a branch by 0.4 ns in r04.                the tree and measured again.
 
-F5   A restated the baseline, the          minor     A at most 51.2 %; the trial is      ``make signoff`` of release 1.3 and
-     revision-code trial on B alone left             signed off in both revisions;       the 0x04 trial in both revisions
-     A unproven, and ``make signoff``                release 1.2's patch left ``make     (not run yet)
+F5   A restated the baseline, the          minor     A at most 51.2 %; the trial is      ``make signoff`` of release 1.3 (run
+     revision-code trial on B alone left             signed off in both revisions;       c08, ``record`` failed); the 0x04
+     A unproven, and ``make signoff``                release 1.2's patch left ``make     trial made in A, not signed off
      would apply release 1.2's patch to              signoff``, and release 1.2 is
      RTL that already holds it.                      rebuilt from its own commit.
 ===  ====================================  ========  ==================================  ====================================

@@ -29,7 +29,8 @@ Release  Base     Build commit  Recorded at  Runs        Change
                                              c05, c06,   SRAMs idle, REVISION 0x03, 36 spares in
                                              v03         each revision, Metal1 to Metal5 and Via1
                                                          to Via4 changed, revisions A and B
-1.3      -        not set       -            k01, k02    in progress: all layers, release 1.2's RTL
+1.3      -        not set       -            k01-k05,    in progress: all layers, release 1.2's RTL
+                                             c08
                                                          (REVISION 0x03), clock trees rebuilt for
                                                          power and area, revisions A and B
 =======  =======  ============  ===========  ==========  ==============================================
@@ -188,8 +189,12 @@ as slow and does not fail it.
 5 Release 1.3
 =============
 
-Release 1.3 is in progress, and its build commit is not yet set. It is an
-all-layer release of both revisions. The RTL, testbench and design file
+Release 1.3 is in progress, and its build commit is not yet set. Its
+candidate, commit 7f33d89, passed every check of the sign-off command in
+both revisions except ``record`` in run c08, where the record file still
+held release 1.0's figures, and its layout digests stand in
+``eco/release_1.3.digests`` as the metal-only stage's default base. It is
+an all-layer release of both revisions. The RTL, testbench and design file
 equal release 1.1's with release 1.2's patch applied, file by file, and
 ``make signoff`` builds and signs off both revisions of them. REVISION
 stays 0x03, because REVISION names the RTL, so dies of releases 1.2 and

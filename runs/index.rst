@@ -79,6 +79,8 @@ k04    19     A    routed       +1.534     0      +0.073     0         n/a    86
 k04    19     B    routed       +1.444     0      +0.086     0         n/a    867,200 (58.2 %)
 k05    19     B    routed       n/a        0      n/a        0         n/a    834,942 (56.0 %)
 k05    19     A    routed       n/a        0      n/a        0         n/a    835,883 (51.1 %)
+c08    19     A    sign-off     +1.366     0      +0.064     0         0      836,164 (51.1 %)
+c08    19     B    sign-off     +1.255     0      +0.081     0         0      833,985 (55.97 %)
 =====  =====  ===  ===========  =========  =====  =========  ========  =====  ======================
 
 The first row of r01 is the placement before its fix, the second after it.
@@ -156,6 +158,9 @@ started, with no overflow and timing met.
   area and power, and the estimates that misjudged its balance
 - k05_builder_port_stages.rst, the builder's tree at 1,000 um and the bus
   clock's port stages
+- c08_clean_signoff.rst, ``make signoff`` of release 1.3's candidate: every
+  check but ``record``, the release's clock and power figures, and the
+  revision-code trial on it
 
 The pictures of each revision are drawn from the databases of run c03 by
 ``make run_pictures`` and ``make routed_picture``: the floorplan at detailed

@@ -45,27 +45,33 @@ the release runs passed (run v03). Each release is rebuilt from its build commit
 
 Release 1.3, an all-layer release of both revisions, is in progress and not
 signed off. The sources hold release 1.2's RTL and locked testbench (REVISION
-0x03), which `make signoff` builds and signs off in both revisions. The clock
-trees are being rebuilt for power and area, to the targets in the following
-table ([Fumaria-SDC Releases](doc/releases.rst), section 5). An all-layer build
-of release 1.2's RTL with release 1.1's clock stage puts revision B at 56.30 %
-with spares (55.90 % without), over the 56 % ceiling, as measured by
-`make check_floorplan_final` on that build (run k02).
+0x03), and the clock trees are rebuilt for power and area
+([Fumaria-SDC Releases](doc/releases.rst), section 5). `make signoff` of
+commit 7f33d89 from a clean checkout (run c08) passed every check of the
+sign-off command in both revisions but `record`, whose file still holds
+release 1.0's power, wire length and setup figures, so both verdicts are
+SIGNOFF FAIL until the figures are recorded again. The table gives release
+1.3's targets against release 1.2 and run c08.
 
-| Figure | Release 1.2 | Release 1.3 target |
-|---|---|---|
-| Cells from `clk` to a register clock pin, clock gates counted | 14 (A), 11 to 13 (B), k01 | at most 10 |
-| Mean core insertion delay at the registers, slow corner | 2.212 ns (A), 2.043 ns (B), k01 | at most 1.6 ns |
-| Register skew of each clock, slow corner | `clk` 0.439 ns (A), 0.381 ns (B), k01 | at most 0.20 ns |
-| Cells from `s_axi_aclk` to a register | 20 (A), 18 (B), k01 | at most 10 |
-| Bus mean arrival less core mean, slow and fast corner | -0.015 and +0.030 ns (A), -0.091 and +0.007 ns (B), k01 | within 0.10 ns |
-| Clock network cell area (trees and SRAM clock buffers) | 26,292 um2 (A), 23,896 um2 (B), k01 | at most 75 % of release 1.1's |
-| Hold cells (instances named `hold*`) | 727 (A), 513 (B), k01 | fewer |
-| `clock_power_mw` | 9.35 mW (A), 8.46 mW (B), c06 | at most 80 % |
-| `power_mw` | 42.13 mW (A), 40.78 mW (B), c06 | at most 96 % (A 40.4 mW, B 39.1 mW) |
-| Utilization with spares | 51.5 % (A), 55.99 % (B), c04 | A at most 51.2 %, B at most 55.7 % |
+| Figure | Release 1.2 | Release 1.3 target | Run c08 |
+|---|---|---|---|
+| Cells from `clk` to a register clock pin, clock gates counted | 14 (A), 11 to 13 (B), k01 | at most 10 | 6 to 7 (A), 7 to 8 (B) |
+| Mean core insertion delay at the registers, slow corner | 2.212 ns (A), 2.043 ns (B), k01 | at most 1.6 ns | 1.502 ns (A), 1.360 ns (B) |
+| Register skew of each clock, slow corner | `clk` 0.439 ns (A), 0.381 ns (B), k01 | at most 0.20 ns | 0.347 ns (A), 0.302 ns (B), missed |
+| Cells from `s_axi_aclk` to a register | 20 (A), 18 (B), k01 | at most 10 | 9 |
+| Bus mean arrival less core mean, slow and fast corner | -0.015 and +0.030 ns (A), -0.091 and +0.007 ns (B), k01 | within 0.10 ns | -0.051 and -0.044 ns (A), +0.055 and +0.015 ns (B) |
+| Clock network cell area (trees and SRAM clock buffers) | 26,292 um2 (A), 23,896 um2 (B), k01 | at most 75 % of release 1.1's | 90 % (A), 96 % (B), missed |
+| Hold cells (instances named `hold*`) | 727 (A), 513 (B), k01 | fewer | 698 (A), 754 (B), B missed |
+| `clock_power_mw` | 9.35 mW (A), 8.46 mW (B), c06 | at most 80 % | 8.31 mW (A), 8.37 mW (B), missed |
+| `power_mw` | 42.13 mW (A), 40.78 mW (B), c06 | at most 96 % (A 40.4 mW, B 39.1 mW) | 40.77 mW (A), 40.74 mW (B), missed |
+| Utilization with spares | 51.5 % (A), 55.99 % (B), c04 | A at most 51.2 %, B at most 55.7 % | 51.1 % (A), 55.97 % (B), B missed |
 
 The following items are open.
+
+- Both sign-offs of release 1.3 fail only `record` (run c08); `runs/signoff.csv` must be recorded again, then `make signoff` and `signoff run --release` repeated.
+- Revision A's timing model at the fast corner is kinder than the block by 6 ps on 15 of 4,812 port figures, against the model check's 5 ps (run c08).
+- Skew, clock area, clock power, total power and B's utilization miss release 1.3's targets after three clock trees (runs k04, k05, c08); the causes are in run c08's record.
+- The metal-only stage's own equivalence proof can't prove the clock gate copies (INCONCLUSIVE), so the 0x04 revision trial on release 1.3 is made in A but not signed off (run c08).
 
 - Mutants 104 and 107 of `fsdc_lag_engine.sv` survive the bench and change nothing at the ports or in a register read. `make check_lag_queues` checks the queue facts that both rest on.
 - For the same-cycle cases 1 and 18 at IRQ_STATUS the ports can't tell the outcome from one more cycle of bus latency, and case 18's DONE event is not swept.
