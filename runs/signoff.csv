@@ -18,7 +18,7 @@ fumaria_sdc,bench_race_read_flags_meeting_step,5
 fumaria_sdc,bench_race_read_flags_points,16
 fumaria_sdc,bench_race_read_irq_meeting_step,5
 fumaria_sdc,bench_race_read_irq_points,16
-fumaria_sdc,cell_area_um2,829725
+fumaria_sdc,cell_area_um2,836164
 fumaria_sdc,core_area_um2,2.46208e+06
 fumaria_sdc,die_area_um2,2.48892e+06
 fumaria_sdc,estimate_lane_cycles,937954
@@ -26,11 +26,11 @@ fumaria_sdc,excepted_endpoints,0
 fumaria_sdc,exceptions,4
 fumaria_sdc,hold_slack_ns,0.05317
 fumaria_sdc,period_ns,8.695
-fumaria_sdc,power_mw,42.505
+fumaria_sdc,power_mw,40.7702
 fumaria_sdc,setup_slack_ns,1.23213
-fumaria_sdc,synth_cells,33721
+fumaria_sdc,synth_cells,33824
 fumaria_sdc,timed_endpoints,33692
-fumaria_sdc,wire_length_um,2.87751e+06
+fumaria_sdc,wire_length_um,2.78925e+06
 fumaria_sdc_eco,bench_estimate_cycles,49366
 fumaria_sdc_eco,bench_lanes,19
 fumaria_sdc_eco,bench_latency_cycles,5
