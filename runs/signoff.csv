@@ -82,17 +82,17 @@ fumaria_sdc_revb,bench_race_read_flags_meeting_step,5
 fumaria_sdc_revb,bench_race_read_flags_points,16
 fumaria_sdc_revb,bench_race_read_irq_meeting_step,5
 fumaria_sdc_revb,bench_race_read_irq_points,16
-fumaria_sdc_revb,cell_area_um2,827423
+fumaria_sdc_revb,cell_area_um2,833985
 fumaria_sdc_revb,core_area_um2,2.31478e+06
 fumaria_sdc_revb,die_area_um2,2.34085e+06
 fumaria_sdc_revb,estimate_lane_cycles,937954
 fumaria_sdc_revb,excepted_endpoints,0
 fumaria_sdc_revb,exceptions,4
-fumaria_sdc_revb,hold_slack_ns,0.067789
+fumaria_sdc_revb,hold_slack_ns,0.080629
 fumaria_sdc_revb,period_ns,8.695
 fumaria_sdc_revb,power_mw,41.4922
-fumaria_sdc_revb,setup_slack_ns,1.53212
-fumaria_sdc_revb,synth_cells,33721
+fumaria_sdc_revb,setup_slack_ns,1.2554
+fumaria_sdc_revb,synth_cells,33824
 fumaria_sdc_revb,timed_endpoints,33692
 fumaria_sdc_revb,wire_length_um,2.68554e+06
 fumaria_sdc_revb_eco,bench_estimate_cycles,49366
