@@ -49,6 +49,8 @@ def main():
     parser.add_argument("kind", choices=["synth", "layout"])
     parser.add_argument("netlist")
     parser.add_argument("folder")
+    parser.add_argument("--gate-copies", action="store_true",
+                        help="the netlist holds copies of clock gates made in layout")
     args = parser.parse_args()
 
     top = os.environ.get("SYNTH_TOP", "fumaria_sdc")
@@ -119,6 +121,13 @@ def main():
         lines.append("hints: [%s]" % ", ".join(f"'{path}'" for path in hints))
     if args.kind == "layout":
         lines.append("ignored_cells: [%s]" % ", ".join(NO_LOGIC))
+    # A routed netlist holds copies of the clock gates whose registers
+    # spread too far for one gate. Unpaired, the search finds no relation
+    # between the registers (INCONCLUSIVE); registers paired one to one
+    # may each take a copy of their gate, and the claim is then strict.
+    if args.gate_copies:
+        lines.append("registers: paired")
+        lines.append("cloned_gates: allow")
     with open(os.path.join(folder, "job.yaml"), "w") as job:
         job.write("\n".join(lines) + "\n")
     print(os.path.join(folder, "job.yaml"))
