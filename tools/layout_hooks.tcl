@@ -16,3 +16,11 @@ proc estimate_like_extraction {rules} {
 proc clock_tree_balance_off {} {
     return -no_tree_balance
 }
+
+# Options of the tree builder that name the cells of the tree's inner
+# levels and bound its skew. Unasked, the builder spends up to a tenth of
+# the period on skew for timing: revision A's register skew was 0.35 ns
+# in run c08 and 0.20 ns with a bound of 0.20 ns (run k06).
+proc clock_tree_limits {tree_buffers max_skew} {
+    return [list -tree_buf $tree_buffers -max_skew $max_skew]
+}
