@@ -62,7 +62,18 @@ clock_tree_synthesis \
     -sink_clustering_buffer   $::env(CTS_LEAF_BUFFERS) \
     -max_slew                 $::env(CTS_MAX_SLEW) \
     -root_buf                 $::env(CTS_ROOT_BUFFER) \
+    {*}[clock_tree_limits $::env(CTS_TREE_BUFFERS) $::env(CTS_MAX_SKEW)] \
     {*}[clock_tree_balance_off]
+
+# A buffer at the clk pin drives the wire out to the tree's root, so that
+# the port sees one cell input and that wire's delay lies inside the
+# block's timing arcs. With the port driving about 700 um of wire, the
+# Liberty model's fast corner read hold and clock-to-output up to 6 ps
+# kinder than the block timed with its driving cell (run c08).
+if {$::env(CLOCK_CORE_PORT_BUFFER) ne ""} {
+    set core_stage [lindex [add_port_stages clk [$db findMaster $::env(CLOCK_CORE_PORT_BUFFER)] core_clock 1] 0 0]
+    $core_stage setDoNotTouch 1
+}
 
 # The spare flops are clock tree sinks, so they are kept from the repairs
 # only now.

@@ -217,11 +217,12 @@ $(ECO_REV_DIR)/design.json: scripts/eco_design.py $(ECO_DIR)/changed/exported
 	python3 scripts/eco_design.py --design $(ECO_CHANGED_SRC)/design.json --root $(ECO_CHANGED_SRC) --out $@
 
 # test_mode is a functional input of the changed RTL, so the proof leaves
-# it free; only scan_en is held off.
+# it free; only scan_en is held off. The routed netlist holds the clock
+# stage's gate copies, so registers are paired one to one.
 eco_equivalence: $(ECO_FINAL)
 	EQ_FREE_INPUTS=test_mode \
 	SYNTH_TOP='$(TOP)' SYNTH_RTL="$$(ls $(ECO_CHANGED_SRC)/rtl/*.sv | sort | tr '\n' ' ')" \
 	SYNTH_DIR='$(dir $(ECO_CHANGED_SYN))' SYNTH_LANES='$(SYNTH_LANES)' THREADS='$(THREADS)' \
-	    $(TOOLS_DIR)/eq_job.py layout $(ECO_REV_DIR)/final/$(TOP).v $(ECO_EQ_DIR)
+	    $(TOOLS_DIR)/eq_job.py layout --gate-copies $(ECO_REV_DIR)/final/$(TOP).v $(ECO_EQ_DIR)
 	$(EQ_RUN) $(ECO_EQ_DIR)/job.yaml >$(ECO_REV_DIR)/logs/equivalence.log 2>&1; status=$$?; \
 	    tail -n 8 $(ECO_REV_DIR)/logs/equivalence.log; exit $$status

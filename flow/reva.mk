@@ -118,11 +118,26 @@ CTS_CLUSTER_SIZE   = 8
 # deep with 2.2 ns of latency (release 1.1), at 1000 um 8 levels and
 # 1.46 ns on plain estimates (run k05).
 CTS_BUF_DISTANCE   = 1000
-CTS_BUFFERS        = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-CTS_ROOT_BUFFER    = sg13g2_buf_16
+CTS_BUFFERS        = sg13g2_buf_4 sg13g2_buf_8
+CTS_TREE_BUFFERS   = sg13g2_buf_4 sg13g2_buf_8
+# The builder puts a root cell behind every clock gate too, and with
+# buf_16 alone as the root it placed 170 of them, about 2 mW of the
+# clock network's 8.3 (runs c08, k06). Sized by load from this list, the
+# roots behind the gates are buf_4 in revision A, which meets both power
+# goals (run k06); with buf_8 as the smallest A's clock network stayed
+# 0.15 mW over its goal.
+CTS_ROOT_BUFFER    = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# The builder spends skew on timing unless bounded.
+CTS_MAX_SKEW       = 0.20
 # The leaves drive at most 8 pins over short wires, so they may be small.
 CTS_LEAF_BUFFERS   = sg13g2_buf_2 sg13g2_buf_4
 CTS_MAX_SLEW       = 0.15
+
+# A buf_16 at the clk pin drives the wire to the tree's root, so that the
+# Liberty model holds that wire's delay in its arcs: driven from the port,
+# the fast model read hold and clock-to-output up to 6 ps kinder than the
+# block (run c08); with the buffer, 2 ps at most (run k06).
+CLOCK_CORE_PORT_BUFFER = sg13g2_buf_16
 
 # A gate whose registers spread over more than CLOCK_GATE_SPAN (half
 # perimeter) gets a copy for every CLOCK_GATE_REGISTERS registers: the
@@ -135,10 +150,13 @@ CLOCK_GATE_REGISTERS = 32
 # that ends the search. Six buf_8 stages over 4,000 um met the core mean
 # within 0.02 ns at both corners on the clock stage's estimates, where six
 # buf_16 stages left the bus 0.18 ns early at the slow corner (run k05).
-CLOCK_PORT_STAGES  = 6
+# Behind the slower tree of buf_4 roots six stages over the longest route
+# left the bus 0.16 ns early after routing, and eight met the core mean
+# within 0.02 ns but made the bus tree 11 cells deep (run k06).
+CLOCK_PORT_STAGES  = 7
 CLOCK_PORT_STAGE_BUFFER = sg13g2_buf_8
 CLOCK_STAGE_GRID   = 20
-CLOCK_PORT_STAGE_REACH = 4000
+CLOCK_PORT_STAGE_REACH = 6000
 CLOCK_MATCH_TOLERANCE = 0.02
 
 # The SRAM clock pins may be reached up to 0.4 ns before the registers,

@@ -41,3 +41,11 @@ SIGNOFF_CONFIG     = signoff/fumaria_sdc_revb.toml
 # (1,193 leaves against 1,297) and B routes at 55.97 %, with 106 ps of
 # clock slew at the typical corner against the limit of 150 ps (run k05).
 CTS_MAX_SLEW       = 0.18
+
+# Both power goals of revision B lie beyond either root list (run k06):
+# with buf_4 roots behind the gates its power was 39.70 mW and insertion
+# 1.83 ns, with buf_8 the smallest 39.88 mW and 1.61 ns. B keeps the
+# faster tree, whose insertion delay and skew lie nearer their targets,
+# and the bus clock's six stages that match it.
+CTS_ROOT_BUFFER    = sg13g2_buf_8 sg13g2_buf_16
+CLOCK_PORT_STAGES  = 6
