@@ -16,7 +16,7 @@ include tools/tools.mk
 .PHONY: all synth layout floorplan pins scan grid place stitch spares detail \
         cts groute route eco final gds handoff check_views model_check power_sources ir_pitch clock_report \
         check_floorplan picture routed_picture floorplan_picture congestion_picture run_pictures \
-        early eq_layout ci signoff check_floorplan_final clean_layout FORCE
+        early eq_layout ci signoff check_floorplan_final check_targets clean_layout FORCE
 
 all: gds handoff power_sources
 
@@ -231,7 +231,9 @@ check_floorplan: $(REV_DIR)/7_detail.odb
 
 # the same targets held against the routed, filled design
 check_floorplan_final: $(FINAL_DIR)/$(TOP).def
+	@mkdir -p $(REV_DIR)/checks
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --def $(FINAL_DIR)/$(TOP).def \
+	    --figures $(REV_DIR)/checks/floorplan.json \
 	    --lef-dir $(SRAM_DIR)/lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --spares-of $(REV_DIR)/6_spares.def \
 	    $(if $(PIN_REFERENCE),--pins-of $(BUILD_DIR)/$(PIN_REFERENCE)/final/$(TOP).def)
 
@@ -307,6 +309,14 @@ clock_report:
 	    >$(REV_DIR)/logs/clock_report.log 2>&1 || { tail -n 20 $(REV_DIR)/logs/clock_report.log; exit 1; }
 	@cat $(REV_DIR)/reports/clock_$(CLOCK_REPORT_STAGE).txt
 
+# Release 1.3's clock, hold and utilization targets of the routed layout,
+# from the clock report and the final floorplan check; a miss passes only
+# while signoff/pending lists it with its figure.
+check_targets:
+	python3 scripts/check_targets.py --rev $(REV) --name $(basename $(notdir $(SIGNOFF_CONFIG))) \
+	    --clock-report $(REV_DIR)/reports/clock_11_eco.json --figures $(REV_DIR)/checks/floorplan.json \
+	    --pending signoff/pending
+
 early: $(REV_DIR)/7_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(REV_DIR)/7_detail.def
 
@@ -327,8 +337,10 @@ ci:
 
 # both revisions from the netlist to GDS, the sign-off command on each, and
 # the project's own checks of the routed designs
+RELEASE ?= 0
+
 signoff:
-	THREADS=$(THREADS) bash scripts/signoff_steps.sh
+	SIGNOFF_RELEASE=$(RELEASE) THREADS=$(THREADS) bash scripts/signoff_steps.sh
 
 clean_layout:
 	rm -rf $(REV_DIR)

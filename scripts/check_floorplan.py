@@ -5,6 +5,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -181,6 +182,7 @@ def main():
     parser.add_argument("--spares-of", help="DEF of the spare stage, whose spare and revision cells must not have moved")
     parser.add_argument("--stage", choices=["placed", "routed"], default="routed",
                         help="a placed design is held to the target less the growth that the later stages add")
+    parser.add_argument("--figures", help="JSON file for the utilization figures")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -293,6 +295,12 @@ def main():
         report.result(utilization <= ceiling + 1e-9, "utilization_ceiling",
                       f"{utilization:.2f} % with {spare_count} spare cells ({spare_area:.0f} um2) counted, "
                       f"{100.0 * (area - spare_area) / free:.2f} % without, ceiling {ceiling:g} %")
+
+    if args.figures:
+        with open(args.figures, "w") as handle:
+            json.dump({"def": args.def_path, "utilization_pct": utilization,
+                       "utilization_without_spares_pct": 100.0 * (area - spare_area) / free,
+                       "cell_area_um2": area, "free_area_um2": free, "spare_cells": spare_count}, handle, indent=1)
 
     check_spares(design, cells, settings, report, units, args.spares_of)
 

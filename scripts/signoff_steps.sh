@@ -23,6 +23,7 @@ base_checks() {
     step floorplan_$rev   make check_floorplan_final REV=$rev
     step scan_shift_$rev  make check_scan REV=$rev SCAN_NETLIST=build/$rev/final/fumaria_sdc.v
     step clocks_$rev      make clock_report REV=$rev
+    step targets_$rev     make check_targets REV=$rev
     step views_$rev       make check_views REV=$rev
     step model_$rev       make model_check REV=$rev
 }
@@ -33,14 +34,20 @@ step build_revb make all REV=revb &
 wait
 collect build_reva build_revb
 
+# RELEASE=1 applies the release bars, under which an open item fails.
+release=()
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+    release=(--release)
+fi
+
 # One whole sign-off at a time, the own checks of the last one beside it.
 # The model check reads the parasitics of its revision's sign-off run.
-step signoff_reva signoff run "$(config_of reva)" -j "$THREADS"
+step signoff_reva signoff run "$(config_of reva)" -j "$THREADS" "${release[@]}"
 
 base_checks reva &
-step signoff_revb signoff run "$(config_of revb)" -j "$THREADS"
+step signoff_revb signoff run "$(config_of revb)" -j "$THREADS" "${release[@]}"
 wait
-collect floorplan_reva scan_shift_reva clocks_reva views_reva model_reva
+collect floorplan_reva scan_shift_reva clocks_reva targets_reva views_reva model_reva
 
 base_checks revb
 step unknowns make check_xprop
