@@ -313,7 +313,7 @@ clock_report:
 # from the clock report and the final floorplan check; a miss passes only
 # while signoff/pending lists it with its figure.
 check_targets:
-	python3 scripts/check_targets.py --rev $(REV) --name $(basename $(notdir $(SIGNOFF_CONFIG))) \
+	python3 scripts/check_targets.py --rev $(REV) \
 	    --clock-report $(REV_DIR)/reports/clock_11_eco.json --figures $(REV_DIR)/checks/floorplan.json \
 	    --pending signoff/pending
 

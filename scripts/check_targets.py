@@ -10,8 +10,9 @@
 # revision's sign-off configuration, not here.
 #
 # A missed target fails unless signoff/pending lists it under
-# NAME:targets:ITEM, and a listed target that is met fails too, since
-# its row must then go. A missing figure or an unread file fails.
+# layout_targets:REV:ITEM, a key that names no sign-off configuration,
+# and a listed target that is met fails too, since its row must then go.
+# A missing figure or an unread file fails.
 
 import argparse
 import json
@@ -57,7 +58,7 @@ def targets(rev, report, figures):
     return rows
 
 
-def read_pending(path, name):
+def read_pending(path, rev):
     listed = {}
     with open(path) as handle:
         for line in handle:
@@ -66,7 +67,7 @@ def read_pending(path, name):
                 continue
             key = text.split()[0]
             parts = key.split(":")
-            if len(parts) == 3 and parts[0] == name and parts[1] == "targets":
+            if len(parts) == 3 and parts[0] == "layout_targets" and parts[1] == rev:
                 listed[parts[2]] = text[len(key):].strip()
     return listed
 
@@ -74,7 +75,6 @@ def read_pending(path, name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rev", required=True, choices=sorted(BASELINE))
-    parser.add_argument("--name", required=True, help="sign-off name of the revision")
     parser.add_argument("--clock-report", required=True, help="JSON of the clock report")
     parser.add_argument("--figures", required=True, help="JSON of the floorplan check's figures")
     parser.add_argument("--pending", required=True)
@@ -88,7 +88,7 @@ def main():
         if report.get("errors"):
             raise ValueError(f"the clock report has errors: {report['errors'][:3]}")
         rows = targets(args.rev, report, figures)
-        listed = read_pending(args.pending, args.name)
+        listed = read_pending(args.pending, args.rev)
     except (OSError, ValueError, KeyError, TypeError) as error:
         print(f"FAIL targets: {error!r}")
         return 1
@@ -114,7 +114,7 @@ def main():
     for item in sorted(set(listed) - items):
         print(f"FAIL  {item:<18} listed as pending, but no such target")
         failed += 1
-    print(f"targets of {args.name} from {report.get('rev_dir')} ({report.get('stage')}): "
+    print(f"targets of {args.rev} from {report.get('rev_dir')} ({report.get('stage')}): "
           f"{len(rows)} targets, {failed} failed")
     return 1 if failed else 0
 
