@@ -18,19 +18,19 @@ fumaria_sdc,bench_race_read_flags_meeting_step,5
 fumaria_sdc,bench_race_read_flags_points,16
 fumaria_sdc,bench_race_read_irq_meeting_step,5
 fumaria_sdc,bench_race_read_irq_points,16
-fumaria_sdc,cell_area_um2,836164
+fumaria_sdc,cell_area_um2,832842
 fumaria_sdc,core_area_um2,2.46208e+06
 fumaria_sdc,die_area_um2,2.48892e+06
 fumaria_sdc,estimate_lane_cycles,937954
 fumaria_sdc,excepted_endpoints,0
 fumaria_sdc,exceptions,4
-fumaria_sdc,hold_slack_ns,0.05317
+fumaria_sdc,hold_slack_ns,0.080345
 fumaria_sdc,period_ns,8.695
-fumaria_sdc,power_mw,40.7702
-fumaria_sdc,setup_slack_ns,1.23213
+fumaria_sdc,power_mw,39.5953
+fumaria_sdc,setup_slack_ns,1.29951
 fumaria_sdc,synth_cells,33824
 fumaria_sdc,timed_endpoints,33692
-fumaria_sdc,wire_length_um,2.78925e+06
+fumaria_sdc,wire_length_um,2.79707e+06
 fumaria_sdc_eco,bench_estimate_cycles,49366
 fumaria_sdc_eco,bench_lanes,19
 fumaria_sdc_eco,bench_latency_cycles,5
@@ -82,19 +82,19 @@ fumaria_sdc_revb,bench_race_read_flags_meeting_step,5
 fumaria_sdc_revb,bench_race_read_flags_points,16
 fumaria_sdc_revb,bench_race_read_irq_meeting_step,5
 fumaria_sdc_revb,bench_race_read_irq_points,16
-fumaria_sdc_revb,cell_area_um2,833985
+fumaria_sdc_revb,cell_area_um2,831329
 fumaria_sdc_revb,core_area_um2,2.31478e+06
 fumaria_sdc_revb,die_area_um2,2.34085e+06
 fumaria_sdc_revb,estimate_lane_cycles,937954
 fumaria_sdc_revb,excepted_endpoints,0
 fumaria_sdc_revb,exceptions,4
-fumaria_sdc_revb,hold_slack_ns,0.080629
+fumaria_sdc_revb,hold_slack_ns,0.042979
 fumaria_sdc_revb,period_ns,8.695
-fumaria_sdc_revb,power_mw,41.4922
-fumaria_sdc_revb,setup_slack_ns,1.2554
+fumaria_sdc_revb,power_mw,39.8842
+fumaria_sdc_revb,setup_slack_ns,1.15281
 fumaria_sdc_revb,synth_cells,33824
 fumaria_sdc_revb,timed_endpoints,33692
-fumaria_sdc_revb,wire_length_um,2.68554e+06
+fumaria_sdc_revb,wire_length_um,2.69327e+06
 fumaria_sdc_revb_eco,bench_estimate_cycles,49366
 fumaria_sdc_revb_eco,bench_lanes,19
 fumaria_sdc_revb_eco,bench_latency_cycles,5
