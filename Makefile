@@ -288,6 +288,17 @@ change_picture: scripts/layout_picture.py
 run_change_picture: change_picture
 	cp $(CHANGE_PICTURE_DIR)/change_small.png runs/$(REV)_change.png
 
+# Clock cells of clk and s_axi_aclk with flylines from each driver, drawn
+# from the routed DEF as it stands, so that a picture never starts a rebuild.
+.PHONY: clock_picture run_clock_picture
+
+clock_picture: scripts/layout_picture.py
+	python3 scripts/layout_picture.py clock $(PICTURE_ARGS) --def $(FINAL_DIR)/$(TOP).def \
+	    --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --out $(PICTURE_DIR)/clock.png
+
+run_clock_picture: clock_picture
+	cp $(PICTURE_DIR)/clock_small.png runs/$(REV)_clock.png
+
 # spares that the metal-only change uses, with the pins they drive
 .PHONY: eco_spares
 eco_spares:

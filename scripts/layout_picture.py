@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
 # layout_picture.py
-# Floorplan, congestion and change pictures of a revision
+# Floorplan, congestion, change and clock pictures of a revision
 # ----------------------------------------------------------------------
 
 import argparse
@@ -58,6 +58,10 @@ class Canvas:
 
     def box(self, layer, box):
         self.cell.shapes(self.layers[layer]).insert(kdb.DBox(*box))
+
+    def line(self, layer, start, end, width):
+        path = kdb.DPath([kdb.DPoint(*start), kdb.DPoint(*end)], width)
+        self.cell.shapes(self.layers[layer]).insert(path)
 
     def text(self, layer, string, x, y, size, anchor="centre", vertical=False):
         """Places text of cap height SIZE with its anchor point at x, y; returns its box."""
@@ -905,17 +909,280 @@ def draw_change(args):
 
 
 # ----------------------------------------------------------------------
+# Clock network
+# ----------------------------------------------------------------------
+
+CLOCK_PORTS = ("clk", "s_axi_aclk")
+CLOCK_GATE_MASTER = "sg13g2_slgcp_1"
+GATE_OUTPUTS = ("GCLK",)
+CLOCK_BUFFER_PREFIXES = ("sg13g2_buf_", "sg13g2_inv_")
+BUS_STAGE_PATH = re.compile(r"^bus_clock_stage_\d+$")
+PORT_STAGE_PATH = re.compile(r"^(core|bus)_clock_stage_\d+$")
+GATE_COPY_PATH = re.compile(r"^(.*)_part\d+$")
+
+# kind, legend text, half side of the marker in picture sizes, in drawing order
+CLOCK_KINDS = [
+    ("leaf", "leaf buffer, drives clock pins", 0.13),
+    ("inner", "inner tree buffer", 0.2),
+    ("gate", "clock gate, copies included", 0.22),
+    ("sram", "SRAM clock buffer", 0.24),
+    ("bus_stage", "s_axi_aclk port stage", 0.3),
+    ("root", "port buffer or tree root", 0.34),
+]
+
+CLOCK_STYLES = [
+    ("rows", 0xf0f0f0, 0xf0f0f0, 0, 0),
+    ("macro", 0xe0e0e0, 0x9e9e9e, 0, 1),
+    ("leaf", 0x4fc3f7, 0x0277bd, 0, 1),
+    ("clk_line", 0x757575, 0x757575, 0, 1),
+    ("tap_line", 0x2e7d32, 0x2e7d32, 0, 1),
+    ("bus_line", 0xef6c00, 0xef6c00, 0, 1),
+    ("inner", 0x283593, 0x1a237e, 0, 1),
+    ("gate", 0x66bb6a, 0x1b5e20, 0, 2),
+    ("sram", 0xab47bc, 0x4a148c, 0, 2),
+    ("bus_stage", 0xffa726, 0xe65100, 0, 2),
+    ("root", 0xd50000, 0x000000, 0, 2),
+    ("pin", 0x000000, 0x000000, 0, 0),
+    ("frame", 0x000000, 0x000000, 1, 2),
+    ("text", 0x000000, 0x000000, 0, 0),
+]
+
+
+def clock_load(design, cells, instance, pin):
+    """Kind of the load at INSTANCE/PIN (cell, register, sram or other), None at the driver."""
+    master = design["components"][instance]["master"]
+    if master in cells and pin in cells[master]["outputs"]:
+        return None
+    if master == CLOCK_GATE_MASTER:
+        return "cell" if pin == "CLK" else "other"
+    if master.startswith(CLOCK_BUFFER_PREFIXES):
+        return "cell"
+    if master in (DELAY_MASTER, CAPTURE_MASTER):
+        return "sram" if pin == "A_CLK" else "other"
+    if master in cells and pin == "CLK":
+        return "register"
+    return "other"
+
+
+def trace_clock(design, cells, port, pin_nets):
+    """Clock cells below PORT by name, each with its level, driver, loads and sinks."""
+    pin = design["pins"].get(port)
+    if pin is None or pin["at"] is None:
+        sys.exit(f"{port}: no placed port in the DEF")
+    if pin["net"] not in design["nets"]:
+        sys.exit(f"{port}: net {pin['net']} not found")
+
+    network = {"cells": {}, "registers": [], "srams": [], "others": []}
+    front = [(pin["net"], 0, None)]
+    while front:
+        following = []
+        for net, level, driver in front:
+            for instance, pin_name in design["nets"][net]["pins"]:
+                if instance == "PIN":
+                    continue
+                kind = clock_load(design, cells, instance, pin_name)
+                if kind is None:
+                    continue
+                if kind != "cell":
+                    network[f"{kind}s"].append((instance, level, driver))
+                    continue
+                if instance in network["cells"]:
+                    sys.exit(f"{port}: {instance} is reached twice")
+                entry = design["components"][instance]
+                if entry["placed"] is None:
+                    sys.exit(f"{port}: clock cell {instance} is not placed")
+                network["cells"][instance] = {"level": level, "driver": driver, "master": entry["master"],
+                                              "loads": [], "sinks": 0}
+                if driver is not None:
+                    network["cells"][driver]["loads"].append(instance)
+                outputs = GATE_OUTPUTS if entry["master"] == CLOCK_GATE_MASTER else cells[entry["master"]]["outputs"]
+                for output in outputs:
+                    output_net = pin_nets.get((instance, output))
+                    if output_net is None:
+                        continue
+                    if output_net not in design["nets"]:
+                        sys.exit(f"{port}: net {output_net} of {instance}/{output} not found")
+                    following.append((output_net, level + 1, instance))
+        front = following
+
+    for instance, level, driver in network["registers"] + network["srams"]:
+        if driver is not None:
+            network["cells"][driver]["sinks"] += 1
+    if not network["registers"]:
+        sys.exit(f"{port}: no register clock pin reached")
+    return network
+
+
+def clock_kind(name, cell):
+    if BUS_STAGE_PATH.match(name):
+        return "bus_stage"
+    if name.startswith("sram_clock_buffer"):
+        return "sram"
+    if cell["master"] == CLOCK_GATE_MASTER:
+        return "gate"
+    driver = cell["driver"]
+    if PORT_STAGE_PATH.match(name) or driver is None or PORT_STAGE_PATH.match(driver):
+        return "root"
+    if cell["sinks"]:
+        return "leaf"
+    return "inner"
+
+
+def draw_clock(args):
+    design = read_def(args.def_path)
+    cells = read_cell_lef(args.cell_lef)
+    units = design["units"]
+    die = tuple(v / units for v in design["die"])
+    width, height = die[2] - die[0], die[3] - die[1]
+    size = width / 45
+    canvas = Canvas(CLOCK_STYLES)
+
+    # clock networks from the ports
+    pin_nets = {}
+    for net, entry in design["nets"].items():
+        for instance, pin in entry["pins"]:
+            pin_nets[(instance, pin)] = net
+    networks = {port: trace_clock(design, cells, port, pin_nets) for port in CLOCK_PORTS}
+
+    centres = {}
+    for network in networks.values():
+        for name, cell in network["cells"].items():
+            entry = design["components"][name]
+            master = cells[entry["master"]]
+            box = placed_box(entry, (master["width"], master["height"]), units)
+            centres[name] = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            cell["kind"] = clock_kind(name, cell)
+
+    # rows and SRAMs
+    heights = sorted({row[1] for row in design["rows"]})
+    row_height = min(b - a for a, b in zip(heights, heights[1:])) / units
+    for x, y, count_x, count_y, step_x, step_y in design["rows"]:
+        canvas.box("rows", (x / units, y / units, (x + count_x * step_x) / units, y / units + row_height))
+    for macro in find_macros(design, args.lef_dir):
+        box = macro["box"]
+        canvas.box("macro", box)
+        label_size = size * (1.1 if macro["kind"] == "capture" else 0.85)
+        canvas.text("text", macro_label(macro), (box[0] + box[2]) / 2, (box[1] + box[3]) / 2, label_size)
+    canvas.box("frame", die)
+
+    # ports on the north edge, one label for the pair
+    tick = size * 0.9
+    ports = {port: (design["pins"][port]["at"][0] / units, design["pins"][port]["at"][1] / units)
+             for port in CLOCK_PORTS}
+    for x, y in ports.values():
+        canvas.box("pin", (x - size * 0.06, die[3], x + size * 0.06, die[3] + tick))
+    middle = sum(x for x, y in ports.values()) / len(ports)
+    canvas.text("text", ", ".join(CLOCK_PORTS), middle, die[3] + tick + size * 0.3, size * 0.7, "south centre")
+
+    # flylines from each driver to the clock cells that it drives
+    line = size * 0.02
+    for port, network in networks.items():
+        for name, cell in network["cells"].items():
+            if port == "s_axi_aclk":
+                layer = "bus_line"
+            elif cell["kind"] == "gate":
+                layer = "tap_line"
+            else:
+                layer = "clk_line"
+            start = ports[port] if cell["driver"] is None else centres[cell["driver"]]
+            canvas.line(layer, start, centres[name], line)
+
+    # markers, the rarer kinds on top
+    counts = {}
+    for kind, text, half in CLOCK_KINDS:
+        for port, network in networks.items():
+            for name, cell in network["cells"].items():
+                if cell["kind"] != kind:
+                    continue
+                x, y = centres[name]
+                canvas.box(kind, (x - size * half, y - size * half, x + size * half, y + size * half))
+                counts[kind, port] = counts.get((kind, port), 0) + 1
+
+    # counts by level for the log
+    for port, network in networks.items():
+        levels = sorted({cell["level"] for cell in network["cells"].values()})
+        print(f"{port} level " + " ".join(f"{kind:>9s}" for kind, text, half in CLOCK_KINDS))
+        for level in levels:
+            row = [sum(1 for cell in network["cells"].values() if cell["level"] == level and cell["kind"] == kind)
+                   for kind, text, half in CLOCK_KINDS]
+            print(f"{' ' * len(port)} {level:5d} " + " ".join(f"{count:9d}" for count in row))
+
+    # depth and spread of each clock
+    summary = []
+    for port, network in networks.items():
+        depths = [level for instance, level, driver in network["registers"]]
+        by_level = {}
+        for cell in network["cells"].values():
+            by_level[cell["level"]] = by_level.get(cell["level"], 0) + 1
+        srams = f" and {len(network['srams'])} SRAMs" if network["srams"] else ""
+        summary.append(f"{port}: {len(network['cells'])} cells to {len(network['registers'])} registers{srams}, "
+                       f"{max(depths)} cells from the pin to the deepest register, {min(depths)} to the shallowest")
+        summary.append(f"{port} cells by level from the pin: "
+                       + ", ".join(f"{level}: {count}" for level, count in sorted(by_level.items())))
+    others = [instance for network in networks.values() for instance, level, driver in network["others"]]
+    if others:
+        print("clock loads that are neither clock cells nor clock pins: " + ", ".join(others))
+        summary.append(f"{len(others)} other clock loads, not followed: {', '.join(others[:4])}")
+
+    # gate copies and the spread of each family
+    families = {}
+    for name, cell in networks["clk"]["cells"].items():
+        if cell["kind"] == "gate":
+            match = GATE_COPY_PATH.match(name)
+            families.setdefault(match.group(1) if match else name, []).append(name)
+    copied = sorted((family, members) for family, members in families.items() if len(members) > 1)
+    copy_count = sum(len(members) - 1 for family, members in copied)
+    for family, members in copied:
+        xs = [centres[name][0] for name in members]
+        ys = [centres[name][1] for name in members]
+        summary.append(f"gate {family} and {len(members) - 1} copies, "
+                       f"spread over {max(xs) - min(xs):.0f} x {max(ys) - min(ys):.0f} um")
+
+    # title, legend and caption
+    margin = size * 1.5
+    left = die[0] - margin * 0.5
+    title = f"{revision_name(args.rev)} clock network, {' and '.join(CLOCK_PORTS)}"
+    boxes = [canvas.text("text", title, left, die[3] + tick + size * 2.0, size * 1.0, "south west")]
+    entries = []
+    for kind, text, half in CLOCK_KINDS:
+        found = [f"{counts[kind, port]} {port}" for port in CLOCK_PORTS if counts.get((kind, port))]
+        if kind == "gate" and copy_count:
+            found.append(f"{copy_count} copies")
+        entries.append(([kind], f"{text} ({', '.join(found) or 'none'})"))
+    entries += [
+        (["clk_line"], "clk driver to buffer"),
+        (["tap_line"], "clk driver to clock gate"),
+        (["bus_line"], "s_axi_aclk driver to cell"),
+        (["macro"], "SRAM"),
+        (["rows"], "standard-cell rows"),
+    ]
+    bottom, right = legend(canvas, entries, left, die[1] - size * 1.0, size, columns=2)
+    lines = [(string, 0.6) for string in summary] + [(caption(args, args.def_path), 0.55)]
+    y = bottom - size * 0.2
+    for string, scale in lines:
+        text_size = size * scale
+        while canvas.text_width(string, text_size) > width + margin and text_size > size * 0.35:
+            text_size *= 0.9
+        boxes.append(canvas.text("text", string, left, y, text_size, "north west"))
+        y = boxes[-1][1] - size * 0.4
+
+    area = (die[0] - margin, y - size * 0.6, max(die[2] + margin, right + size, max(b[2] for b in boxes) + size),
+            die[3] + tick + size * 3.8)
+    save_sizes(canvas, args, area)
+
+
+# ----------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("picture", choices=["floorplan", "congestion", "change"])
+    parser.add_argument("picture", choices=["floorplan", "congestion", "change", "clock"])
     parser.add_argument("--rev", required=True)
     parser.add_argument("--settings", help="revision settings (floorplan)")
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF of the stage")
     parser.add_argument("--lef-dir", required=True, help="folder of the SRAM LEF files")
-    parser.add_argument("--cell-lef", help="standard-cell LEF (floorplan)")
+    parser.add_argument("--cell-lef", help="standard-cell LEF (floorplan, change, clock)")
     parser.add_argument("--usage", help="gcell capacity and usage dump (congestion)")
     parser.add_argument("--touched", help="rerouted nets, one a line (change)")
     parser.add_argument("--report", help="report of the metal-only change (change)")
@@ -938,6 +1205,12 @@ def main():
         if absent:
             sys.exit(f"the change is not complete, missing {', '.join(absent)}")
         draw_change(args)
+    elif args.picture == "clock":
+        if not args.cell_lef:
+            parser.error("the clock picture needs --cell-lef")
+        if not os.path.isfile(args.def_path):
+            sys.exit(f"no routed layout, missing {args.def_path}")
+        draw_clock(args)
     else:
         if not args.usage:
             parser.error("the congestion map needs --usage")
