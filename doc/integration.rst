@@ -47,27 +47,29 @@ them from the Liberty view of the revision that it uses, at each corner (the
 pins), and must not carry one revision's figures over to the other.
 
 Release 1.3 rebuilt both trees, and its Liberty views publish the latencies
-in the following table (ns, hand-off views of run c08). The minimum of
-``clk`` is that of the SRAM clock pins, which are reached up to 0.4 ns
-before the registers, and the figures carry the constraints' 5 % derates.
-The bus clock's stages bring its registers to the core registers' mean at
-every corner, so the two clock pins still need their rising edges within
-0.2 ns of each other at the block's pins, and no more offset.
+in the following table (ns, at a clock slew of 0 at the pin, hand-off views
+of the final trees of run k06). The minimum of ``clk`` is that of the SRAM
+clock pins, which are reached up to 0.4 ns before the registers, and the
+figures carry the constraints' 5 % derates. Each clock port drives one
+buffer beside the pin. The bus clock's stages bring its registers to the
+core registers' mean at every corner, so the two clock pins still need
+their rising edges within 0.2 ns of each other at the block's pins, and no
+more offset.
 
 ========  ========  ===============  ===============  ===============  ===============
 Revision  Corner    ``clk`` min      ``clk`` max      bus min          bus max
 ========  ========  ===============  ===============  ===============  ===============
-A         slow      1.049            1.802            1.388            1.545
-A         typical   0.709            1.193            0.872            0.970
-A         fast      0.507            0.827            0.587            0.655
-B         slow      0.938            1.629            1.363            1.528
-B         typical   0.616            1.039            0.864            0.971
-B         fast      0.424            0.695            0.587            0.662
+A         slow      1.398            2.140            1.725            1.923
+A         typical   0.854            1.342            1.081            1.209
+A         fast      0.546            0.893            0.720            0.806
+B         slow      1.204            1.857            1.586            1.765
+B         typical   0.751            1.174            1.008            1.123
+B         fast      0.496            0.791            0.681            0.760
 ========  ========  ===============  ===============  ===============  ===============
 
 Release 1.2's trees reached the registers at about 2.2 ns (A) and 2.0 ns
-(B) at the slow corner, so a chip tree balanced to release 1.2's views must
-be balanced again.
+(B) at the slow corner, and release 1.3's at 1.84 ns and 1.61 ns, so a chip
+tree balanced to release 1.2's views must be balanced again.
 
 2 Port budgets, drivers and loads
 =================================

@@ -696,24 +696,25 @@ is sized from the measured area.
 Release 1.3 changes the split of the routed area, as the following table
 shows against release 1.2's layouts (run c06, whose cells are release
 1.1's). Areas are LEF cell areas in um2, fill, decap, tap and antenna cells
-excluded, from run c08. The clock tree figure holds the tree buffers, the
-bus clock's stages and the SRAM clock buffers (section 7.6).
+excluded, from the final trees of run k06. The clock tree figure holds the
+tree buffers, the port buffers of both clocks and the SRAM clock buffers
+(section 7.6).
 
 ================================  ===========  ===========  ===========  ===========
 Cells                             A, 1.2       A, 1.3       B, 1.2       B, 1.3
 ================================  ===========  ===========  ===========  ===========
-flip-flops                        508,097      507,863      508,144      507,816
-logic, repair and port buffers    291,179      284,915      286,067      283,796
-clock tree buffers                26,292       23,769       23,896       22,921
-hold cells                        7,356        8,159        5,149        8,163
+flip-flops                        508,097      507,840      508,144      507,816
+logic, repair and port buffers    291,179      284,574      286,067      284,518
+clock tree buffers                26,292       18,198       23,896       19,465
+hold cells                        7,356        10,799       5,149        8,197
 spares and revision ties          6,042        6,042        6,042        6,042
 clock gates                       4,904        5,274        4,904        5,182
-total                             843,870      836,023      834,203      833,920
+total                             843,870      832,728      834,203      831,220
 ================================  ===========  ===========  ===========  ===========
 
-The shorter tree saves 2,500 um2 in A and 1,000 um2 in B, and the logic,
-repair and port buffers came out 6,300 and 2,300 um2 smaller, while the hold
-cells grew by 800 and 3,000 um2. Revision B routes at 55.97 % with the
+The new trees save 8,100 um2 in A and 4,400 um2 in B, and the logic,
+repair and port buffers came out 6,600 and 1,500 um2 smaller, while the hold
+cells grew by 3,400 and 3,000 um2. Revision B routes at 55.80 % with the
 spares, under the 56 % ceiling and over release 1.3's aim of 55.7 %.
 
 7.2 Outline
@@ -879,26 +880,39 @@ The channel placement of both revisions is recorded in runs r01 and r03.
 7.6 Clock trees and SRAM clock skew
 -----------------------------------
 
-The core clock enters at the north centre. The router's tree builder builds
-its tree from the ``clk`` port with IHP's fanout limit of 8, clusters of 8
-sinks, a buf_16 root and tree buffers at most 1,000 um apart. The upper
-levels are buf_4 to buf_16, and the leaves, which drive at most 8 clock pins
-over short wires, buf_2 and buf_4. The tree aims at a slew of 150 ps at the
-registers at the slow corner, which the kit's sign-off limit of 150 ps at the
-typical corner allows. The builder balances the branches behind clock gates
-against the rest of the tree. The clock stage estimates wires with the kit's
-extraction rules, because plain wire values read the insertion delay
+The core clock enters at the north centre. A buf_16 beside the ``clk`` pin
+drives the wire to the tree's root, about 700 um away, so that the block's
+timing arcs hold that wire and the chip sees one cell input at the port.
+Driven from the port, that wire made revision A's fast-corner timing model
+6 ps kinder than the block (run c08). Below it the router's tree builder
+builds the tree with IHP's fanout limit of 8, clusters of 8 sinks and tree
+buffers at most 1,000 um apart. The inner levels are buf_4 and buf_8, and
+the leaves, which drive at most 8 clock pins over short wires, buf_2 and
+buf_4. The tree aims at a slew of 150 ps at the registers at the slow
+corner, which the kit's sign-off limit of 150 ps at the typical corner
+allows, and its skew is bounded at 0.20 ns, since the builder otherwise
+spends skew on timing. The builder balances the branches behind clock gates
+against the rest of the tree. The clock stage estimates wires with the
+kit's extraction rules, because plain wire values read the insertion delay
 0.18 ns late and misjudged its balance (run k04).
+
+The builder puts a root cell behind every clock gate as well as at the
+tree's top, and takes both from the root list, sized by load. With buf_16
+alone in that list, 160 such cells took 2.0 mW of the clock network's
+8.3 mW in revision A (run c08). Revision A's list runs from buf_4 to
+buf_16, which meets both power goals of release 1.3 but makes the gated
+branches and the main root slower, so the mean insertion delay rises to
+1.84 ns. Revision B's list runs from buf_8, since its power goals are out
+of reach of either list, and its insertion delay stays at 1.61 ns (run k06).
 
 The furthest registers lie about 1,800 um (Manhattan) from the ``clk`` pin,
 so a tree with buffers 300 um apart, as in release 1.1, needed 14 levels and
-2.2 ns. At 1,000 um the builder reaches every register in 6 to 8 cells,
-clock gates counted, and the mean insertion delay at the slow corner is
-about 1.5 ns. A scripted trunk of buf_16 taps at register group centroids
-with pad buffers below the early taps was tried first (runs k03 and k04).
-Its three trunk stages alone took 0.85 to 1.1 ns, and with 71 taps, 296 pads
-and buf_8 leaves its clock network drew 31 % more power than release 1.1's,
-so it was dropped.
+2.2 ns. At 1,000 um the builder reaches every register in 7 to 10 cells,
+the port buffer and clock gates counted. A scripted trunk of buf_16 taps at
+register group centroids with pad buffers below the early taps was tried
+first (runs k03 and k04). Its three trunk stages alone took 0.85 to 1.1 ns,
+and with 71 taps, 296 pads and buf_8 leaves its clock network drew 31 % more
+power than release 1.1's, so it was dropped.
 
 A clock gate whose registers spread over more than 1,000 um (half perimeter
 of their box) is copied in layout once per 32 registers, each copy at the
@@ -909,38 +923,39 @@ gate's enable and test pins, and equivalence proves them. Every other gate
 is placed at the centroid of its registers before the tree is built.
 
 The bus registers sit beside their port, and their own three-level tree
-arrives at about 0.43 ns, about 1 ns before the core registers. Six buf_8
-stages between the ``s_axi_aclk`` port and that tree, one at the port and
-five spread along a route out to a turning point and back, bring the bus
-mean to the core mean. Each stage drives a like share of the route's wire,
-as the core tree's upper levels do, so the bus tracks the core over the
-corners. The stage sets the turning point, by route length up to 4,000 um,
-where the larger of the slow and fast misses is least. The bus path then
-has nine cells.
+arrives about 1 ns before the core registers. Buffer stages between the
+``s_axi_aclk`` port and that tree, one at the port and the rest spread along
+a route out to a turning point and back, bring the bus mean to the core
+mean. Each stage drives a like share of the route's wire, as the core
+tree's upper levels do, so the bus tracks the core over the corners. The
+stage sets the turning point, by route length up to 6,000 um, where the
+larger of the slow and fast misses is least. Revision A takes seven buf_8
+stages behind its slower core tree and B six, and the bus path then has 10
+and 9 cells.
 
 Revision B aims its leaves at 180 ps at the slow corner instead of 150 ps.
 Its buf_2 leaves then take larger clusters (1,193 leaves against 1,297),
-which brings B under the 56 % ceiling (55.97 % against 56.10 %, run k05),
+which brought B under the 56 % ceiling (55.97 % against 56.10 %, run k05),
 and its clock slew at the typical corner stays at 106 ps. The figures of
 the routed trees are given in the following table (flow's clock report at
-the ECO stage, run c08).
+the ECO stage, final trees of run k06).
 
 =============================================  ================  ================
 Figure                                         Revision A        Revision B
 =============================================  ================  ================
-cells from ``clk`` to a register clock pin     6 to 7            7 to 8
-mean core insertion, slow / fast (ns)          1.502 / 0.634     1.360 / 0.558
-core register skew, slow (ns)                  0.347             0.302
-cells from ``s_axi_aclk`` to a register        9                 9
-bus mean less core mean, slow / fast (ns)      -0.051 / -0.044   +0.055 / +0.015
-clock network cell area (um2)                  23,769            22,921
+cells from ``clk`` to a register clock pin     7 to 9            7 to 10
+mean core insertion, slow / fast (ns)          1.839 / 0.718     1.609 / 0.644
+core register skew, slow (ns)                  0.263             0.230
+cells from ``s_axi_aclk`` to a register        10                9
+bus mean less core mean, slow / fast (ns)      -0.041 / -0.002   +0.021 / +0.008
+clock network cell area (um2)                  18,198            19,465
+clock network power, sign-off (mW)             7.17              7.50
 =============================================  ================  ================
 
-In revision A the registers of delay lines 4 to 7, in the lower channel of
-the delay block, arrive up to 0.18 ns after the mean once routed, although
-they were within 0.03 ns of it at the clock stage, and set its skew. The
-global routes of their clock nets run longer through the channel than the
-clock stage's estimate.
+Insertion delay, skew and hold cells miss release 1.3's targets in both
+revisions, and B's two power goals, clock area and utilization too. Run
+k06's record gives each miss with its best figure, and the pending list
+of the sign-off configuration its cause.
 
 The clock pins of all ten SRAMs are skewed early, by up to 0.4 ns, and not
 late. At the slow corner each live SRAM input needs its hold time (section 6)
@@ -961,9 +976,9 @@ below it, the taps of other SRAMs included. The taps are therefore chosen in
 turn, and those that a later choice pushed outside 0 to 0.4 ns are chosen
 again. The chosen taps and buffers are then kept out of the repairs.
 
-As built, the SRAM clock pins are reached 0.19 ns to 0.38 ns before the mean
-of the registers at the slow corner in revision A and 0.16 ns to 0.36 ns in
-revision B, and never late (run c08).
+As built, the SRAM clock pins are reached 0.12 ns to 0.36 ns before the mean
+of the registers at the slow corner in revision A and 0.15 ns to 0.34 ns in
+revision B, and never late (final trees of run k06).
 
 7.7 Power grid and IR drop
 --------------------------

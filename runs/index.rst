@@ -81,6 +81,8 @@ k05    19     B    routed       n/a        0      n/a        0         n/a    83
 k05    19     A    routed       n/a        0      n/a        0         n/a    835,883 (51.1 %)
 c08    19     A    sign-off     +1.366     0      +0.064     0         0      836,164 (51.1 %)
 c08    19     B    sign-off     +1.255     0      +0.081     0         0      833,985 (55.97 %)
+k06    19     A    routed       +1.300     0      +0.080     0         n/a    832,842 (50.87 %)
+k06    19     B    routed       +1.153     0      +0.043     0         n/a    831,329 (55.80 %)
 =====  =====  ===  ===========  =========  =====  =========  ========  =====  ======================
 
 The first row of r01 is the placement before its fix, the second after it.
@@ -106,9 +108,33 @@ release 1.2's layouts (run c06). Runs k02 to k05 give the flow's own
 figures, the first build of each routed trial where there were several, and
 k03 stopped at the clock stage. Slack is blank where the routed build's
 timing summary was not kept.
+The rows of k06 are its final trees, timed by the sign-off command
+(``--only slack``); the trials are in its record.
 The overflow of r01 comes from a trial global route outside the flow. The
 routed runs r02 and r03 were judged at global route before detailed routing
 started, with no overflow and timing met.
+
+The clock trees of release 1.2 and of the runs that rebuilt them are
+given in the following table, from the flow's clock report of the routed
+database at the slow corner (cells from ``clk`` to a register, mean
+insertion delay and skew of ``clk``, bus clock mean less core mean, clock
+network area with the SRAM clock buffers, hold cells) and sign-off's
+clock network power on the workload. Run k04 is the scripted trunk, whose
+clock figures were read at the clock stage only (its record).
+
+=====  ===  =====  ======  ======  ========  =======  =====  ======
+Run    Rev  Cells  Mean    Skew    Bus       Area     Hold   Clock
+                   (ns)    (ns)    (ns)      (um2)    cells  (mW)
+=====  ===  =====  ======  ======  ========  =======  =====  ======
+k01    A    14     2.212   0.439   -0.015    26,292   727    9.35
+k01    B    11-13  2.043   0.381   -0.091    23,896   513    8.46
+k04    A    n/a    n/a     n/a     n/a       n/a      n/a    12.24
+k04    B    n/a    n/a     n/a     n/a       n/a      n/a    12.12
+c08    A    6-7    1.502   0.347   -0.051    23,769   698    8.31
+c08    B    7-8    1.360   0.302   +0.055    22,921   754    8.37
+k06    A    7-9    1.839   0.263   -0.041    18,198   1,039  7.17
+k06    B    7-10   1.609   0.230   +0.021    19,465   734    7.50
+=====  ===  =====  ======  ======  ========  =======  =====  ======
 
 2 Records
 =========
@@ -161,6 +187,9 @@ started, with no overflow and timing met.
 - c08_clean_signoff.rst, ``make signoff`` of release 1.3's candidate: every
   check but ``record``, the release's clock and power figures, and the
   revision-code trial on it
+- k06_clock_power.rst, clock network power: the tree builder's roots
+  behind the clock gates, the ``clk`` port buffer and the skew bound, with
+  the pictures of the final trees (reva_clock.png, revb_clock.png)
 
 The pictures of each revision are drawn from the databases of run c03 by
 ``make run_pictures`` and ``make routed_picture``: the floorplan at detailed
