@@ -50,19 +50,19 @@ fumaria_sdc_eco,bench_race_read_flags_meeting_step,5
 fumaria_sdc_eco,bench_race_read_flags_points,16
 fumaria_sdc_eco,bench_race_read_irq_meeting_step,5
 fumaria_sdc_eco,bench_race_read_irq_points,16
-fumaria_sdc_eco,cell_area_um2,843979
+fumaria_sdc_eco,cell_area_um2,832842
 fumaria_sdc_eco,core_area_um2,2.46208e+06
 fumaria_sdc_eco,die_area_um2,2.48892e+06
 fumaria_sdc_eco,estimate_lane_cycles,937954
 fumaria_sdc_eco,excepted_endpoints,0
 fumaria_sdc_eco,exceptions,4
-fumaria_sdc_eco,hold_slack_ns,0.080058
+fumaria_sdc_eco,hold_slack_ns,0.080345
 fumaria_sdc_eco,period_ns,8.695
-fumaria_sdc_eco,power_mw,42.1014
-fumaria_sdc_eco,setup_slack_ns,1.13645
-fumaria_sdc_eco,synth_cells,33821
+fumaria_sdc_eco,power_mw,39.5959
+fumaria_sdc_eco,setup_slack_ns,1.29951
+fumaria_sdc_eco,synth_cells,33765
 fumaria_sdc_eco,timed_endpoints,33692
-fumaria_sdc_eco,wire_length_um,2.87751e+06
+fumaria_sdc_eco,wire_length_um,2.79708e+06
 fumaria_sdc_revb,bench_estimate_cycles,49366
 fumaria_sdc_revb,bench_lanes,19
 fumaria_sdc_revb,bench_latency_cycles,5
@@ -114,16 +114,16 @@ fumaria_sdc_revb_eco,bench_race_read_flags_meeting_step,5
 fumaria_sdc_revb_eco,bench_race_read_flags_points,16
 fumaria_sdc_revb_eco,bench_race_read_irq_meeting_step,5
 fumaria_sdc_revb_eco,bench_race_read_irq_points,16
-fumaria_sdc_revb_eco,cell_area_um2,834296
+fumaria_sdc_revb_eco,cell_area_um2,831329
 fumaria_sdc_revb_eco,core_area_um2,2.31478e+06
 fumaria_sdc_revb_eco,die_area_um2,2.34085e+06
 fumaria_sdc_revb_eco,estimate_lane_cycles,937954
 fumaria_sdc_revb_eco,excepted_endpoints,0
 fumaria_sdc_revb_eco,exceptions,4
-fumaria_sdc_revb_eco,hold_slack_ns,0.067789
+fumaria_sdc_revb_eco,hold_slack_ns,0.042979
 fumaria_sdc_revb_eco,period_ns,8.695
-fumaria_sdc_revb_eco,power_mw,40.7494
-fumaria_sdc_revb_eco,setup_slack_ns,1.53212
-fumaria_sdc_revb_eco,synth_cells,33821
+fumaria_sdc_revb_eco,power_mw,39.8847
+fumaria_sdc_revb_eco,setup_slack_ns,1.15284
+fumaria_sdc_revb_eco,synth_cells,33765
 fumaria_sdc_revb_eco,timed_endpoints,33692
-fumaria_sdc_revb_eco,wire_length_um,2.66886e+06
+fumaria_sdc_revb_eco,wire_length_um,2.69328e+06
