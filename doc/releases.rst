@@ -29,15 +29,15 @@ Release  Base     Build commit  Recorded at  Runs        Change
                                              c05, c06,   SRAMs idle, REVISION 0x03, 36 spares in
                                              v03         each revision, Metal1 to Metal5 and Via1
                                                          to Via4 changed, revisions A and B
-1.3      -        not set       -            k01-k05,    in progress: all layers, release 1.2's RTL
-                                             c08
-                                                         (REVISION 0x03), clock trees rebuilt for
-                                                         power and area, revisions A and B
+1.3      -        40a20c8       see below    k01-k06,    all layers, release 1.2's RTL (REVISION
+                                             c09, e03    0x03), clock trees rebuilt for power and
+                                                         area; A signed off, B open on its two
+                                                         power goals
 =======  =======  ============  ===========  ==========  ==============================================
 
 The commit that records a release adds its row, so a row can't name that
-commit itself. Release 1.2's is the commit that adds its row, and release
-1.3's record will name it.
+commit itself. Release 1.2's and release 1.3's are the commits that add
+their rows.
 
 Release 1.2's build commit holds release 1.1's RTL, testbench,
 constraints and layout flow unchanged, and ``make`` rebuilt release 1.1's
@@ -91,6 +91,19 @@ A         final DEF             558ef290cbb8b1062c4cfedfc14c8fa89a04b264eef9fffe
 A         GDS, shapes by layer  7780336e87a6602ba8ec5cf4264fd87e26a7f3f0bac6785aefcfcd75ac6c05ce
 B         final DEF             9cae77cf1aff2136830b76738ac27f266db6ffb8a1860122072a737b9b5197be
 B         GDS, shapes by layer  75f0f7d81aebba2df0f4744f75a48c5546e33fa70c9d960ea7cc94317d247644
+========  ====================  ======================================================================
+
+Release 1.3's final layouts are the default base of the metal-only stage,
+and their digests, from run c09's clean build, are given in the following
+table and in ``eco/release_1.3.digests``.
+
+========  ====================  ======================================================================
+Revision  File                  sha256, release 1.3 (run c09)
+========  ====================  ======================================================================
+A         final DEF             03af85a5cbf2cffc1671ae3d707b1ba146e34959ad2a24e4d9c1b364f218da14
+A         GDS, shapes by layer  1523c4fc527bdaf9f0a38cde0fd219b5a1890740be69d64d7c1994c331b561e2
+B         final DEF             ce27d3ec186abe65ddf8a313db12d211de0cbfe7996e9bbf648caa9cee8bb170
+B         GDS, shapes by layer  4d2ac70be251386a86691de4d0287337b06d3144608ecf028e0bacdfabbf2f24
 ========  ====================  ======================================================================
 
 3 Building a release
@@ -189,16 +202,18 @@ as slow and does not fail it.
 5 Release 1.3
 =============
 
-Release 1.3 is in progress, and its build commit is not yet set. Its
-candidate, commit 7f33d89, passed every check of the sign-off command in
-both revisions except ``record`` in run c08, where the record file still
-held release 1.0's figures, and its layout digests stand in
-``eco/release_1.3.digests`` as the metal-only stage's default base. It is
-an all-layer release of both revisions. The RTL, testbench and design file
-equal release 1.1's with release 1.2's patch applied, file by file, and
-``make signoff`` builds and signs off both revisions of them. REVISION
-stays 0x03, because REVISION names the RTL, so dies of releases 1.2 and
-1.3 read the same code.
+Release 1.3 is an all-layer release of both revisions, built from commit
+40a20c8. The RTL, testbench and design file equal release 1.1's with
+release 1.2's patch applied, file by file, and ``make signoff`` builds and
+signs off both revisions of them. REVISION stays 0x03, because REVISION
+names the RTL, so dies of releases 1.2 and 1.3 read the same code.
+``make signoff RELEASE=1`` from a clean checkout of 40a20c8 (run c09) gave
+SIGNOFF PASS in revision A under the release bars. Revision B passed every
+check but ``goals``, whose ``power_mw`` (39.88 mW against 39.1) and
+``clock_power_mw`` (7.50 mW against 6.77) stand as open items, so B is not
+signed off. The final layouts' digests stand in ``eco/release_1.3.digests``
+as the metal-only stage's default base, and the revision-code change 0x03
+to 0x04 was made on them in both revisions (run e03).
 
 The clock trees of both revisions are rebuilt for power and area. Run k01
 measured release 1.2's trees as the baseline, and the targets are given in
@@ -238,3 +253,13 @@ An all-layer build of release 1.2's RTL with release 1.1's clock stage
 puts revision B at 56.30 % with spares (55.90 % without), over that
 ceiling, as ``make check_floorplan_final`` measured it on that build (run
 k02).
+
+The trees as built are given in the specification, section 7.6, and their
+figures against these targets in run c09's record. Revision A meets the
+depths, the bus match, the clock area, both power goals and utilization,
+and misses insertion delay (1.839 ns), skew (0.263 ns) and hold cells
+(1,039). Revision B meets the depths and the bus match, and misses
+insertion delay (1.609 ns), skew (0.230 ns), clock area (19,465 um2),
+hold cells (734), both power goals and utilization (55.80 %). Each miss
+stands with its best figure and cause in ``signoff/pending`` after three
+trees (runs k04, c08 and k06).
