@@ -213,7 +213,8 @@ check but ``goals``, whose ``power_mw`` (39.88 mW against 39.1) and
 ``clock_power_mw`` (7.50 mW against 6.77) stand as open items, so B is not
 signed off. The final layouts' digests stand in ``eco/release_1.3.digests``
 as the metal-only stage's default base, and the revision-code change 0x03
-to 0x04 was made on them in both revisions (run e03).
+to 0x04 was made on them in both revisions and signed off whole, with
+``[frozen]`` passed and no cell added, moved or resized (run e03).
 
 The clock trees of both revisions are rebuilt for power and area. Run k01
 measured release 1.2's trees as the baseline, and the targets are given in

@@ -73,4 +73,8 @@ B: depth of both clocks and the bus match. Missed in B: insertion delay,
 skew, clock area, hold cells, both power goals and utilization. Each miss
 stands in ``signoff/pending`` with its best figure and cause (run k06).
 
+The trunk, the gate taps and copies, the leaves and the bus clock's
+stages of these layouts are drawn in reva_clock.png and revb_clock.png
+(``make clock_picture``, run k06's final trees, whose DEFs are the same).
+
 Not run here: the revision-code change on these layouts, which is run e03.

@@ -83,6 +83,10 @@ c08    19     A    sign-off     +1.366     0      +0.064     0         0      83
 c08    19     B    sign-off     +1.255     0      +0.081     0         0      833,985 (55.97 %)
 k06    19     A    routed       +1.300     0      +0.080     0         n/a    832,842 (50.87 %)
 k06    19     B    routed       +1.153     0      +0.043     0         n/a    831,329 (55.80 %)
+c09    19     A    sign-off     +1.300     0      +0.080     0         0      832,842 (50.87 %)
+c09    19     B    sign-off     +1.153     0      +0.043     0         0      831,329 (55.80 %)
+e03    19     A    change       +1.300     0      +0.080     0         0      832,842 (50.87 %)
+e03    19     B    change       +1.153     0      +0.043     0         0      831,329 (55.80 %)
 =====  =====  ===  ===========  =========  =====  =========  ========  =====  ======================
 
 The first row of r01 is the placement before its fix, the second after it.
@@ -109,7 +113,8 @@ figures, the first build of each routed trial where there were several, and
 k03 stopped at the clock stage. Slack is blank where the routed build's
 timing summary was not kept.
 The rows of k06 are its final trees, timed by the sign-off command
-(``--only slack``); the trials are in its record.
+(``--only slack``); the trials are in its record. Runs c09 and e03 read
+the same layouts and change only metal, so their figures equal k06's.
 The overflow of r01 comes from a trial global route outside the flow. The
 routed runs r02 and r03 were judged at global route before detailed routing
 started, with no overflow and timing met.
@@ -190,6 +195,10 @@ k06    B    7-10   1.609   0.230   +0.021    19,465   734    7.50
 - k06_clock_power.rst, clock network power: the tree builder's roots
   behind the clock gates, the ``clk`` port buffer and the skew bound, with
   the pictures of the final trees (reva_clock.png, revb_clock.png)
+- c09_clean_signoff.rst, ``make signoff RELEASE=1`` of release 1.3 from a
+  clean checkout: A signed off, B open on its two power goals
+- e03_revision_code_on_13.rst, the revision-code change 0x03 to 0x04 on
+  release 1.3's layouts, made and signed off whole in both revisions
 
 The pictures of each revision are drawn from the databases of run c03 by
 ``make run_pictures`` and ``make routed_picture``: the floorplan at detailed

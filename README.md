@@ -57,7 +57,8 @@ SIGNOFF PASS for A under the release bars, with both power goals met, and 17
 of 18 own checks passed. Revision B passed every check but `goals`, whose two
 power goals stay open, so its verdict under the release bars is SIGNOFF FAIL.
 The revision-code change 0x03 to 0x04 was made on both revisions with the
-metal-only stage and proved equivalent (run e03). Release 1.2 (build commit
+metal-only stage, proved equivalent and signed off whole under the release
+bars, `[frozen]` passed and no cell added, moved or resized (run e03). Release 1.2 (build commit
 d488991) stays signed off in both revisions, and every release is rebuilt from
 its build commit ([Fumaria-SDC Releases](doc/releases.rst)).
 
