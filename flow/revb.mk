@@ -42,10 +42,9 @@ SIGNOFF_CONFIG     = signoff/fumaria_sdc_revb.toml
 # clock slew at the typical corner against the limit of 150 ps (run k05).
 CTS_MAX_SLEW       = 0.18
 
-# Both power goals of revision B lie beyond either root list (run k06):
-# with buf_4 roots behind the gates its power was 39.70 mW and insertion
-# 1.83 ns, with buf_8 the smallest 39.88 mW and 1.61 ns. B keeps the
-# faster tree, whose insertion delay and skew lie nearer their targets,
-# and the bus clock's six stages that match it.
-CTS_ROOT_BUFFER    = sg13g2_buf_8 sg13g2_buf_16
-CLOCK_PORT_STAGES  = 6
+# Revision B's power goals are met only with buf_4 roots behind the gates
+# and buf_4 alone in the inner levels: with buf_8 roots its power was
+# 39.88 mW and its clock network 7.50 mW, with buf_4 roots and buf_4 and
+# buf_8 inside 39.70 and 7.20, and with buf_4 alone inside 39.05 and 6.70,
+# against 39.1 and 6.77 (run k06). The bus clock takes A's seven stages.
+CTS_TREE_BUFFERS   = sg13g2_buf_4
