@@ -82,19 +82,19 @@ fumaria_sdc_revb,bench_race_read_flags_meeting_step,5
 fumaria_sdc_revb,bench_race_read_flags_points,16
 fumaria_sdc_revb,bench_race_read_irq_meeting_step,5
 fumaria_sdc_revb,bench_race_read_irq_points,16
-fumaria_sdc_revb,cell_area_um2,831329
+fumaria_sdc_revb,cell_area_um2,831674
 fumaria_sdc_revb,core_area_um2,2.31478e+06
 fumaria_sdc_revb,die_area_um2,2.34085e+06
 fumaria_sdc_revb,estimate_lane_cycles,937954
 fumaria_sdc_revb,excepted_endpoints,0
 fumaria_sdc_revb,exceptions,4
-fumaria_sdc_revb,hold_slack_ns,0.042979
+fumaria_sdc_revb,hold_slack_ns,0.032421
 fumaria_sdc_revb,period_ns,8.695
-fumaria_sdc_revb,power_mw,39.8842
-fumaria_sdc_revb,setup_slack_ns,1.15281
+fumaria_sdc_revb,power_mw,39.0542
+fumaria_sdc_revb,setup_slack_ns,1.65962
 fumaria_sdc_revb,synth_cells,33824
 fumaria_sdc_revb,timed_endpoints,33692
-fumaria_sdc_revb,wire_length_um,2.69327e+06
+fumaria_sdc_revb,wire_length_um,2.69802e+06
 fumaria_sdc_revb_eco,bench_estimate_cycles,49366
 fumaria_sdc_revb_eco,bench_lanes,19
 fumaria_sdc_revb_eco,bench_latency_cycles,5
