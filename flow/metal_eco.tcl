@@ -304,7 +304,14 @@ if {$step eq "apply"} {
                 lassign $words kind value preferred
                 set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
                 set chosen NULL
-                if {[dict exists $insts $preferred]} {
+                set pin [expr {$value ? "L_HI" : "L_LO"}]
+                # A tie whose net the router marked in two attempts gives
+                # way to the nearest other tie of the same value.
+                proc tie_avoided {inst pin} {
+                    set net [[$inst findITerm $pin] getNet]
+                    expr {$net ne "NULL" && [dict exists $::avoided net:[plain [$net getName]]]}
+                }
+                if {[dict exists $insts $preferred] && ![tie_avoided [dict get $insts $preferred] $pin]} {
                     set chosen [dict get $insts $preferred]
                 } else {
                     set best_distance {}
@@ -312,6 +319,7 @@ if {$step eq "apply"} {
                         if {[[$inst getMaster] getName] ne $master} continue
                         set name [plain [$inst getName]]
                         if {[dict exists $swept $name] || [string match spare_* $name]} continue
+                        if {[tie_avoided $inst $pin]} continue
                         # each load already on the tie counts as 5 um, as the
                         # whole net is routed again
                         set output [$inst findITerm [expr {$value ? "L_HI" : "L_LO"}]]
