@@ -114,16 +114,16 @@ fumaria_sdc_revb_eco,bench_race_read_flags_meeting_step,5
 fumaria_sdc_revb_eco,bench_race_read_flags_points,16
 fumaria_sdc_revb_eco,bench_race_read_irq_meeting_step,5
 fumaria_sdc_revb_eco,bench_race_read_irq_points,16
-fumaria_sdc_revb_eco,cell_area_um2,831329
+fumaria_sdc_revb_eco,cell_area_um2,831674
 fumaria_sdc_revb_eco,core_area_um2,2.31478e+06
 fumaria_sdc_revb_eco,die_area_um2,2.34085e+06
 fumaria_sdc_revb_eco,estimate_lane_cycles,937954
 fumaria_sdc_revb_eco,excepted_endpoints,0
 fumaria_sdc_revb_eco,exceptions,4
-fumaria_sdc_revb_eco,hold_slack_ns,0.042979
+fumaria_sdc_revb_eco,hold_slack_ns,0.032421
 fumaria_sdc_revb_eco,period_ns,8.695
-fumaria_sdc_revb_eco,power_mw,39.8847
-fumaria_sdc_revb_eco,setup_slack_ns,1.15284
+fumaria_sdc_revb_eco,power_mw,39.0547
+fumaria_sdc_revb_eco,setup_slack_ns,1.65962
 fumaria_sdc_revb_eco,synth_cells,33765
 fumaria_sdc_revb_eco,timed_endpoints,33692
-fumaria_sdc_revb_eco,wire_length_um,2.69328e+06
+fumaria_sdc_revb_eco,wire_length_um,2.69816e+06
