@@ -62,13 +62,13 @@ Revision  Corner    ``clk`` min      ``clk`` max      bus min          bus max
 A         slow      1.398            2.140            1.725            1.923
 A         typical   0.854            1.342            1.081            1.209
 A         fast      0.546            0.893            0.720            0.806
-B         slow      1.204            1.857            1.586            1.765
-B         typical   0.751            1.174            1.008            1.123
-B         fast      0.496            0.791            0.681            0.760
+B         slow      1.396            2.284            1.735            1.932
+B         typical   0.864            1.407            1.076            1.201
+B         fast      0.563            0.909            0.708            0.792
 ========  ========  ===============  ===============  ===============  ===============
 
 Release 1.2's trees reached the registers at about 2.2 ns (A) and 2.0 ns
-(B) at the slow corner, and release 1.3's at 1.84 ns and 1.61 ns, so a chip
+(B) at the slow corner, and release 1.3's at 1.84 ns and 1.86 ns, so a chip
 tree balanced to release 1.2's views must be balanced again.
 
 2 Port budgets, drivers and loads

@@ -703,18 +703,18 @@ tree buffers, the port buffers of both clocks and the SRAM clock buffers
 ================================  ===========  ===========  ===========  ===========
 Cells                             A, 1.2       A, 1.3       B, 1.2       B, 1.3
 ================================  ===========  ===========  ===========  ===========
-flip-flops                        508,097      507,840      508,144      507,816
-logic, repair and port buffers    291,179      284,574      286,067      284,518
-clock tree buffers                26,292       18,198       23,896       19,465
-hold cells                        7,356        10,799       5,149        8,197
+flip-flops                        508,097      507,840      508,144      507,878
+logic, repair and port buffers    291,179      284,574      286,067      284,400
+clock tree buffers                26,292       18,198       23,896       17,990
+hold cells                        7,356        10,799       5,149        10,123
 spares and revision ties          6,042        6,042        6,042        6,042
 clock gates                       4,904        5,274        4,904        5,182
-total                             843,870      832,728      834,203      831,220
+total                             843,870      832,728      834,203      831,614
 ================================  ===========  ===========  ===========  ===========
 
-The new trees save 8,100 um2 in A and 4,400 um2 in B, and the logic,
-repair and port buffers came out 6,600 and 1,500 um2 smaller, while the hold
-cells grew by 3,400 and 3,000 um2. Revision B routes at 55.80 % with the
+The new trees save 8,100 um2 in A and 5,900 um2 in B, and the logic,
+repair and port buffers came out 6,600 and 1,700 um2 smaller, while the hold
+cells grew by 3,400 and 5,000 um2. Revision B routes at 55.82 % with the
 spares, under the 56 % ceiling and over release 1.3's aim of 55.7 %.
 
 7.2 Outline
@@ -888,7 +888,7 @@ Driven from the port, that wire made revision A's fast-corner timing model
 builds the tree with IHP's fanout limit of 8, clusters of 8 sinks and tree
 buffers at most 1,000 um apart. The inner levels are buf_4 and buf_8, and
 the leaves, which drive at most 8 clock pins over short wires, buf_2 and
-buf_4. The tree aims at a slew of 150 ps at the registers at the slow
+buf_4. Revision B takes buf_4 alone in the inner levels (below). The tree aims at a slew of 150 ps at the registers at the slow
 corner, which the kit's sign-off limit of 150 ps at the typical corner
 allows, and its skew is bounded at 0.20 ns, since the builder otherwise
 spends skew on timing. The builder balances the branches behind clock gates
@@ -899,11 +899,12 @@ kit's extraction rules, because plain wire values read the insertion delay
 The builder puts a root cell behind every clock gate as well as at the
 tree's top, and takes both from the root list, sized by load. With buf_16
 alone in that list, 160 such cells took 2.0 mW of the clock network's
-8.3 mW in revision A (run c08). Revision A's list runs from buf_4 to
-buf_16, which meets both power goals of release 1.3 but makes the gated
-branches and the main root slower, so the mean insertion delay rises to
-1.84 ns. Revision B's list runs from buf_8, since its power goals are out
-of reach of either list, and its insertion delay stays at 1.61 ns (run k06).
+8.3 mW in revision A (run c08). Both revisions' lists run from buf_4 to
+buf_16, which makes the gated branches and the main root slower, so the
+mean insertion delay rises to 1.84 ns (A) and 1.86 ns (B). That meets A's
+power goals. Revision B's goals, taken from release 1.2's smaller clock
+network, also need buf_4 alone in the inner levels, which leaves 0.49 ns of
+skew after routing (run k06).
 
 The furthest registers lie about 1,800 um (Manhattan) from the ``clk`` pin,
 so a tree with buffers 300 um apart, as in release 1.1, needed 14 levels and
@@ -929,9 +930,9 @@ a route out to a turning point and back, bring the bus mean to the core
 mean. Each stage drives a like share of the route's wire, as the core
 tree's upper levels do, so the bus tracks the core over the corners. The
 stage sets the turning point, by route length up to 6,000 um, where the
-larger of the slow and fast misses is least. Revision A takes seven buf_8
-stages behind its slower core tree and B six, and the bus path then has 10
-and 9 cells.
+larger of the slow and fast misses is least. Both revisions take seven
+buf_8 stages behind their slower core trees, and the bus path then has 10
+cells.
 
 Revision B aims its leaves at 180 ps at the slow corner instead of 150 ps.
 Its buf_2 leaves then take larger clusters (1,193 leaves against 1,297),
@@ -943,17 +944,17 @@ the ECO stage, final trees of run k06).
 =============================================  ================  ================
 Figure                                         Revision A        Revision B
 =============================================  ================  ================
-cells from ``clk`` to a register clock pin     7 to 9            7 to 10
-mean core insertion, slow / fast (ns)          1.839 / 0.718     1.609 / 0.644
-core register skew, slow (ns)                  0.263             0.230
-cells from ``s_axi_aclk`` to a register        10                9
-bus mean less core mean, slow / fast (ns)      -0.041 / -0.002   +0.021 / +0.008
-clock network cell area (um2)                  18,198            19,465
-clock network power, sign-off (mW)             7.17              7.50
+cells from ``clk`` to a register clock pin     7 to 9            6 to 9
+mean core insertion, slow / fast (ns)          1.839 / 0.718     1.864 / 0.725
+core register skew, slow (ns)                  0.263             0.488
+cells from ``s_axi_aclk`` to a register        10                10
+bus mean less core mean, slow / fast (ns)      -0.041 / -0.002   -0.042 / -0.005
+clock network cell area (um2)                  18,198            17,990
+clock network power, sign-off (mW)             7.17              6.70
 =============================================  ================  ================
 
 Insertion delay, skew and hold cells miss release 1.3's targets in both
-revisions, and B's two power goals, clock area and utilization too. Run
+revisions, and B's clock area and utilization too. Run
 k06's record gives each miss with its best figure, and the pending list
 of the sign-off configuration its cause.
 
@@ -977,7 +978,7 @@ turn, and those that a later choice pushed outside 0 to 0.4 ns are chosen
 again. The chosen taps and buffers are then kept out of the repairs.
 
 As built, the SRAM clock pins are reached 0.12 ns to 0.36 ns before the mean
-of the registers at the slow corner in revision A and 0.15 ns to 0.34 ns in
+of the registers at the slow corner in revision A and 0.24 ns to 0.38 ns in
 revision B, and never late (final trees of run k06).
 
 7.7 Power grid and IR drop

@@ -73,8 +73,10 @@ B: depth of both clocks and the bus match. Missed in B: insertion delay,
 skew, clock area, hold cells, both power goals and utilization. Each miss
 stands in ``signoff/pending`` with its best figure and cause (run k06).
 
-The trunk, the gate taps and copies, the leaves and the bus clock's
-stages of these layouts are drawn in reva_clock.png and revb_clock.png
-(``make clock_picture``, run k06's final trees, whose DEFs are the same).
+Revision B's tree of this run (run k06, trial 3a) was replaced after it
+by the one that meets B's power goals, which run c10 signed off. The
+trunk, the gate taps and copies, the leaves and the bus clock's stages of
+the final layouts are drawn in reva_clock.png and revb_clock.png
+(``make clock_picture``), A's being this run's.
 
 Not run here: the revision-code change on these layouts, which is run e03.

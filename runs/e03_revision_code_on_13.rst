@@ -20,7 +20,10 @@ sources are release 1.3's, as
    make metal_eco REV=revb THREADS=4
 
 with the stage's defaults: the checkout's own build as the base and
-``eco/release_1.3.digests``. The rebuilt base of both revisions equalled
+``eco/release_1.3.digests``. Revision B's layout here is its first final
+tree (run k06, trial 3a, signed off in run c09), which was replaced after
+this run by the tree that meets B's power goals; run e04 made the change
+again on that one. Revision A's layout is release 1.3's. The rebuilt base of both revisions equalled
 the digests, which run c09's clean build equalled too. The stage reports
 are ``excerpts/e03_reva_stage.txt`` and ``excerpts/e03_revb_stage.txt``.
 

@@ -32,6 +32,8 @@ and 4 the root list.
   Trial 3b from buf_4, buf_8 and buf_16.
 - Trial 4 (A only): trial 3b with eight bus clock port stages. The final
   tree of A has seven.
+- Trial 5 (B only): trial 3b with buf_4 alone in the inner levels and
+  seven (5a) or eight (5b) bus stages. The final tree of B is trial 5a.
 
 1 Results
 =========
@@ -59,6 +61,8 @@ c08    B    7-8    1.360   0.302   +0.06/+0.02  22,921   754    40.74  8.37   +1
 2c     B    7-8    1.592   0.289   -0.00/-0.01  22,600   831    n/a    n/a    n/a     n/a
 3a     B    7-10   1.609   0.230   +0.02/+0.01  19,465   734    39.88  7.50   +1.153  +0.043
 3b     B    7-9    1.830   0.344   -0.20/-0.08  18,579   777    39.70  7.20   +1.095  +0.072
+5a     B    6-9    1.864   0.488   -0.04/-0.00  17,990   993    39.05  6.70   +1.660  +0.032
+5b     B    6-9    1.866   0.450   +0.03/+0.03  18,013   808    39.00  6.70   +1.624  +0.058
 =====  ===  =====  ======  ======  ===========  =======  =====  =====  =====  ======  ======
 
 Trials 1 and 2 left the tree as it was, since the builder takes the roots
@@ -76,6 +80,13 @@ delay. The bus clock's six stages over their longest route then left the
 bus 0.16 ns early, and eight stages made its tree 11 cells deep (trial 4),
 so the final tree of A has seven.
 
+In B neither root list met the power goals, since B's goals, taken from
+release 1.2's smaller clock network, ask 0.7 mW more of it than A's. With
+buf_4 alone in the inner levels as well (trial 5), the clock network fell
+by another 0.5 mW to 6.70 mW and the power to 39.05 mW, both under B's
+goals, while skew rose to 0.49 ns. Eight bus stages would make B's bus
+tree 11 cells deep (trial 5b), so B takes A's seven (trial 5a).
+
 Trial 4's layout failed sign-off's hold check at the fast corner by 1 ps
 on one SRAM address input (``g_delay[5]``), which the flow's own timing
 passed. The final tree of A, with seven stages, passed it by 80 ps. Trial
@@ -87,9 +98,12 @@ trial 2a's settings after its clock report and power run had read it.
 
 Revision A takes buf_4 to buf_16 roots and seven bus stages, which meet
 both power goals, the clock area and the utilization, and miss insertion
-delay, skew and hold cells. Both of B's power goals lie beyond either
-root list, so B takes buf_8 and buf_16 roots, whose insertion delay and
-skew lie nearer their targets, and keeps six bus stages. The buf_16 at
+delay, skew and hold cells. Revision B takes the same roots, buf_4 alone
+in the inner levels and seven bus stages (trial 5a), which meet both its
+power goals and miss insertion delay, skew, clock area (by 68 um2), hold
+cells and utilization. A first choice for B, trial 3a, whose insertion
+delay and skew lay nearer their targets but whose power missed both goals,
+was signed off in run c09 and replaced after it. The buf_16 at
 the ``clk`` pin stays in both revisions. With it, revision A's timing
 model at the fast corner came within 2 ps of the block at every port
 (``make model_check`` on trial 2a and on the final tree), against 6 ps
@@ -101,16 +115,16 @@ after (run k06, final trees) against release 1.2 (run k01).
 ==============================================  ==============  ==============  ==============  ================
 Figure                                          Release 1.2     Run c08         Run k06         Target
 ==============================================  ==============  ==============  ==============  ================
-Cells from ``clk`` to a register, A / B         14 / 11-13      6-7 / 7-8       7-9 / 7-10      at most 10
-Mean insertion delay, slow corner, A / B (ns)   2.212 / 2.043   1.502 / 1.360   1.839 / 1.609   at most 1.6
-Register skew of ``clk``, A / B (ns)            0.439 / 0.381   0.347 / 0.302   0.263 / 0.230   at most 0.20
-Cells from ``s_axi_aclk`` to a register, A / B  20 / 18         9 / 9           10 / 9          at most 10
-Bus less core mean, slow, A / B (ns)            -0.015 / -0.091 -0.051 / +0.055 -0.041 / +0.021 within 0.10
-Clock network area, A / B (um2)                 26,292 / 23,896 23,769 / 22,921 18,198 / 19,465 19,719 / 17,922
-Hold cells, A / B                               727 / 513       698 / 754       1,039 / 734     fewer
-clock_power_mw, A / B                           9.35 / 8.46     8.31 / 8.37     7.17 / 7.50     7.48 / 6.77
-power_mw, A / B                                 42.13 / 40.78   40.77 / 40.74   39.60 / 39.88   40.4 / 39.1
-Utilization with spares, A / B (%)              51.5 / 55.99    51.1 / 55.97    50.87 / 55.80   51.2 / 55.7
+Cells from ``clk`` to a register, A / B         14 / 11-13      6-7 / 7-8       7-9 / 6-9       at most 10
+Mean insertion delay, slow corner, A / B (ns)   2.212 / 2.043   1.502 / 1.360   1.839 / 1.864   at most 1.6
+Register skew of ``clk``, A / B (ns)            0.439 / 0.381   0.347 / 0.302   0.263 / 0.488   at most 0.20
+Cells from ``s_axi_aclk`` to a register, A / B  20 / 18         9 / 9           10 / 10         at most 10
+Bus less core mean, slow, A / B (ns)            -0.015 / -0.091 -0.051 / +0.055 -0.041 / -0.042 within 0.10
+Clock network area, A / B (um2)                 26,292 / 23,896 23,769 / 22,921 18,198 / 17,990 19,719 / 17,922
+Hold cells, A / B                               727 / 513       698 / 754       1,039 / 993     fewer
+clock_power_mw, A / B                           9.35 / 8.46     8.31 / 8.37     7.17 / 6.70     7.48 / 6.77
+power_mw, A / B                                 42.13 / 40.78   40.77 / 40.74   39.60 / 39.05   40.4 / 39.1
+Utilization with spares, A / B (%)              51.5 / 55.99    51.1 / 55.97    50.87 / 55.82   51.2 / 55.7
 ==============================================  ==============  ==============  ==============  ================
 
 The misses stand in ``signoff/pending`` with their best figures, which
