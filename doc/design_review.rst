@@ -268,30 +268,30 @@ Id   Failing case                          Severity  Fix                        
 ===  ====================================  ========  ==================================  ====================================
 F1   About 12,500 um2 of B's 23,750 um2    serious   Clock network area at most 75 %     run k04, clock report area by level;
      tree are leaves that a trunk keeps,             of release 1.1's, hold cells        ``make check_targets`` on the routed
-     so the planned 60 % of the tree area            counted before and after, B at      trees of both revisions (run c09:
+     so the planned 60 % of the tree area            counted before and after, B at      trees of both revisions (run c10:
      and B at 55.5 % could not both hold.            most 55.7 % and A at most 51.2 %.   B's area, utilization and both hold
                                                                                          counts missed, listed as pending)
 
 F2   One gate drives the 256 ingress data  serious   A gate whose registers spread       clock report group ``ingress_data``
      registers along 611 um of west pins,            beyond a compact group is copied    against the mean (runs k04, k06);
-     so they arrive 0.35 to 0.5 ns after             in layout, one copy per part, the   sign-off's clocks check (run c09)
+     so they arrive 0.35 to 0.5 ns after             in layout, one copy per part, the   sign-off's clocks check (run c10)
      the rest, or the mean rises above               ingress data gate once per stream.
      1.5 ns.
 
 F3   buf_16 stages beside the bus pin see  minor     The bus path to its tap is as long  clock report of both clocks at slow
      under 50 fF against the trunk's 0.2             as the core's median trunk path,    and fast (run k06: within 0.05 ns);
      to 0.7 pF, so the bus tree arrives              and pad buffers below its tap       the Liberty latencies and
-     0.5 ns early at the slow corner.                bring it to the core mean.          ``make model_check`` (run c09)
+     0.5 ns early at the slow corner.                bring it to the core mean.          ``make model_check`` (run c10)
 
 F4   The groups left out the reset         minor     Every clock sink belongs to a       clock report of every register clock
      stages and the 14 spare flip-flops,             group (spares join the nearest      pin (8,008 registers, 10 SRAMs) after
-     and an SRAM tap high in the tree                tap); SRAM taps are chosen after    the SRAM taps (run c09)
+     and an SRAM tap high in the tree                tap); SRAM taps are chosen after    the SRAM taps (run c10)
      moved a branch by 0.4 ns in r04.                the tree and measured again.
 
 F5   A restated the baseline, the          minor     A at most 51.2 %; the trial is      ``make signoff`` of release 1.3 from
-     revision-code trial on B alone left             signed off in both revisions;       a clean checkout (run c09); the 0x04
+     revision-code trial on B alone left             signed off in both revisions;       a clean checkout (run c10); the 0x04
      A unproven, and ``make signoff``                release 1.2's patch left ``make     trial made and signed off in both
-     would apply release 1.2's patch to              signoff``, and release 1.2 is       revisions (run e03)
+     would apply release 1.2's patch to              signoff``, and release 1.2 is       revisions (runs e03 and e04)
      RTL that already holds it.                      rebuilt from its own commit.
 
 ===  ====================================  ========  ==================================  ====================================

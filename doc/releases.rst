@@ -29,10 +29,9 @@ Release  Base     Build commit  Recorded at  Runs        Change
                                              c05, c06,   SRAMs idle, REVISION 0x03, 36 spares in
                                              v03         each revision, Metal1 to Metal5 and Via1
                                                          to Via4 changed, revisions A and B
-1.3      -        40a20c8       see below    k01-k06,    all layers, release 1.2's RTL (REVISION
-                                             c09, e03    0x03), clock trees rebuilt for power and
-                                                         area; A signed off, B open on its two
-                                                         power goals
+1.3      -        46f4501       see below    k01-k06,    all layers, release 1.2's RTL (REVISION
+                                             c09, c10,   0x03), clock trees rebuilt for power and
+                                             e03, e04    area, revisions A and B
 =======  =======  ============  ===========  ==========  ==============================================
 
 The commit that records a release adds its row, so a row can't name that
@@ -94,16 +93,16 @@ B         GDS, shapes by layer  75f0f7d81aebba2df0f4744f75a48c5546e33fa70c9d960e
 ========  ====================  ======================================================================
 
 Release 1.3's final layouts are the default base of the metal-only stage,
-and their digests, from run c09's clean build, are given in the following
+and their digests, from run c10's clean build, are given in the following
 table and in ``eco/release_1.3.digests``.
 
 ========  ====================  ======================================================================
-Revision  File                  sha256, release 1.3 (run c09)
+Revision  File                  sha256, release 1.3 (run c10)
 ========  ====================  ======================================================================
 A         final DEF             03af85a5cbf2cffc1671ae3d707b1ba146e34959ad2a24e4d9c1b364f218da14
 A         GDS, shapes by layer  1523c4fc527bdaf9f0a38cde0fd219b5a1890740be69d64d7c1994c331b561e2
-B         final DEF             ce27d3ec186abe65ddf8a313db12d211de0cbfe7996e9bbf648caa9cee8bb170
-B         GDS, shapes by layer  4d2ac70be251386a86691de4d0287337b06d3144608ecf028e0bacdfabbf2f24
+B         final DEF             04dc9794356fee247b4183e1bd2c77b1ac365dfe4e8e341347033545c28cc593
+B         GDS, shapes by layer  27f17b8e171ac44cdb48fa70b996b7a6aa236d76222061dde1ecd7752c94b7e6
 ========  ====================  ======================================================================
 
 3 Building a release
@@ -203,18 +202,22 @@ as slow and does not fail it.
 =============
 
 Release 1.3 is an all-layer release of both revisions, built from commit
-40a20c8. The RTL, testbench and design file equal release 1.1's with
+46f4501. The RTL, testbench and design file equal release 1.1's with
 release 1.2's patch applied, file by file, and ``make signoff`` builds and
 signs off both revisions of them. REVISION stays 0x03, because REVISION
 names the RTL, so dies of releases 1.2 and 1.3 read the same code.
-``make signoff RELEASE=1`` from a clean checkout of 40a20c8 (run c09) gave
-SIGNOFF PASS in revision A under the release bars. Revision B passed every
-check but ``goals``, whose ``power_mw`` (39.88 mW against 39.1) and
-``clock_power_mw`` (7.50 mW against 6.77) stand as open items, so B is not
-signed off. The final layouts' digests stand in ``eco/release_1.3.digests``
-as the metal-only stage's default base, and the revision-code change 0x03
-to 0x04 was made on them in both revisions and signed off whole, with
-``[frozen]`` passed and no cell added, moved or resized (run e03).
+``make signoff RELEASE=1`` from a clean checkout of 46f4501 (run c10) gave
+SIGNOFF PASS in both revisions under the release bars, with both power
+goals of each met, and all 18 own checks passed.
+The final layouts' digests stand in ``eco/release_1.3.digests`` as the
+metal-only stage's default base. The revision-code change 0x03 to 0x04 was
+made on them and signed off whole, with ``[frozen]`` passed and no cell
+added, moved or resized (runs e03 for A and e04 for B).
+
+An earlier build commit, 40a20c8, carried revision B's first final tree,
+whose power missed both of B's goals (run c09, in which A passed and B
+failed ``goals`` alone). B's tree was then replaced by one that meets them
+(run k06, trial 5), and A's layout stayed as it was.
 
 The clock trees of both revisions are rebuilt for power and area. Run k01
 measured release 1.2's trees as the baseline, and the targets are given in
@@ -256,11 +259,11 @@ ceiling, as ``make check_floorplan_final`` measured it on that build (run
 k02).
 
 The trees as built are given in the specification, section 7.6, and their
-figures against these targets in run c09's record. Revision A meets the
+figures against these targets in run c10's record. Revision A meets the
 depths, the bus match, the clock area, both power goals and utilization,
 and misses insertion delay (1.839 ns), skew (0.263 ns) and hold cells
-(1,039). Revision B meets the depths and the bus match, and misses
-insertion delay (1.609 ns), skew (0.230 ns), clock area (19,465 um2),
-hold cells (734), both power goals and utilization (55.80 %). Each miss
-stands with its best figure and cause in ``signoff/pending`` after three
-trees (runs k04, c08 and k06).
+(1,039). Revision B meets the depths, the bus match and both power goals,
+and misses insertion delay (1.864 ns), skew (0.488 ns), clock area
+(17,990 um2 against 17,922), hold cells (993) and utilization (55.82 %).
+Each miss stands with its best figure and cause in ``signoff/pending``
+after three or more trees (runs k04, c08 and k06).

@@ -82,11 +82,14 @@ k05    19     A    routed       n/a        0      n/a        0         n/a    83
 c08    19     A    sign-off     +1.366     0      +0.064     0         0      836,164 (51.1 %)
 c08    19     B    sign-off     +1.255     0      +0.081     0         0      833,985 (55.97 %)
 k06    19     A    routed       +1.300     0      +0.080     0         n/a    832,842 (50.87 %)
-k06    19     B    routed       +1.153     0      +0.043     0         n/a    831,329 (55.80 %)
+k06    19     B    routed       +1.660     0      +0.032     0         n/a    831,674 (55.82 %)
 c09    19     A    sign-off     +1.300     0      +0.080     0         0      832,842 (50.87 %)
 c09    19     B    sign-off     +1.153     0      +0.043     0         0      831,329 (55.80 %)
 e03    19     A    change       +1.300     0      +0.080     0         0      832,842 (50.87 %)
 e03    19     B    change       +1.153     0      +0.043     0         0      831,329 (55.80 %)
+c10    19     A    sign-off     +1.300     0      +0.080     0         0      832,842 (50.87 %)
+c10    19     B    sign-off     +1.660     0      +0.032     0         0      831,674 (55.82 %)
+e04    19     B    change       +1.660     0      +0.032     0         n/a    831,674 (55.82 %)
 =====  =====  ===  ===========  =========  =====  =========  ========  =====  ======================
 
 The first row of r01 is the placement before its fix, the second after it.
@@ -114,7 +117,8 @@ k03 stopped at the clock stage. Slack is blank where the routed build's
 timing summary was not kept.
 The rows of k06 are its final trees, timed by the sign-off command
 (``--only slack``); the trials are in its record. Runs c09 and e03 read
-the same layouts and change only metal, so their figures equal k06's.
+A's final tree and B's first (trial 3a), runs c10 and e04 both final trees,
+and a metal-only change keeps its base's figures.
 The overflow of r01 comes from a trial global route outside the flow. The
 routed runs r02 and r03 were judged at global route before detailed routing
 started, with no overflow and timing met.
@@ -138,7 +142,7 @@ k04    B    n/a    n/a     n/a     n/a       n/a      n/a    12.12
 c08    A    6-7    1.502   0.347   -0.051    23,769   698    8.31
 c08    B    7-8    1.360   0.302   +0.055    22,921   754    8.37
 k06    A    7-9    1.839   0.263   -0.041    18,198   1,039  7.17
-k06    B    7-10   1.609   0.230   +0.021    19,465   734    7.50
+k06    B    6-9    1.864   0.488   -0.042    17,990   993    6.70
 =====  ===  =====  ======  ======  ========  =======  =====  ======
 
 2 Records
@@ -199,6 +203,11 @@ k06    B    7-10   1.609   0.230   +0.021    19,465   734    7.50
   clean checkout: A signed off, B open on its two power goals
 - e03_revision_code_on_13.rst, the revision-code change 0x03 to 0x04 on
   release 1.3's layouts, made and signed off whole in both revisions
+  (revision B on its first final tree)
+- c10_clean_signoff.rst, ``make signoff RELEASE=1`` of release 1.3 with
+  revision B's tree that meets its power goals
+- e04_revision_code_revb.rst, the revision-code change on revision B's
+  final tree, and the stage's tie fallback that it needed
 
 The pictures of each revision are drawn from the databases of run c03 by
 ``make run_pictures`` and ``make routed_picture``: the floorplan at detailed
