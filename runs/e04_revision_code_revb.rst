@@ -42,9 +42,15 @@ equivalence proof passed, register by register.
 2 Sign-off
 ==========
 
-The whole sign-off of the change configuration under the release bars
-(``signoff run signoff/fumaria_sdc_revb_eco.toml --release``) started
-after run c10; its result is added here when it ends.
+The change was signed off whole with revision B's change configuration
+under the release bars (``signoff run signoff/fumaria_sdc_revb_eco.toml
+--release``), after run c10 and alone, in 23 minutes at eight cores. It
+ended in SIGNOFF PASS with 31 checks passed, ``frozen`` 11 of 11 among
+them, and no cell added, removed, moved or resized. Setup and hold are
++1.660 / +0.032 ns and ``power_mw`` 39.06 mW. The timing model of the
+changed layout came within 1 ps of the block at every port and corner,
+from the parasitics of this run. The excerpt is
+``excerpts/e04_revb_signoff.txt``.
 
 The hand-off views were read back by ``make check_views`` (10 views, pins
 equal to A's) and the scan idle test passed on the changed netlist. Revision

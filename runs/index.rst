@@ -89,7 +89,7 @@ e03    19     A    change       +1.300     0      +0.080     0         0      83
 e03    19     B    change       +1.153     0      +0.043     0         0      831,329 (55.80 %)
 c10    19     A    sign-off     +1.300     0      +0.080     0         0      832,842 (50.87 %)
 c10    19     B    sign-off     +1.660     0      +0.032     0         0      831,674 (55.82 %)
-e04    19     B    change       +1.660     0      +0.032     0         n/a    831,674 (55.82 %)
+e04    19     B    change       +1.660     0      +0.032     0         0      831,674 (55.82 %)
 =====  =====  ===  ===========  =========  =====  =========  ========  =====  ======================
 
 The first row of r01 is the placement before its fix, the second after it.

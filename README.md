@@ -55,8 +55,9 @@ Release 1.3 (build commit 46f4501) is signed off in both revisions. `make
 signoff RELEASE=1` from a clean checkout (run c10) gave SIGNOFF PASS for A and
 B under the release bars, both power goals of each met, and all 18 own checks
 passed. The revision-code change 0x03 to 0x04 was made on both revisions'
-layouts with the metal-only stage and proved equivalent, and signed off whole
-in A (run e03); B's change (run e04) is made and proved, and its sign-off is recorded there. Release 1.2 (build commit d488991) stays signed
+layouts with the metal-only stage, proved equivalent and signed off whole
+under the release bars, `[frozen]` passed and no cell added, moved or resized
+(runs e03 and e04). Release 1.2 (build commit d488991) stays signed
 off, and every release is rebuilt from its build commit
 ([Fumaria-SDC Releases](doc/releases.rst)).
 
