@@ -13,6 +13,7 @@ source "$(dirname "$0")/steps.sh"
 step lock          signoff lock
 step model         python3 -m pytest -q -p no:cacheprovider model
 step targets       python3 -m pytest -q -p no:cacheprovider tests/targets
+step em            python3 -m pytest -q -p no:cacheprovider tests/em
 step function      signoff run signoff/fumaria_sdc.toml --only "$CI_FUNCTION_CHECKS" --out build/signoff/ci_function -j "$THREADS"
 
 # flow through placement, both revisions
