@@ -1859,6 +1859,7 @@ module fumaria_sdc_tb;
 
   `include "fsdc_tb_runs.svh"
   `include "fsdc_tb_test_mode.svh"
+  `include "fsdc_tb_stress.svh"
 
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1878,6 +1879,7 @@ module fumaria_sdc_tb;
       "reset_both": run_reset_both();
       "race":       run_race();
       "test_mode":  run_test_mode();
+      "stress":     run_stress();
       default: fail({"unknown run ", test_name});
     endcase
     finish_run();
