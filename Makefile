@@ -16,7 +16,7 @@ include tools/tools.mk
 .PHONY: all synth layout floorplan pins scan grid place stitch spares detail \
         cts groute route eco final gds handoff check_views model_check power_sources ir_pitch clock_report \
         check_floorplan picture routed_picture floorplan_picture congestion_picture run_pictures \
-        early eq_layout ci signoff check_floorplan_final check_targets clean_layout FORCE
+        early eq_layout ci signoff check_floorplan_final check_targets em_stress check_em clean_layout FORCE
 
 all: gds handoff power_sources
 
@@ -327,6 +327,23 @@ check_targets:
 	python3 scripts/check_targets.py --rev $(REV) \
 	    --clock-report $(REV_DIR)/reports/clock_11_eco.json --figures $(REV_DIR)/checks/floorplan.json \
 	    --pending signoff/pending
+
+# Current density of the supply grid at the workload's currents (the
+# revision's whole sign-off run) and at the stress workload's (its own
+# power and IR run, em_stress). Both read the final layout as it stands.
+STRESS_CONFIG   := $(SIGNOFF_CONFIG:.toml=_stress.toml)
+STRESS_OUT      ?= $(BUILD_DIR)/signoff/$(basename $(notdir $(STRESS_CONFIG)))
+EM_WORKLOAD_DIR ?= $(SIGNOFF_OUT)/ir
+EM_STRESS_DIR   ?= $(STRESS_OUT)/ir
+
+em_stress:
+	signoff run $(STRESS_CONFIG) --only power,ir -j $(THREADS) --out $(STRESS_OUT)
+
+check_em:
+	@mkdir -p $(REV_DIR)/checks
+	python3 scripts/check_em.py --def $(FINAL_DIR)/$(TOP).def $(addprefix --lef ,$(GDS_LEFS)) \
+	    --case workload=$(EM_WORKLOAD_DIR) --case stress=$(EM_STRESS_DIR) \
+	    --label $(REV) --json $(REV_DIR)/checks/em.json --pins-csv $(REV_DIR)/checks/em_pins.csv
 
 early: $(REV_DIR)/7_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(REV_DIR)/7_detail.def

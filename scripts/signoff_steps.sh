@@ -24,6 +24,8 @@ base_checks() {
     step scan_shift_$rev  make check_scan REV=$rev SCAN_NETLIST=build/$rev/final/fumaria_sdc.v
     step clocks_$rev      make clock_report REV=$rev
     step targets_$rev     make check_targets REV=$rev
+    step em_stress_$rev   make em_stress REV=$rev
+    step em_$rev          make check_em REV=$rev
     step views_$rev       make check_views REV=$rev
     step model_$rev       make model_check REV=$rev
 }
@@ -47,7 +49,7 @@ step signoff_reva signoff run "$(config_of reva)" -j "$THREADS" "${release[@]}"
 base_checks reva &
 step signoff_revb signoff run "$(config_of revb)" -j "$THREADS" "${release[@]}"
 wait
-collect floorplan_reva scan_shift_reva clocks_reva targets_reva views_reva model_reva
+collect floorplan_reva scan_shift_reva clocks_reva targets_reva em_stress_reva em_reva views_reva model_reva
 
 base_checks revb
 step unknowns make check_xprop
