@@ -290,7 +290,7 @@ run_change_picture: change_picture
 
 # Clock cells of clk and s_axi_aclk with flylines from each driver, drawn
 # from the routed DEF as it stands, so that a picture never starts a rebuild.
-.PHONY: clock_picture run_clock_picture
+.PHONY: clock_picture run_clock_picture grid_picture run_grid_picture
 
 clock_picture: scripts/layout_picture.py
 	python3 scripts/layout_picture.py clock $(PICTURE_ARGS) --def $(FINAL_DIR)/$(TOP).def \
@@ -298,6 +298,15 @@ clock_picture: scripts/layout_picture.py
 
 run_clock_picture: clock_picture
 	cp $(PICTURE_DIR)/clock_small.png runs/$(REV)_clock.png
+
+# supply grid with the highest current densities of the check's report
+# (make check_em), at the stress currents
+grid_picture: scripts/layout_picture.py
+	python3 scripts/layout_picture.py grid $(PICTURE_ARGS) --def $(FINAL_DIR)/$(TOP).def \
+	    --em $(REV_DIR)/checks/em.json --case stress --out $(PICTURE_DIR)/grid.png
+
+run_grid_picture: grid_picture
+	cp $(PICTURE_DIR)/grid_small.png runs/$(REV)_grid.png
 
 # spares that the metal-only change uses, with the pins they drive
 .PHONY: eco_spares

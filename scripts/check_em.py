@@ -308,13 +308,16 @@ class Grid:
         both = [rect for rect, _ in self.wires[layer].at(x0, y0) if inside(rect, x1, y1)]
         if both:
             return max(across(rect) for rect in both), "grid"
-        both = [rect for rect, _ in self.pins[layer].at(x0, y0) if inside(rect, x1, y1)]
+        both = [(across(rect), owner) for rect, owner in self.pins[layer].at(x0, y0) if inside(rect, x1, y1)]
         if both:
-            return max(across(rect) for rect in both), "pin"
+            width, owner = max(both)
+            return width, f"pin of {owner}"
         # A pin's own node joined to the grid: the pin's shape carries it.
-        either = [rect for rect, _ in self.pins[layer].at(x0, y0) + self.pins[layer].at(x1, y1)]
+        either = [(min(rect[2] - rect[0], rect[3] - rect[1]), owner)
+                  for rect, owner in self.pins[layer].at(x0, y0) + self.pins[layer].at(x1, y1)]
         if either:
-            return max(min(rect[2] - rect[0], rect[3] - rect[1]) for rect in either), "pin"
+            width, owner = max(either)
+            return width, f"pin of {owner}"
         return None, None
 
     def cuts(self, cut, x0, y0, x1, y1):
@@ -501,7 +504,7 @@ def main():
             for pin, rects in macro["pins"].items():
                 net = "VSS" if pin.startswith("VSS") else "VDD"
                 for layer, rect in rects:
-                    pins[net].append((layer, place(rect, origin, orient, macro["size"]), name))
+                    pins[net].append((layer, place(rect, origin, orient, macro["size"]), f"{name} ({master})"))
 
         result = {"def": args.def_path, "label": args.label, "cases": {}}
         supply = None

@@ -5,6 +5,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -1172,12 +1173,115 @@ def draw_clock(args):
 
 
 # ----------------------------------------------------------------------
+# Power grid and current density
+# ----------------------------------------------------------------------
+
+GRID_STYLES = [
+    ("macro", 0xeceff1, 0x90a4ae, 0, 1),
+    ("rail_vdd", 0xef9a9a, 0xef9a9a, 0, 0),
+    ("rail_vss", 0x90caf9, 0x90caf9, 0, 0),
+    ("m5_vdd", 0xe57373, 0xe57373, 0, 0),
+    ("m5_vss", 0x64b5f6, 0x64b5f6, 0, 0),
+    ("tm1_vdd", 0xb71c1c, 0xb71c1c, 0, 0),
+    ("tm1_vss", 0x0d47a1, 0x0d47a1, 0, 0),
+    ("feed", 0x000000, 0x000000, 0, 0),
+    ("frame", 0x000000, 0x000000, 1, 2),
+    ("place", 0xffd600, 0x212121, 0, 3),
+    ("text", 0x000000, 0x000000, 0, 0),
+]
+
+
+PLACE_UM = 20.0
+
+
+def draw_grid(args):
+    import json
+    from check_em import def_components, def_sections, def_special, read_lefs
+
+    with open(args.em) as handle:
+        report = json.load(handle)
+    case = report["cases"][args.case]
+    with open(args.def_path) as handle:
+        die_text = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", handle.read())
+    units, via_body, component_body, special_body = def_sections(args.def_path)
+    die = tuple(int(value) / units for value in die_text.groups())
+    width = die[2] - die[0]
+    size = width / 45
+    canvas = Canvas(GRID_STYLES)
+
+    # SRAMs
+    lefs = sorted(os.path.join(args.lef_dir, name) for name in os.listdir(args.lef_dir) if name.endswith(".lef"))
+    macros = read_lefs(lefs)[2]
+    for name, master, origin, orient in def_components(component_body, units):
+        if master in macros:
+            macro_width, macro_height = macros[master]["size"]
+            if orient in ("E", "W", "FE", "FW"):
+                macro_width, macro_height = macro_height, macro_width
+            canvas.box("macro", (origin[0], origin[1], origin[0] + macro_width, origin[1] + macro_height))
+
+    # rails, straps and feed points by net
+    wires, vias = def_special(special_body, units, {"VDD", "VSS"})
+    for net in ("VDD", "VSS"):
+        suffix = net.lower()
+        for layer, rect in wires[net]:
+            if layer == "Metal1":
+                canvas.box(f"rail_{suffix}", rect)
+            elif layer == "Metal5" and min(rect[2] - rect[0], rect[3] - rect[1]) >= 1.0:
+                canvas.box(f"m5_{suffix}", rect)
+            elif layer == "TopMetal1":
+                canvas.box(f"tm1_{suffix}", (rect[0] - size * 0.06, rect[1], rect[2] + size * 0.06, rect[3]))
+        for source in case["nets"][net]["sources"]:
+            box = source["box"]
+            x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+            canvas.box("feed", (x - size * 0.12, y - size * 0.12, x + size * 0.12, y + size * 0.12))
+    canvas.box("frame", die)
+
+    # the highest densities of both nets, one marker a place: segments
+    # within PLACE_UM of a higher one belong to its place
+    places = sorted(((ratio, layer, net, x, y) for net in ("VDD", "VSS")
+                     for ratio, layer, x, y in case["nets"][net]["places"]), reverse=True)
+    chosen = []
+    for place in places:
+        if all(math.hypot(place[3] - other[3], place[4] - other[4]) > PLACE_UM for other in chosen):
+            chosen.append(place)
+        if len(chosen) == args.places:
+            break
+    if len(chosen) < args.places:
+        sys.exit(f"the report holds {len(chosen)} separate places, {args.places} wanted")
+    half = size * 0.3
+    for number, (ratio, layer, net, x, y) in enumerate(chosen, 1):
+        canvas.box("place", (x - half, y - half, x + half, y + half))
+        canvas.text("text", str(number), x + half * 1.3, y + half * 1.3, size * 0.75, "south west")
+
+    # title, legend and caption
+    margin = size * 1.5
+    left = die[0] - margin * 0.5
+    title = f"{revision_name(args.rev)} power grid, {len(chosen)} highest current densities ({args.case} currents)"
+    boxes = [canvas.text("text", title, left, die[3] + size * 1.2, size * 1.0, "south west")]
+    entries = [(["tm1_vdd"], "TopMetal1 VDD strap (block pin)"), (["tm1_vss"], "TopMetal1 VSS strap (block pin)"),
+               (["m5_vdd"], "Metal5 VDD strap"), (["m5_vss"], "Metal5 VSS strap"),
+               (["rail_vdd"], "Metal1 VDD rail"), (["rail_vss"], "Metal1 VSS rail"),
+               (["macro"], "SRAM"), (["feed"], "feed point"), (["place"], "high density, numbered")]
+    y, right = legend(canvas, entries, left, die[1] - size * 1.0, size * 0.9)
+    lines = [f"{number}: {layer} {net} {100 * ratio:.1f} % of its limit at ({x:.1f}, {y_at:.1f})"
+             for number, (ratio, layer, net, x, y_at) in enumerate(chosen, 1)]
+    lines.append(caption(args, os.path.basename(args.def_path) + " and " + os.path.basename(args.em)))
+    y -= size * 0.4
+    for string in lines:
+        boxes.append(canvas.text("text", string, left, y, size * 0.6, "north west"))
+        y = boxes[-1][1] - size * 0.3
+    area = (die[0] - margin, y - size * 0.6, max(die[2] + margin, right + size, max(b[2] for b in boxes) + size),
+            die[3] + size * 3.0)
+    save_sizes(canvas, args, area)
+
+
+# ----------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("picture", choices=["floorplan", "congestion", "change", "clock"])
+    parser.add_argument("picture", choices=["floorplan", "congestion", "change", "clock", "grid"])
     parser.add_argument("--rev", required=True)
     parser.add_argument("--settings", help="revision settings (floorplan)")
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF of the stage")
@@ -1187,6 +1291,9 @@ def main():
     parser.add_argument("--touched", help="rerouted nets, one a line (change)")
     parser.add_argument("--report", help="report of the metal-only change (change)")
     parser.add_argument("--insets", type=int, default=4, help="zoomed windows on spare groups (change)")
+    parser.add_argument("--em", help="report of the current-density check (grid)")
+    parser.add_argument("--case", default="stress", help="currents of the grid picture")
+    parser.add_argument("--places", type=int, default=10, help="places marked (grid)")
     parser.add_argument("--run", help="run name for the caption")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=2000)
@@ -1211,6 +1318,10 @@ def main():
         if not os.path.isfile(args.def_path):
             sys.exit(f"no routed layout, missing {args.def_path}")
         draw_clock(args)
+    elif args.picture == "grid":
+        if not args.em:
+            parser.error("the grid picture needs --em")
+        draw_grid(args)
     else:
         if not args.usage:
             parser.error("the congestion map needs --usage")
