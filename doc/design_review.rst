@@ -295,3 +295,26 @@ F5   A restated the baseline, the          minor     A at most 51.2 %; the trial
      RTL that already holds it.                      rebuilt from its own commit.
 
 ===  ====================================  ========  ==================================  ====================================
+
+The hand-off of release 1.3 was reviewed against the README, the list of
+releases, runs k01, k06 and c10 with their excerpts, the clock pictures,
+``signoff/pending``, the clock stage and the review table. Nothing was run
+for it. It asked for no clock work, as the leaf count and the SRAMs' hold
+requirement set floors that release 1.3's misses already stand on. The
+following table lists its two hand-off findings as G1 and G2 with the run
+that covers each.
+
+===  ====================================  ========  ==================================  ====================================
+Id   Failing case                          Severity  Fix                                 Covered by
+===  ====================================  ========  ==================================  ====================================
+G1   The hand-off gives timing, static IR  serious   A current-density check of the      ``make check_em`` on release 1.3's
+     drop and power but no current                   project's own on sign-off's IR      layouts at the workload's and the
+     density, while the Metal1 rails, the            currents, at the workload's and a   stress currents (run g01), in
+     split via stacks and the SRAM supply            stress workload's currents, with    ``make signoff``; made-up
+     pins were sized for IR drop only.               the pin currents for the chip.      grids in ``make ci`` (tests/em)
+
+G2   The README gives no static IR drop,   minor     Drop of each net in both            integration notes section 5.3 and
+     and the drop budget still quotes                revisions in the README, the run    the README (runs c10 and g01); run
+     release 1.1's figures (run c04).                table and the integration notes.    table column IR drop (g01, c11)
+
+===  ====================================  ========  ==================================  ====================================

@@ -232,9 +232,7 @@ The worst drop of each net at several chip strap pitches is given in the
 following table. Each row is a sign-off IR check (``make ir_pitch``) at the
 workload's power, and its run name is the output folder under
 ``build/signoff/``. Revision A was checked on the routed database of run s05
-and revision B on that of run s04, both of release 1.0. The pitch study was
-not repeated for release 1.1, whose drop at the 100 um pitch is 0.071 % in
-revision A and 0.069 % in revision B (run c04).
+and revision B on that of run s04, both of release 1.0.
 
 ===  ==========  ==========  ==========  ========  ========  ============
 Rev  Pitch (um)  VDD points  VSS points  VDD drop  VSS drop  Run
@@ -263,6 +261,137 @@ is the coarsest pitch of this pattern, and it keeps the block within its
 share. The drop grows slowly up to 800 um and steeply beyond it, because at
 1600 um each VDD strap carries its current over about 1300 um of TopMetal1
 from its one crossing.
+
+The pitch study was not repeated for later releases. Release 1.1 dropped
+0.071 % in revision A and 0.069 % in revision B at the 100 um pitch, on its
+worse net (run c04). Release 1.3's drops at that pitch are given in the
+following table, from the sign-off IR check at the workload's power.
+
+===  ==========  ===================  ===================  ==========
+Rev  Power (mW)  VDD drop             VSS drop             Run
+===  ==========  ===================  ===================  ==========
+A    39.60       1.09 mV (0.091 %)    0.94 mV (0.078 %)    c10, g01
+B    39.05       0.78 mV (0.065 %)    0.95 mV (0.079 %)    c10, g01
+===  ==========  ===================  ===================  ==========
+
+Run c10's sign-off and run g01's IR check read the same layouts and gave
+the same drops. At the stress workload of section 5.4 the block draws about
+1.6 times the workload's current, and the drop grows in proportion (run g01).
+
+5.4 Supply pin currents and current density
+--------------------------------------------
+
+The grid's current density is judged by the project's own check (``make
+check_em``) on the segment currents of sign-off's IR analysis, with each
+wire's drawn width and each via array's cut count read from the final
+layout. It is held to the DC average limits of the SG13G2 Process
+Specification, section 2.15, which the technology LEF repeats (Metal1
+1 mA/um, Metal2 to Metal5 2 mA/um, TopMetal1 15 mA/um, Via1 to Via4 0.4 mA
+and TopVia1 1.4 mA a cut). The margins are given in Fumaria-SDC Design
+Specification, section 7.7.
+
+Two currents are judged. The workload's come from the sign-off power run
+(``+test=workload``). The stress currents come from the same power and IR
+analysis run on the testbench's stress run (``+test=stress``), in which all
+eight streams are valid every second cycle with full-scale data, every
+delay line reads and writes on every cycle, continuous estimates fill the
+capture banks and the bus reads the status and result registers back to
+back. Its activity is counted over the window in which all of these run
+together. Both are taken at the typical corner (1.2 V, 25 C), the corner of
+sign-off's power check, and neither is scaled. The totals are given in the
+following table (run g01).
+
+===  ========  ==========  ============  ============  ===================
+Rev  Currents  Power (mW)  Current (mA)  VDD drop      VSS drop
+===  ========  ==========  ============  ============  ===================
+A    workload  39.60       33.0          1.09 mV       0.94 mV
+A    stress    64.08       53.4          1.14 mV       1.20 mV
+B    workload  39.05       32.6          0.78 mV       0.95 mV
+B    stress    63.49       52.9          0.85 mV       1.19 mV
+===  ========  ==========  ============  ============  ===================
+
+The stress power is 1.62 times the workload's. Most of the rise is in the
+SRAMs (3.70 mW to 23.36 mW in both revisions), because every delay line is
+then read or written on every cycle.
+
+The current of each block supply pin, a TopMetal1 strap, is the sum of its
+feed points (section 5.2), and the busiest feed point of each pin is given
+beside it for the chip's TopMetal2 straps and TopVia2 cuts. Revision A's
+pins are given in the following table, each VDD strap beside the VSS strap
+37.8 um east of it, and the short VSS strap last (run g01).
+
+==========  =========  =========  =========  ==========  =========  =========  =========
+VDD x       Workload   Stress     Feed max   VSS x       Workload   Stress     Feed max
+(um)        (mA)       (mA)       (mA)       (um)        (mA)       (mA)       (mA)
+==========  =========  =========  =========  ==========  =========  =========  =========
+18.40       0.881      1.471      0.225      56.20       1.434      2.416      0.365
+94.00       0.826      1.371      0.201      131.80      0.591      2.156      0.290
+169.60      0.587      2.444      0.360      207.40      0.589      2.208      0.301
+245.20      0.643      2.510      0.366      283.00      0.651      2.267      0.301
+320.80      0.743      2.670      0.391      358.60      0.746      2.339      0.298
+396.40      0.819      2.644      0.360      434.20      0.792      2.369      0.296
+472.00      0.857      2.712      0.367      509.80      0.772      2.305      0.286
+547.60      0.785      1.053      0.171      585.40      0.797      2.010      0.248
+623.20      0.930      2.658      0.367      661.00      0.860      2.360      0.309
+698.80      0.911      2.635      0.367      736.60      0.841      2.333      0.314
+774.40      0.897      2.618      0.379      812.20      0.845      2.339      0.314
+850.00      0.897      2.606      0.364      887.80      0.850      2.358      0.316
+925.60      0.913      2.626      0.366      963.40      0.864      2.356      0.311
+1001.20     0.573      0.689      0.164      1039.00     1.192      1.342      0.264
+1076.80     1.436      1.580      0.321      1114.60     1.353      1.465      0.311
+1152.40     1.490      1.593      0.334      1190.20     1.504      1.588      0.310
+1228.00     1.629      1.707      0.346      1265.80     1.694      1.761      0.313
+1303.60     1.794      1.859      0.347      1341.40     1.885      1.946      0.324
+1379.20     2.013      2.075      0.334      1417.00     2.146      2.210      0.337
+1454.80     2.244      2.313      0.340      1492.60     2.334      2.406      0.331
+1530.40     2.424      2.501      0.334      1568.20     2.546      2.633      0.331
+1606.00     2.515      2.610      0.321      1643.80     2.608      2.710      0.312
+1681.60     2.435      2.532      0.304      1719.40     2.465      2.569      0.306
+1757.20     2.047      2.138      0.257      1795.00     2.271      2.371      0.286
+1832.80     1.707      1.780      0.225
+                                             557.78      0.366      0.578      0.129
+==========  =========  =========  =========  ==========  =========  =========  =========
+
+Revision B's pins are given in the following table in the same way (run
+g01).
+
+==========  =========  =========  =========  ==========  =========  =========  =========
+VDD x       Workload   Stress     Feed max   VSS x       Workload   Stress     Feed max
+(um)        (mA)       (mA)       (mA)       (um)        (mA)       (mA)       (mA)
+==========  =========  =========  =========  ==========  =========  =========  =========
+18.40       0.894      1.468      0.205      56.20       1.467      2.420      0.453
+94.00       0.848      1.395      0.195      131.80      0.594      2.165      0.331
+169.60      0.598      2.454      0.371      207.40      0.611      2.235      0.343
+245.20      0.671      2.530      0.376      283.00      0.704      2.325      0.339
+320.80      0.791      2.713      0.402      358.60      0.779      2.362      0.312
+396.40      0.817      2.631      0.370      434.20      0.761      2.324      0.304
+472.00      0.798      2.633      0.376      509.80      0.686      2.200      0.291
+547.60      0.632      0.865      0.148      585.40      0.655      1.840      0.247
+623.20      0.765      2.473      0.376      661.00      0.666      2.139      0.310
+698.80      0.734      2.433      0.378      736.60      0.671      2.146      0.317
+774.40      0.735      2.448      0.391      812.20      0.665      2.151      0.318
+850.00      0.712      2.403      0.374      887.80      0.676      2.173      0.319
+925.60      0.719      2.416      0.375      963.40      0.707      2.191      0.317
+1001.20     0.392      0.501      0.107      1039.00     1.087      1.272      0.247
+1076.80     1.369      1.559      0.319      1114.60     1.257      1.391      0.276
+1152.40     1.467      1.600      0.332      1190.20     1.491      1.593      0.327
+1228.00     1.631      1.730      0.352      1265.80     1.727      1.809      0.347
+1303.60     1.852      1.934      0.360      1341.40     1.936      2.008      0.369
+1379.20     2.063      2.137      0.357      1417.00     2.159      2.231      0.364
+1454.80     2.244      2.317      0.355      1492.60     2.393      2.469      0.374
+1530.40     2.451      2.531      0.346      1568.20     2.651      2.741      0.370
+1606.00     2.609      2.705      0.343      1643.80     2.735      2.842      0.345
+1681.60     2.558      2.659      0.316      1719.40     2.667      2.777      0.331
+1757.20     2.254      2.352      0.287      1795.00     2.501      2.610      0.296
+1832.80     1.943      2.025      0.243
+                                             557.78      0.297      0.497      0.110
+==========  =========  =========  =========  ==========  =========  =========  =========
+
+No pin carries more than 2.84 mA and no feed point more than 0.45 mA, at
+the stress currents. The process specification allows TopMetal2 16 mA/um
+and TopVia2 10 mA a cut, so one TopVia2 cut at each crossing carries the
+block's share with a margin of 22. The same figures are written by ``make
+check_em`` into ``build/<rev>/checks/em_pins.csv`` for each build.
 
 6 Scan
 ======
@@ -447,8 +576,11 @@ to the chip or to other checks.
   extraction with the capacitance scaled by 1.12 and 0.88, and the
   resistance unchanged.
 * The IR check is static, with ideal supplies at the feed points of
-  section 5.2. Dynamic drop and current density are not judged, and the drop
-  in the chip's TopMetal2 straps belongs to the chip's 1 %.
+  section 5.2. Dynamic drop is not judged, and the drop in the chip's
+  TopMetal2 straps belongs to the chip's 1 %. Current density of the grid
+  is judged by the project's own check against DC average limits (section
+  5.4). No AC (RMS or peak) limit is judged, as the process specification
+  states none.
 * Power comes from a simulation without cell delays, so glitch power is left
   out.
 * Equivalence of the final netlist with the RTL is proved with ``scan_en``

@@ -70,10 +70,16 @@ in Fumaria-SDC Design Specification, section 2.6.
 
 The slave serves one transfer at a time. The address and data of a write may
 be taken in the same cycle or in either order, and the write is passed to the
-core once both have been taken. A read is taken only while no write is open
-and neither ``s_axi_awvalid`` nor ``s_axi_wvalid`` is high, so a write is
-served ahead of a read that is presented with it. READY may be high before
-the matching VALID. No new transfer is taken until the response of the
+core once both have been taken. ``s_axi_arready`` is registered, and it is
+offered only after a cycle in which no write was open and neither
+``s_axi_awvalid`` nor ``s_axi_wvalid`` was high, so a write is served ahead
+of a read that is presented with it. A read whose ``s_axi_arready`` is
+already high is taken even if ``s_axi_awvalid`` or ``s_axi_wvalid`` rises
+in that cycle, and the write is then served after the read. The testbench's
+bus monitor still holds the stricter rule that no read is taken while a
+write is offered, which the twelve runs never reach, so the stress run
+pauses its reads while it writes. READY
+may be high before the matching VALID. No new transfer is taken until the response of the
 previous one has completed its handshake. The number of cycles from a
 handshake to its response is not fixed, and a testbench must accept any
 latency.

@@ -1015,9 +1015,50 @@ drop down to the crossings. The locked limit stays the specification's 3 %.
 The feed points lie 100 um apart along each TopMetal1 strap, 350 for VDD and
 320 for VSS in revision A and 325 and 295 in revision B. The power grid stage
 lists them for every build, and the drop figure comes from the sign-off IR
-check at the workload's power. The worst rail dropped 0.071 % at 42.1 mW
-in revision A and 0.069 % at 40.7 mW in revision B (run c04), well inside
-the block's share.
+check at the workload's power. In release 1.3 the worst rail dropped
+0.091 % (VDD) at 39.6 mW in revision A and 0.079 % (VSS) at 39.1 mW in
+revision B, and 0.100 % and 0.099 % (both VSS) at the stress workload's
+64.1 mW and 63.5 mW (runs c10 and g01), well inside the block's share.
+
+The grid was sized for IR drop, so its current density is checked on its
+own. The limits are the DC average limits of the SG13G2 Process
+Specification, section 2.15, per um of drawn width for wires and per cut
+for vias. They hold for 11 years at 105 C (the specification's measurement
+condition A.v), and the specification gives no scaling to other
+temperatures. The block is judged at the slow corner's 125 C against the
+limits as stated, and the margin left shows how far a derating for the
+higher temperature may go. The project's check (``make check_em``) reads
+every grid segment of both nets from sign-off's IR analysis at the
+workload's currents and at the stress workload's, with each segment's
+width and each via array's cut count from the final layout. A segment that
+joins a cell's own pin node is judged at the width of the cell's pin shape
+(0.26 um on the cells met here), which is narrower than the rail it meets. The
+worst density of each layer, over both nets, both revisions and both
+currents, is given in the following table (run g01).
+
+=========  ============  ========================  ============  ====================================
+Layer      Limit         Worst density             Of the limit  Place
+=========  ============  ========================  ============  ====================================
+Metal1     1 mA/um       0.164 mA/um               16.4 %        B, VDD, workload, pin of a cell
+Metal1     1 mA/um       0.139 mA/um               13.9 %        A, VDD, stress, rail between straps
+Via1-Via3  0.4 mA/cut    0.011 mA                  2.7 %         A, VSS, stress, Metal1-TopMetal1
+                                                                 stack (5 cuts)
+Metal4     2 mA/um       0.041 mA/um               2.1 %         A, VDD, stress, SRAM supply pin
+Via4       0.4 mA/cut    0.011 mA                  2.7 %         as Via1
+Metal5     2 mA/um       0.077 mA/um               3.8 %         B, VDD, stress, SRAM macro grid
+TopVia1    1.4 mA/cut    0.096 mA                  6.8 %         A, VDD, stress, macro grid strap to
+                                                                 TopMetal1 (2 cuts)
+TopMetal1  15 mA/um      0.125 mA/um               0.8 %         B, VSS, stress, supply pin
+=========  ============  ========================  ============  ====================================
+
+The grid has no Metal2 or Metal3 wires of its own, only the landing pads of
+its via stacks. Every item stands at 16.4 % of its limit or less, so the
+limits could fall to a sixth, for the temperature or for a longer life,
+before any item reached them. The single-cut stacks that join the Metal5
+straps to the rails every 20 um carry at most 0.009 mA a cut, and the Metal1
+rails reach 0.139 mA/um halfway between straps. No AC (RMS or peak) limit
+is judged, as neither the process specification nor the layout rules state
+one, so the clock nets' current is not checked.
 
 7.8 Scan
 --------
@@ -1199,6 +1240,13 @@ The project's part of each configuration adds the following.
   activity for power.
 * The data slew limit of section 8 as ``max_slew_ns``, which the sign-off
   holds every mode's constraints and the layout to.
+
+Two more configurations, ``signoff/fumaria_sdc_stress.toml`` and
+``signoff/fumaria_sdc_revb_stress.toml``, are run only for their power and
+IR checks (``make em_stress``). They read the same layouts and take the
+activity of the testbench's stress run (``+test=stress``) between the
+figures ``stress_from_ns`` and ``stress_to_ns`` that it prints, for the
+current-density check of section 7.7.
 
 The scan entries differ between the releases. Release 1.1's RTL does not
 read ``test_mode``, so ``signoff/fumaria_sdc_released.toml`` holds it at 0

@@ -17,80 +17,84 @@ nominal RC, sign-off figures from the sign-off command's own extraction at
 maximum and minimum RC. Overflow is the global router's, DRC the detailed
 router's markers or, for sign-off runs, the kit deck's. Area is the
 standard-cell area (fill, decap and tap cells excluded) with the
-specification's utilization.
+specification's utilization. IR drop is the sign-off IR check's worst static
+drop (``ir_drop_pct``) of the two nets at the workload's power, where the run
+kept it.
 
-=====  =====  ===  ===========  =========  =====  =========  ========  =====  ======================
-Run    Lanes  Rev  Stage        WNS (ns)   TNS    Hold (ns)  Overflow  DRC    Area (um2, util.)
-=====  =====  ===  ===========  =========  =====  =========  ========  =====  ======================
-r01    24     A    placement    +0.31      0      n/a        2,487     n/a    876,159 (50.1 %)
-r01    24     A    placement    +0.48      0      n/a        2         n/a    876,159 (50.1 %)
-r02    24     A    routed       +1.442     0      +0.033     0         0      n/a
-r02    24     B    routed       +1.152     0      +0.052     0         0      n/a
-r03    19     A    routed       +1.248     0      +0.060     0         0      835,027 (51.0 %)
-r03    19     B    routed       +0.939     0      +0.057     0         0      835,161 (55.8 %)
-s01    19     A    sign-off     +0.968     0      +0.042     0         0      835,030 (51.0 %)
-s02    19     A    sign-off     +1.113     0      +0.048     0         0      838,975 (51.2 %)
-s03    19     B    sign-off     +0.847     0      +0.050     0         0      836,897 (55.9 %)
-c01    19     A    sign-off     +1.113     0      +0.048     0         0      838,975 (51.2 %)
-c01    19     B    sign-off     +0.847     0      +0.050     0         0      836,897 (55.9 %)
-r04    19     B    routed       n/a        0      n/a        0         0      838,033 (56.2 %)
-r04    19     A    try          +0.077     0      +0.030     0         0      829,985 (50.7 %)
-r04    19     A    try          +1.232     0      +0.053     0         0      829,725 (50.7 %)
-r04    19     B    try          +0.580     0      +0.073     0         0      827,423 (55.5 %)
-s04    19     B    sign-off     +0.580     0      +0.073     0         0      827,423 (55.5 %)
-s05    19     A    sign-off     +1.232     0      +0.053     0         0      829,725 (50.7 %)
-c02    19     A    sign-off     +1.232     0      +0.053     0         0      829,725 (50.7 %)
-c02    19     B    sign-off     +0.580     0      +0.073     0         0      827,423 (55.5 %)
-v01    19     A    release      +1.232     0      +0.053     0         0      829,725 (50.7 %)
-v01    19     B    release      +0.580     0      +0.073     0         0      827,423 (55.5 %)
-r05    19     B    try          n/a        0      n/a        0         0      838,304 (56.26 %)
-r05    19     B    routed       +1.550     0      +0.078     0         0      834,296 (55.99 %)
-c03    19     A    sign-off     +1.136     0      +0.080     0         0      843,979 (51.5 %)
-c03    19     B    sign-off     +1.532     0      +0.068     0         0      834,296 (55.99 %)
-e01    19     A    metal ECO    +1.136     0      +0.080     0         0      843,979 (51.5 %)
-e01    19     B    metal ECO    +1.532     0      +0.068     0         0      834,296 (55.99 %)
-c04    19     A    sign-off     +1.136     0      +0.080     0         0      843,979 (51.5 %)
-c04    19     B    sign-off     +1.532     0      +0.068     0         0      834,296 (55.99 %)
-v02    19     A    release      +1.136     0      +0.080     0         0      843,979 (51.5 %)
-v02    19     B    release      +1.532     0      +0.068     0         0      834,296 (55.99 %)
-s06    19     A    sign-off     +1.136     0      +0.080     0         0      843,979 (51.5 %)
-s06    19     B    sign-off     +1.532     0      +0.068     0         0      834,296 (55.99 %)
-e02    19     A    release      +1.122     0      +0.080     0         0      843,979 (51.5 %)
-e02    19     A    metal ECO    +1.079     0      +0.079     0         0      843,979 (51.5 %)
-e02    19     B    metal ECO    +1.580     0      +0.078     0         0      834,296 (55.99 %)
-c05    19     A    sign-off     +1.136     0      +0.080     0         0      843,979 (51.5 %)
-c05    19     B    sign-off     +1.532     0      +0.068     0         0      834,296 (55.99 %)
-c05    19     A    change       +1.127     0      +0.080     0         0      843,979 (51.5 %)
-c05    19     B    change       +1.568     0      +0.065     0         0      834,296 (55.99 %)
-c06    19     A    sign-off     +1.136     0      +0.080     0         0      843,979 (51.5 %)
-c06    19     B    sign-off     +1.532     0      +0.068     0         0      834,296 (55.99 %)
-c06    19     A    change       +1.127     0      +0.080     0         0      843,979 (51.5 %)
-c06    19     B    change       +1.568     0      +0.065     0         0      834,296 (55.99 %)
-v03    19     A    release      +1.127     0      +0.080     0         0      843,979 (51.5 %)
-v03    19     B    release      +1.568     0      +0.065     0         0      834,296 (55.99 %)
-b01    19     A    partial      +1.232     0      +0.053     n/a       n/a    n/a
-b01    19     B    partial      +0.580     0      +0.073     n/a       n/a    n/a
-k01    19     A    clocks       n/a        n/a    n/a        n/a       n/a    n/a
-k01    19     B    clocks       n/a        n/a    n/a        n/a       n/a    n/a
-k02    19     A    routed       +1.496     0      +0.053     0         n/a    842,649 (51.5 %)
-k02    19     B    routed       +1.481     0      +0.091     0         n/a    838,808 (56.3 %)
-k03    19     A    clock stage  n/a        n/a    n/a        n/a       n/a    n/a
-k04    19     A    routed       +1.534     0      +0.073     0         n/a    866,229 (52.9 %)
-k04    19     B    routed       +1.444     0      +0.086     0         n/a    867,200 (58.2 %)
-k05    19     B    routed       n/a        0      n/a        0         n/a    834,942 (56.0 %)
-k05    19     A    routed       n/a        0      n/a        0         n/a    835,883 (51.1 %)
-c08    19     A    sign-off     +1.366     0      +0.064     0         0      836,164 (51.1 %)
-c08    19     B    sign-off     +1.255     0      +0.081     0         0      833,985 (55.97 %)
-k06    19     A    routed       +1.300     0      +0.080     0         n/a    832,842 (50.87 %)
-k06    19     B    routed       +1.660     0      +0.032     0         n/a    831,674 (55.82 %)
-c09    19     A    sign-off     +1.300     0      +0.080     0         0      832,842 (50.87 %)
-c09    19     B    sign-off     +1.153     0      +0.043     0         0      831,329 (55.80 %)
-e03    19     A    change       +1.300     0      +0.080     0         0      832,842 (50.87 %)
-e03    19     B    change       +1.153     0      +0.043     0         0      831,329 (55.80 %)
-c10    19     A    sign-off     +1.300     0      +0.080     0         0      832,842 (50.87 %)
-c10    19     B    sign-off     +1.660     0      +0.032     0         0      831,674 (55.82 %)
-e04    19     B    change       +1.660     0      +0.032     0         0      831,674 (55.82 %)
-=====  =====  ===  ===========  =========  =====  =========  ========  =====  ======================
+=====  =====  ===  ===========  =========  =====  =========  ========  =====  ======================  ========
+Run    Lanes  Rev  Stage        WNS (ns)   TNS    Hold (ns)  Overflow  DRC    Area (um2, util.)       IR (%)
+=====  =====  ===  ===========  =========  =====  =========  ========  =====  ======================  ========
+r01    24     A    placement    +0.31      0      n/a        2,487     n/a    876,159 (50.1 %)        n/a
+r01    24     A    placement    +0.48      0      n/a        2         n/a    876,159 (50.1 %)        n/a
+r02    24     A    routed       +1.442     0      +0.033     0         0      n/a                     n/a
+r02    24     B    routed       +1.152     0      +0.052     0         0      n/a                     n/a
+r03    19     A    routed       +1.248     0      +0.060     0         0      835,027 (51.0 %)        n/a
+r03    19     B    routed       +0.939     0      +0.057     0         0      835,161 (55.8 %)        n/a
+s01    19     A    sign-off     +0.968     0      +0.042     0         0      835,030 (51.0 %)        n/a
+s02    19     A    sign-off     +1.113     0      +0.048     0         0      838,975 (51.2 %)        n/a
+s03    19     B    sign-off     +0.847     0      +0.050     0         0      836,897 (55.9 %)        n/a
+c01    19     A    sign-off     +1.113     0      +0.048     0         0      838,975 (51.2 %)        n/a
+c01    19     B    sign-off     +0.847     0      +0.050     0         0      836,897 (55.9 %)        n/a
+r04    19     B    routed       n/a        0      n/a        0         0      838,033 (56.2 %)        n/a
+r04    19     A    try          +0.077     0      +0.030     0         0      829,985 (50.7 %)        n/a
+r04    19     A    try          +1.232     0      +0.053     0         0      829,725 (50.7 %)        n/a
+r04    19     B    try          +0.580     0      +0.073     0         0      827,423 (55.5 %)        n/a
+s04    19     B    sign-off     +0.580     0      +0.073     0         0      827,423 (55.5 %)        n/a
+s05    19     A    sign-off     +1.232     0      +0.053     0         0      829,725 (50.7 %)        n/a
+c02    19     A    sign-off     +1.232     0      +0.053     0         0      829,725 (50.7 %)        n/a
+c02    19     B    sign-off     +0.580     0      +0.073     0         0      827,423 (55.5 %)        n/a
+v01    19     A    release      +1.232     0      +0.053     0         0      829,725 (50.7 %)        n/a
+v01    19     B    release      +0.580     0      +0.073     0         0      827,423 (55.5 %)        n/a
+r05    19     B    try          n/a        0      n/a        0         0      838,304 (56.26 %)       n/a
+r05    19     B    routed       +1.550     0      +0.078     0         0      834,296 (55.99 %)       n/a
+c03    19     A    sign-off     +1.136     0      +0.080     0         0      843,979 (51.5 %)        n/a
+c03    19     B    sign-off     +1.532     0      +0.068     0         0      834,296 (55.99 %)       n/a
+e01    19     A    metal ECO    +1.136     0      +0.080     0         0      843,979 (51.5 %)        n/a
+e01    19     B    metal ECO    +1.532     0      +0.068     0         0      834,296 (55.99 %)       n/a
+c04    19     A    sign-off     +1.136     0      +0.080     0         0      843,979 (51.5 %)        0.071
+c04    19     B    sign-off     +1.532     0      +0.068     0         0      834,296 (55.99 %)       0.069
+v02    19     A    release      +1.136     0      +0.080     0         0      843,979 (51.5 %)        n/a
+v02    19     B    release      +1.532     0      +0.068     0         0      834,296 (55.99 %)       n/a
+s06    19     A    sign-off     +1.136     0      +0.080     0         0      843,979 (51.5 %)        n/a
+s06    19     B    sign-off     +1.532     0      +0.068     0         0      834,296 (55.99 %)       n/a
+e02    19     A    release      +1.122     0      +0.080     0         0      843,979 (51.5 %)        n/a
+e02    19     A    metal ECO    +1.079     0      +0.079     0         0      843,979 (51.5 %)        n/a
+e02    19     B    metal ECO    +1.580     0      +0.078     0         0      834,296 (55.99 %)       n/a
+c05    19     A    sign-off     +1.136     0      +0.080     0         0      843,979 (51.5 %)        n/a
+c05    19     B    sign-off     +1.532     0      +0.068     0         0      834,296 (55.99 %)       n/a
+c05    19     A    change       +1.127     0      +0.080     0         0      843,979 (51.5 %)        n/a
+c05    19     B    change       +1.568     0      +0.065     0         0      834,296 (55.99 %)       n/a
+c06    19     A    sign-off     +1.136     0      +0.080     0         0      843,979 (51.5 %)        n/a
+c06    19     B    sign-off     +1.532     0      +0.068     0         0      834,296 (55.99 %)       n/a
+c06    19     A    change       +1.127     0      +0.080     0         0      843,979 (51.5 %)        n/a
+c06    19     B    change       +1.568     0      +0.065     0         0      834,296 (55.99 %)       n/a
+v03    19     A    release      +1.127     0      +0.080     0         0      843,979 (51.5 %)        n/a
+v03    19     B    release      +1.568     0      +0.065     0         0      834,296 (55.99 %)       n/a
+b01    19     A    partial      +1.232     0      +0.053     n/a       n/a    n/a                     n/a
+b01    19     B    partial      +0.580     0      +0.073     n/a       n/a    n/a                     n/a
+k01    19     A    clocks       n/a        n/a    n/a        n/a       n/a    n/a                     n/a
+k01    19     B    clocks       n/a        n/a    n/a        n/a       n/a    n/a                     n/a
+k02    19     A    routed       +1.496     0      +0.053     0         n/a    842,649 (51.5 %)        n/a
+k02    19     B    routed       +1.481     0      +0.091     0         n/a    838,808 (56.3 %)        n/a
+k03    19     A    clock stage  n/a        n/a    n/a        n/a       n/a    n/a                     n/a
+k04    19     A    routed       +1.534     0      +0.073     0         n/a    866,229 (52.9 %)        n/a
+k04    19     B    routed       +1.444     0      +0.086     0         n/a    867,200 (58.2 %)        n/a
+k05    19     B    routed       n/a        0      n/a        0         n/a    834,942 (56.0 %)        n/a
+k05    19     A    routed       n/a        0      n/a        0         n/a    835,883 (51.1 %)        n/a
+c08    19     A    sign-off     +1.366     0      +0.064     0         0      836,164 (51.1 %)        n/a
+c08    19     B    sign-off     +1.255     0      +0.081     0         0      833,985 (55.97 %)       n/a
+k06    19     A    routed       +1.300     0      +0.080     0         n/a    832,842 (50.87 %)       n/a
+k06    19     B    routed       +1.660     0      +0.032     0         n/a    831,674 (55.82 %)       n/a
+c09    19     A    sign-off     +1.300     0      +0.080     0         0      832,842 (50.87 %)       n/a
+c09    19     B    sign-off     +1.153     0      +0.043     0         0      831,329 (55.80 %)       n/a
+e03    19     A    change       +1.300     0      +0.080     0         0      832,842 (50.87 %)       n/a
+e03    19     B    change       +1.153     0      +0.043     0         0      831,329 (55.80 %)       n/a
+c10    19     A    sign-off     +1.300     0      +0.080     0         0      832,842 (50.87 %)       0.091
+c10    19     B    sign-off     +1.660     0      +0.032     0         0      831,674 (55.82 %)       0.079
+e04    19     B    change       +1.660     0      +0.032     0         0      831,674 (55.82 %)       n/a
+g01    19     A    current      n/a        n/a    n/a        n/a       n/a    n/a                     0.091
+g01    19     B    current      n/a        n/a    n/a        n/a       n/a    n/a                     0.079
+=====  =====  ===  ===========  =========  =====  =========  ========  =====  ======================  ========
 
 The first row of r01 is the placement before its fix, the second after it.
 The rows of r04 are revision B at 21 rows before the area recovery, and
@@ -119,6 +123,8 @@ The rows of k06 are its final trees, timed by the sign-off command
 (``--only slack``); the trials are in its record. Runs c09 and e03 read
 A's final tree and B's first (trial 3a), runs c10 and e04 both final trees,
 and a metal-only change keeps its base's figures.
+The rows of g01 are the current-density check of release 1.3's layouts
+(run c10's), whose IR runs gave c10's drops again.
 The overflow of r01 comes from a trial global route outside the flow. The
 routed runs r02 and r03 were judged at global route before detailed routing
 started, with no overflow and timing met.
@@ -208,6 +214,9 @@ k06    B    6-9    1.864   0.488   -0.042    17,990   993    6.70
   revision B's tree that meets its power goals
 - e04_revision_code_revb.rst, the revision-code change on revision B's
   final tree, and the stage's tie fallback that it needed
+- g01_grid_current.rst, current density of release 1.3's supply grids at
+  the workload's and the stress currents, with the picture of revision A's
+  grid (reva_grid.png)
 
 The pictures of each revision are drawn from the databases of run c03 by
 ``make run_pictures`` and ``make routed_picture``: the floorplan at detailed

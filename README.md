@@ -31,6 +31,8 @@ from a clean checkout of commit 46f4501 (run c10), with the run of each figure.
 | Layers, DRC, LVS | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, no DRC or LVS error | clean | clean | c10 |
 | Latency, estimate | at most 6 cycles, at most 1,008,000 lane-cycles | 5 cycles, 937,954 lane-cycles | same | c10 |
 | Timing models | not kinder than the block's sign-off | within 3 ps | within 1 ps | c10 |
+| Static IR drop | 3 % per rail, of which the block keeps 2 % | VDD 0.091 %, VSS 0.078 % at 39.6 mW; 0.095 %, 0.100 % at the stress workload's 64.1 mW | VDD 0.065 %, VSS 0.079 %; 0.071 %, 0.099 % at 63.5 mW | c10, g01 |
+| Current density | DC average limits of the process specification, section 2.15, at 125 C | worst 14.6 % of its limit (Metal1), vias at most 6.8 % | worst 16.4 % (Metal1), vias at most 6.7 % | g01 |
 
 Release 1.3's own targets are given against release 1.2 (run k01) in the
 next table. Figures are those of the routed trees, from the flow's clock
@@ -57,7 +59,10 @@ B under the release bars, both power goals of each met, and all 18 own checks
 passed. The revision-code change 0x03 to 0x04 was made on both revisions'
 layouts with the metal-only stage, proved equivalent and signed off whole
 under the release bars, `[frozen]` passed and no cell added, moved or resized
-(runs e03 and e04). Release 1.2 (build commit d488991) stays signed
+(runs e03 and e04). The supply grids of both revisions stay within every
+current-density limit at the workload's and a stress workload's currents
+(run g01, [grid picture](runs/reva_grid.png)), so release 1.3's layouts
+stand, and the analysis joins their hand-off. Release 1.2 (build commit d488991) stays signed
 off, and every release is rebuilt from its build commit
 ([Fumaria-SDC Releases](doc/releases.rst)).
 
@@ -68,6 +73,8 @@ The following items are open.
 - For the same-cycle cases 1 and 18 at IRQ_STATUS the ports can't tell the outcome from one more cycle of bus latency, and case 18's DONE event is not swept.
 - The timing models cover `func` only. The shift constraints are handed off for the chip's own timing.
 - The change stage's router judges its own markers only, so a metal-only change is judged by sign-off alone.
+- Current density is judged against the process specification's DC average limits only. It states no AC (RMS or peak) limit, so the clock nets' current is not checked.
+- The bus slave takes a read whose `s_axi_arready` is already high even if a write is offered in that cycle, and serves the write after it. The interface notes now say so, but the testbench's bus monitor still holds the stricter rule, which its twelve runs never reach, so the stress run pauses its reads while it writes.
 
 ## Building
 
@@ -79,11 +86,12 @@ Verilator, Python 3 with numpy and pytest, and the IHP SG13G2 kit in `$PDK_ROOT`
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: locked limits, model and target-check tests, bench, coverage and mutants, both revisions through placement, floorplan checks, early sign-off, equivalence, scan shift, unknown-output and lag-queue checks |
+| `make ci` | the test command: locked limits, model, target-check and current-density check tests, bench, coverage and mutants, both revisions through placement, floorplan checks, early sign-off, equivalence, scan shift, unknown-output and lag-queue checks |
 | `make all REV=reva` | revision A to GDS and hand-off views in `build/reva/handoff/` (`REV=revb` for revision B) |
 | `make signoff` | both revisions to GDS, the whole `signoff run` of each, and the project's own checks of the routed designs and their views (`RELEASE=1` applies the release bars) |
 | `make synth`, `layout`, `cts`, `groute`, `route`, `eco`, `final`, `gds`, `handoff` | single stages, each rerun only when the content of its inputs changes |
 | `make check_floorplan_final`, `check_targets`, `check_scan`, `check_views`, `model_check`, `clock_report`, `clock_picture` | floorplan and release targets of the routed design, scan shift, hand-off views, timing models and clock trees |
+| `make em_stress`, `check_em`, `grid_picture` | power and IR at the stress workload, current density of the supply grid at the workload's and the stress currents, and the grid picture |
 | `make metal_eco REV=reva ECO_PATCH=<patch>` | a metal-only change on release 1.3's layout, held to its digests, in `build/eco/` (`ECO_BASE=<commit>` rebuilds another release as the base) |
 
 ## Documents
