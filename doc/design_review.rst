@@ -310,11 +310,11 @@ Id   Failing case                          Severity  Fix                        
 G1   The hand-off gives timing, static IR  serious   A current-density check of the      ``make check_em`` on release 1.3's
      drop and power but no current                   project's own on sign-off's IR      layouts at the workload's and the
      density, while the Metal1 rails, the            currents, at the workload's and a   stress currents (run g01), in
-     split via stacks and the SRAM supply            stress workload's currents, with    ``make signoff``; made-up
+     split via stacks and the SRAM supply            stress workload's currents, with    ``make signoff`` (run c11); made-up
      pins were sized for IR drop only.               the pin currents for the chip.      grids in ``make ci`` (tests/em)
 
 G2   The README gives no static IR drop,   minor     Drop of each net in both            integration notes section 5.3 and
-     and the drop budget still quotes                revisions in the README, the run    the README (runs c10 and g01); run
-     release 1.1's figures (run c04).                table and the integration notes.    table column IR drop (g01, c11)
+     and the drop budget still quotes                revisions in the README, the run    the README (runs c10, g01, c11);
+     release 1.1's figures (run c04).                table and the integration notes.    run table column IR (g01, c11)
 
 ===  ====================================  ========  ==================================  ====================================

@@ -31,7 +31,8 @@ Release  Base     Build commit  Recorded at  Runs        Change
                                                          to Via4 changed, revisions A and B
 1.3      -        46f4501       see below    k01-k06,    all layers, release 1.2's RTL (REVISION
                                              c09, c10,   0x03), clock trees rebuilt for power and
-                                             e03, e04    area, revisions A and B
+                                             e03, e04,   area, revisions A and B; current-density
+                                             g01, c11    analysis added at d24ec2f
 =======  =======  ============  ===========  ==========  ==============================================
 
 The commit that records a release adds its row, so a row can't name that
@@ -267,3 +268,16 @@ and misses insertion delay (1.864 ns), skew (0.488 ns), clock area
 (17,990 um2 against 17,922), hold cells (993) and utilization (55.82 %).
 Each miss stands with its best figure and cause in ``signoff/pending``
 after three or more trees (runs k04, c08 and k06).
+
+The current density of both revisions' supply grids was judged on release
+1.3's layouts at the workload's currents and at a stress workload's, 1.62
+times as high (run g01). Every item stands within its limit, the worst at
+16.4 % of it (Fumaria-SDC Design Specification, section 7.7), so the
+layouts of release 1.3 stay, and the analysis joins their hand-off with the
+supply pin currents of Fumaria-SDC Integration Notes, section 5.4. Commit
+d24ec2f adds it: the testbench's stress run (the twelve signed-off runs
+unchanged), the stress configurations, the check and its place in ``make
+signoff``. ``make signoff RELEASE=1`` from a clean checkout of d24ec2f (run
+c11) rebuilt both revisions to the digests of ``eco/release_1.3.digests``,
+passed both sign-offs under the release bars and all 22 own checks, the
+current-density check of both revisions included.

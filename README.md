@@ -20,7 +20,8 @@ planned outline, and revision B the same netlist in it less a 21-row south strip
 Release 1.3 rebuilds both revisions in all layers from release 1.2's RTL
 (REVISION 0x03) with new clock trees. The following table gives the
 specification's targets against release 1.3's layouts, built by `make signoff`
-from a clean checkout of commit 46f4501 (run c10), with the run of each figure.
+from a clean checkout of commit 46f4501 (run c10) and again, to the same
+digests, of commit d24ec2f (run c11), with the run of each figure.
 
 | Target | Specification | Revision A | Revision B | Runs |
 |---|---|---|---|---|
@@ -31,8 +32,8 @@ from a clean checkout of commit 46f4501 (run c10), with the run of each figure.
 | Layers, DRC, LVS | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, no DRC or LVS error | clean | clean | c10 |
 | Latency, estimate | at most 6 cycles, at most 1,008,000 lane-cycles | 5 cycles, 937,954 lane-cycles | same | c10 |
 | Timing models | not kinder than the block's sign-off | within 3 ps | within 1 ps | c10 |
-| Static IR drop | 3 % per rail, of which the block keeps 2 % | VDD 0.091 %, VSS 0.078 % at 39.6 mW; 0.095 %, 0.100 % at the stress workload's 64.1 mW | VDD 0.065 %, VSS 0.079 %; 0.071 %, 0.099 % at 63.5 mW | c10, g01 |
-| Current density | DC average limits of the process specification, section 2.15, at 125 C | worst 14.6 % of its limit (Metal1), vias at most 6.8 % | worst 16.4 % (Metal1), vias at most 6.7 % | g01 |
+| Static IR drop | 3 % per rail, of which the block keeps 2 % | VDD 0.091 %, VSS 0.078 % at 39.6 mW; 0.095 %, 0.100 % at the stress workload's 64.1 mW | VDD 0.065 %, VSS 0.079 %; 0.071 %, 0.099 % at 63.5 mW | c10, g01, c11 |
+| Current density | DC average limits of the process specification, section 2.15, at 125 C | worst 14.6 % of its limit (Metal1), vias at most 6.8 % | worst 16.4 % (Metal1), vias at most 6.7 % | g01, c11 |
 
 Release 1.3's own targets are given against release 1.2 (run k01) in the
 next table. Figures are those of the routed trees, from the flow's clock
@@ -56,7 +57,11 @@ report and sign-off's power check (runs k06 and c10 read the same layouts).
 Release 1.3 (build commit 46f4501) is signed off in both revisions. `make
 signoff RELEASE=1` from a clean checkout (run c10) gave SIGNOFF PASS for A and
 B under the release bars, both power goals of each met, and all 18 own checks
-passed. The revision-code change 0x03 to 0x04 was made on both revisions'
+passed. The last run is `make signoff RELEASE=1` from a clean checkout of
+commit d24ec2f, which adds the stress run and the current-density check (run
+c11): the same layouts (equal digests), SIGNOFF PASS for A and B under the
+release bars, and all 22 own checks passed, the current-density check of both
+revisions included. The revision-code change 0x03 to 0x04 was made on both revisions'
 layouts with the metal-only stage, proved equivalent and signed off whole
 under the release bars, `[frozen]` passed and no cell added, moved or resized
 (runs e03 and e04). The supply grids of both revisions stay within every
