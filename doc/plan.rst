@@ -1040,7 +1040,7 @@ currents, is given in the following table (run g01).
 Layer      Limit         Worst density             Of the limit  Place
 =========  ============  ========================  ============  ====================================
 Metal1     1 mA/um       0.164 mA/um               16.4 %        B, VDD, workload, pin of a cell
-Metal1     1 mA/um       0.139 mA/um               13.9 %        A, VDD, stress, rail between straps
+Metal1     1 mA/um       0.139 mA/um               13.9 %        A, VDD, stress, rail
 Via1-Via3  0.4 mA/cut    0.011 mA                  2.7 %         A, VSS, stress, Metal1-TopMetal1
                                                                  stack (5 cuts)
 Metal4     2 mA/um       0.041 mA/um               2.1 %         A, VDD, stress, SRAM supply pin
@@ -1056,7 +1056,7 @@ its via stacks. Every item stands at 16.4 % of its limit or less, so the
 limits could fall to a sixth, for the temperature or for a longer life,
 before any item reached them. The single-cut stacks that join the Metal5
 straps to the rails every 20 um carry at most 0.009 mA a cut, and the Metal1
-rails reach 0.139 mA/um halfway between straps. No AC (RMS or peak) limit
+rails themselves reach 0.139 mA/um. No AC (RMS or peak) limit
 is judged, as neither the process specification nor the layout rules state
 one, so the clock nets' current is not checked.
 

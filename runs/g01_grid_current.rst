@@ -58,26 +58,31 @@ Every segment of both nets was matched to a drawn shape and judged, and
 every item of both revisions is within its limit at both currents. The
 feed points carry the current that the cells draw to within 0.1 %. The
 worst density of each layer is given in the following table, in percent of
-its limit, for revisions A and B.
+its limit, for each revision (A, B), current (wl for the workload's, st for
+the stress run's) and net.
 
-=========  =========  ==============  ==============  ==============  ==============
-Layer      Limit      A workload      A stress        B workload      B stress
-=========  =========  ==============  ==============  ==============  ==============
-Metal1     1 mA/um    13.9 (VSS)      14.6 (VSS)      16.4 (VDD)      15.6 (VDD)
-Via1-Via4  0.4 mA     2.1 (VDD)       2.7 (VSS)       2.0 (VDD)       2.5 (VSS)
-Metal4     2 mA/um    0.4 (VDD)       2.1 (VDD)       0.4 (VDD)       2.0 (VDD)
-Metal5     2 mA/um    0.9 (VDD)       3.8 (VDD)       1.0 (VDD)       3.8 (VDD)
-TopVia1    1.4 mA     1.6 (VDD)       6.8 (VDD)       1.6 (VDD)       6.7 (VDD)
-TopMetal1  15 mA/um   0.5 (VDD)       0.6 (VDD)       0.5 (VSS)       0.8 (VSS)
-=========  =========  ==============  ==============  ==============  ==============
+=========  ========  ========  ========  ========  ========  ========  ========  ========  ========
+Layer      Limit     A wl VDD  A wl VSS  A st VDD  A st VSS  B wl VDD  B wl VSS  B st VDD  B st VSS
+=========  ========  ========  ========  ========  ========  ========  ========  ========  ========
+Metal1     1 mA/um   13.1      13.9      13.9      14.6      16.4      11.6      15.6      12.0
+Via1       0.4 mA    2.1       1.9       2.1       2.7       2.0       1.9       2.1       2.5
+Via2       0.4 mA    2.1       1.9       2.1       2.7       2.0       1.9       2.1       2.5
+Via3       0.4 mA    2.1       1.9       2.1       2.7       2.0       1.9       2.1       2.5
+Metal4     2 mA/um   0.4       0.4       2.1       1.7       0.4       0.4       2.0       1.7
+Via4       0.4 mA    2.1       1.9       2.1       2.7       2.0       1.9       2.1       2.5
+Metal5     2 mA/um   0.9       0.7       3.8       2.9       1.0       0.8       3.8       2.9
+TopVia1    1.4 mA    1.6       1.4       6.8       5.3       1.6       1.4       6.7       5.4
+TopMetal1  15 mA/um  0.5       0.5       0.6       0.6       0.5       0.5       0.8       0.8
+=========  ========  ========  ========  ========  ========  ========  ========  ========  ========
 
-Via1 to Via4 have the same worst figure in each column, since the stacks
-carry one current through all four levels. The grid has no Metal2 or
+The place, current, width or cut count of each worst item is in the
+check's excerpts. Via1 to Via4 have the same worst figure in each column,
+since the stacks carry one current through all four levels. The grid has no Metal2 or
 Metal3 wire of its own. The highest Metal1 figures lie on segments that
 join a cell's own pin node, which the check judges at the cell's pin shape
 (0.26 um) and not at the 0.44 um rail, so they overstate the rail. The
-highest rail segment proper is 13.9 % (A, VDD, stress, at 1035.9, 567.0 um,
-halfway between two TopMetal1 straps).
+highest rail segment proper is 13.9 % (A, VDD, stress, at 1035.9, 567.0 um),
+and B's rails reach 10.6 %.
 
 The stress case raised the SRAM grid the most: the Metal5 macro grid went
 from 0.9 % to 3.8 %, the TopVia1 arrays over the SRAMs from 1.6 % to
