@@ -73,8 +73,9 @@ be taken in the same cycle or in either order, and the write is passed to the
 core once both have been taken. ``s_axi_arready`` is registered, and it is
 offered only after a cycle in which no write was open and neither
 ``s_axi_awvalid`` nor ``s_axi_wvalid`` was high, so a write is served ahead
-of a read that is presented with it. A read whose ``s_axi_arready`` is
-already high is taken even if ``s_axi_awvalid`` or ``s_axi_wvalid`` rises
+of a read that is presented with it. A write is open until its B handshake,
+so ``s_axi_arready`` can be high from the edge that completes it. A read
+whose ``s_axi_arready`` is already high is taken even if ``s_axi_awvalid`` or ``s_axi_wvalid`` rises
 in that cycle, and the write is then served after the read. The testbench's
 bus monitor still holds the stricter rule that no read is taken while a
 write is offered, which the twelve runs never reach, so the stress run
@@ -99,8 +100,10 @@ SLVERR.
 * A write to an address that is not in the register map is dropped.
 * A write to a read-only register (RO in section 3) is dropped, whatever its
   strobes.
-* A transfer that was accepted and whose core response has not arrived when
-  the core reset is seen is not carried out, and a read returns 0.
+* A transfer that was accepted, including a write of which only the address
+  or only the data was taken, and whose core response has not arrived when
+  the core reset is seen, is not carried out. A read returns 0, and such a
+  write gets SLVERR once its other channel is taken.
 
 While BVALID or RVALID is low, the values of ``s_axi_bresp``,
 ``s_axi_rresp`` and ``s_axi_rdata`` carry no meaning, but they hold known
@@ -241,7 +244,9 @@ peak since reset or since the last REF_SEL change, which clears it and leaves
 LAG as it was. NO_PEAK is set when the last estimate's peak was below
 PEAK_MIN. STRENGTHk holds the strength of the last estimate's peak, whether
 or not it reached PEAK_MIN. The stream that REF_SEL selects reads LAG 0,
-VALID 1, NO_PEAK 0 and STRENGTH 0.
+VALID 1, NO_PEAK 0 and STRENGTH 0. For the reference that an estimate
+latched, the solver stores NO_PEAK 0 and STRENGTH 0 and leaves LAG as it
+was. These values are read once REF_SEL selects another stream.
 
 FIT[k] is 0 only for a stream that had a current valid peak, took part and
 did not fit. The NO_PEAK mask repeats the NO_PEAK bits. EMPTY is set by an
@@ -303,6 +308,7 @@ Case  Requests                                    Outcome
 9     CONTINUOUS cleared while running            the estimate in progress completes with
                                                   DONE, then BUSY falls, and a snapshot being
                                                   captured for the next estimate is dropped
+                                                  if CONTINUOUS is still clear at that DONE
 10    CONTINUOUS set while a single estimate      the block goes on after that estimate, and the
       runs                                        capture of the next snapshot starts at its
                                                   DONE
@@ -316,14 +322,14 @@ Case  Requests                                    Outcome
                                                   else changes
 13    REF_SEL written with its current value      no effect
 14    STREAM_ENABLE changed while streaming       the sum takes the new value from the next
-                                                  group to reach the t+4 stage, never inside a
+                                                  group to reach the t+3 stage, never inside a
                                                   group, and MISSING events take it from the
                                                   next group to reach the ingress register
 15    STREAM_ENABLE, SPREAD_FRACTION,             the solver uses the values present when it
       MAX_OFFSET or PEAK_MIN changed during an    runs, and a change during its run (the 90
       estimate                                    cycles after the correlation) is free
 16    SUM_SHIFT changed while streaming           takes effect from the next group to reach the
-                                                  t+5 stage, never inside a group
+                                                  t+4 stage, never inside a group
 17    CAP_SHIFT changed during a capture          takes effect from the next group quantized,
                                                   so a snapshot may hold both values
 18    W1C of a bit in the same cycle as the       the bit stays set (IRQ_STATUS and

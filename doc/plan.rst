@@ -123,20 +123,19 @@ response has not arrived when the core reset is seen completes with SLVERR
 after the first clock edge that samples ``rst_n`` high.
 
 Requests pass between the domains as toggles. The bus side owns
-``req_toggle`` and keeps ``resp_seen``. The core side (``fsdc_regs``) keeps
-``req_seen`` and owns ``resp_toggle``. When ``req_toggle`` differs from
-``req_seen`` and the core is out of reset, the core performs the access in
-one cycle, loads ``resp_rdata`` and ``resp_slverr``, copies ``req_toggle``
-into ``req_seen`` and flips ``resp_toggle``. When ``resp_toggle`` differs from
-``resp_seen``, the bus side issues the B or R response and copies
-``resp_toggle`` into ``resp_seen``.
+``req_toggle`` and keeps ``resp_seen``. The core side (``fsdc_regs``) owns
+``resp_toggle``, its copy of the last request served, so a request is
+pending while ``req_toggle`` and ``resp_toggle`` differ. The core, out of
+reset, then performs the access in one cycle, loads ``resp_rdata`` and
+``resp_slverr``, and copies ``req_toggle`` into ``resp_toggle``. When
+``resp_toggle`` differs from ``resp_seen``, the bus side issues the B or R
+response and copies ``resp_toggle`` into ``resp_seen``.
 
 While either reset is asserted (``core_rst_n`` low or ``bus_rst_n`` low),
-each side loads its copies from the other side's current values. The core
-side loads ``req_seen`` from ``req_toggle`` and ``resp_toggle`` from
-``resp_seen``, and the bus side loads ``req_toggle`` from ``req_seen`` and
-``resp_seen`` from ``resp_toggle``. At a core edge that is not a bus edge only
-the core side loads, so both pairs are equal within two core cycles, and no
+the core loads ``resp_toggle`` from ``req_toggle`` (0 while both resets are
+asserted), and the bus side loads ``req_toggle`` and ``resp_seen`` from
+``resp_toggle``. At a core edge that is not a bus edge only the core side
+loads, so the three registers are equal within two core cycles, and no
 request is replayed or invented when one domain leaves reset alone.
 
 2.3 Minimum reset length
@@ -174,10 +173,11 @@ logic is held in reset for as long as ``rst_n`` is low at the pin.
 A core reset alone returns the registers of the register map to their
 reset values, stops any estimate, drops a pending offset load and clears the
 write pointer and the fill counter, so delayed outputs read zero until the
-lines refill. ``egress_valid`` is low and ``egress_data`` is 0 during and
-after the reset until the first group. The bus slave keeps running with READY
-low, completes a cut transfer with SLVERR, and ``irq`` falls because
-``IRQ_STATUS`` is cleared.
+lines refill. ``egress_valid`` is low and ``egress_data`` is 0 from the fourth
+core edge that samples ``rst_n`` low (section 2.6) until the first group
+after the reset. The bus slave keeps running with READY low, completes a
+cut transfer with SLVERR, and ``irq`` falls because ``IRQ_STATUS`` is
+cleared.
 
 A bus reset alone returns the bus slave to idle. A transfer in progress gets
 no response, and a write that had already reached the core may or may not be
@@ -285,10 +285,13 @@ Each delay line reads before it writes. The read address is ``wp - d``
 (fill below ``d``) are registered with the read address and travel with the
 group to the output register, so the offset is read once per group. The
 working offsets are used unless a load is pending. A load request comes from
-APPLY, or from a solver offset write with AUTO_APPLY set. While a load is
-pending, the next accepted group reads with the shadow ``OFFSETk`` values,
-and these become the eight working offsets together at that group's address
-edge. An update therefore does not split a group, even at two-cycle spacing.
+APPLY, or from a solver offset write with AUTO_APPLY set. A load request
+becomes pending one cycle after the write that makes it (APPLY, or the
+solver's shadow write), so a group that reaches the ingress register at the
+edge of that write, or earlier, still reads with the working offsets. While
+a load is pending, the next accepted group reads with the shadow ``OFFSETk``
+values, and these become the eight working offsets together at that group's
+address edge. An update therefore does not split a group, even at two-cycle spacing.
 
 3.3 Pipeline and latency
 ------------------------
@@ -319,7 +322,7 @@ shows the need.
 -------
 
 The sum takes the streams in the sum-enable mask, which is sampled at the
-t+4 stage. The mask is ``STREAM_ENABLE & FIT`` when AUTO_APPLY is set and
+t+3 stage. The mask is ``STREAM_ENABLE & FIT`` when AUTO_APPLY is set and
 ``STREAM_ENABLE`` otherwise. Hardware never writes STREAM_ENABLE. The I and Q
 sums are formed separately from the 16-bit two's complement parts. When
 SUM_SHIFT is above 0, ``2^(SUM_SHIFT-1)`` is added before an arithmetic shift
@@ -468,7 +471,9 @@ EST_CYCLES is ``C + S``. After a START, or when the other bank is still
 filling at DONE, the correlation starts 11 cycles after the edge that samples
 the snapshot's last group, and EST_CYCLES adds the cycles from the start of
 the count (Fumaria-SDC Ports and Registers, section 3.2) to the start of the
-correlation. DONE is set ``C + S`` cycles after the correlation starts.
+correlation. If the snapshot's last group is sampled exactly 11 cycles before
+the edge that sets DONE, the correlation starts one cycle after that edge.
+DONE is set ``C + S`` cycles after the correlation starts.
 
 ``S`` is 90 cycles (section 5). It is 2 cycles for an estimate that a
 REF_SEL change discarded before its correlation ended, because the solver
@@ -590,8 +595,9 @@ is the window width in samples, 144 samples being the normal cyclic prefix at
    its STREAM_ENABLE bit set and ``VALID_k`` set, with ``tau_k = LAG_k``.
 
 3. If no enabled remote has a current valid peak, the estimate is EMPTY. The
-   EMPTY flag is set and DONE is raised. FIT, ALIGN, the offsets and the
-   previous fit set of rule 7 keep their values, and no NO_FIT is raised.
+   EMPTY flag is set and DONE is raised. FIT[7:0], ALIGN, the offsets and
+   the previous fit set of rule 7 keep their values, the NO_PEAK mask
+   follows rule 1, and no NO_FIT is raised.
 
 4. Each participant ``j`` gives a candidate window start ``A_j = tau_j - W``.
    At candidate ``A``, remote ``k`` fits when
