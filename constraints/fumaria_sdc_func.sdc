@@ -40,8 +40,10 @@ if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
     # test mode is off in normal operation
     set_case_analysis 0 [get_ports test_mode]
 } else {
-    # The scan enable only switches in shift mode, where its setup is timed
-    # at 20 MHz. Its hold stays timed here for the shift paths.
+    # scan_en switches only in a scan session, between shift and capture
+    # under the 20 MHz scan clock, and the shift mode times its setup and
+    # hold there against 20 ns. Its setup at this clock is left untimed; its
+    # hold, the same check as in shift, stays timed here and is repaired.
     set_false_path -setup -from [get_ports scan_en]
 }
 

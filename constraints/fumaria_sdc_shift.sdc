@@ -30,10 +30,12 @@ set_timing_derate -late  1.05 -net_delay
 # Mode
 # ----------------------------------------------------------------------
 
-# every scan flip-flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
 # test mode is held for the whole scan session
 set_case_analysis 1 [get_ports test_mode]
+
+# scan_en is left free: it switches between shift and capture under the scan
+# clock, so its paths to the scan flip-flops and the clock gates are timed
+# for setup and hold against the 20 ns budget of the core inputs below
 
 # ----------------------------------------------------------------------
 # Drivers and loads

@@ -26,7 +26,8 @@ read_libraries $corner
 read_db $rev_dir/12_final.odb
 read_spef [dict get $corner_parasitics $corner]
 
-# normal operation: scan_en and test_mode held by the mode's constraints
+# each mode's constraints as sign-off reads them: func holds scan_en and
+# test_mode low, shift holds test_mode high and leaves scan_en free
 set ::clock_tree_built 1
 set ::scan_enable_free 0
 set constraints [file dirname $::env(SDC)]/${top}_$mode.sdc
