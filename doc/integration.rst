@@ -92,10 +92,16 @@ Ports                                               Clock           In (ns)  Out
 ==================================================  ==============  =======  ========  ============  =====
 
 In ``shift`` every input and output has 20 ns against the scan clock, with
-the same drivers and loads. The chip's drivers must be at least as strong and
-its loads no larger. The deframer that drives the ingress ports
-sits next to the west edge, and the framer that takes the egress ports is
-across the die.
+the same drivers and loads. ``scan_en`` is free there, so its transition
+between shift and capture is timed to all 7,994 scan flip-flops and every
+clock gate, and the capture cycles' paths are timed there at the scan clock
+too. The worst setup slack from ``scan_en`` is +20.432 ns (A) and +21.397 ns
+(B) at the slow corner, and the worst hold slack +0.195 ns (A) and +0.268 ns
+(B) at the fast corner, on release 1.3's layouts (runs t01 and c13).
+``test_mode`` is held high in ``shift`` and is not timed (section 6). The
+chip's drivers must be at least as strong and its loads no larger. The
+deframer that drives the ingress ports sits next to the west edge, and the
+framer that takes the egress ports is across the die.
 
 The block's constraints count each delay from the mean arrival of its clock
 at the block's registers, not from the clock pin. The chip therefore meets
@@ -590,8 +596,6 @@ to the chip or to other checks.
   through every chain.
 * No timing check covers ``test_mode``, which both modes hold constant, so
   the chip must change it only inside the resets (section 6).
-* Capture cycles with ``scan_en`` low in a scan session are not timed by a
-  mode of their own.
 
 9 Spare cells and metal-only changes
 ====================================

@@ -189,8 +189,9 @@ and estimating, its registers keep their values, and ``irq`` again follows
 ---------
 
 There are two modes. ``func`` is normal operation with ``scan_en`` and
-``test_mode`` low. ``shift`` holds ``scan_en`` and ``test_mode`` high, and
-both clock ports carry the 20 MHz scan clock. Every clock gate is the kit
+``test_mode`` low. ``shift`` holds ``test_mode`` high and leaves ``scan_en``
+free, so that its transitions between shift and capture are timed, and both
+clock ports carry the 20 MHz scan clock. Every clock gate is the kit
 cell ``sg13g2_slgcp_1`` behind ``fsdc_clock_gate`` (instance ``u_cell``), and
 its SCE pin is driven by ``scan_en``, so all gated registers shift.
 

@@ -32,7 +32,9 @@ Release  Base     Build commit  Recorded at  Runs        Change
 1.3      -        46f4501       see below    k01-k06,    all layers, release 1.2's RTL (REVISION
                                              c09, c10,   0x03), clock trees rebuilt for power and
                                              e03, e04,   area, revisions A and B; current-density
-                                             g01, c11    analysis added at d24ec2f
+                                             g01, c11,   analysis added at d24ec2f; shift
+                                             t01, c12,   constraints that time ``scan_en`` from
+                                             c13         21c457b
 =======  =======  ============  ===========  ==========  ==============================================
 
 The commit that records a release adds its row, so a row can't name that
@@ -281,3 +283,14 @@ signoff``. ``make signoff RELEASE=1`` from a clean checkout of d24ec2f (run
 c11) rebuilt both revisions to the digests of ``eco/release_1.3.digests``,
 passed both sign-offs under the release bars and all 22 own checks, the
 current-density check of both revisions included.
+
+From commit 21c457b, release 1.3's shift constraints hold only
+``test_mode`` and leave ``scan_en`` free, so its transition between shift
+and capture is timed to every scan flip-flop and clock gate. On release
+1.3's layouts it meets setup by 20.432 ns (A) and 21.397 ns (B) at the
+slow corner and hold by 0.195 ns and 0.268 ns at the fast corner (run t01).
+The layouts are unchanged, and release 1.3's hand-off takes the new
+``fumaria_sdc_shift.sdc``. ``make signoff RELEASE=1`` from a clean checkout
+of 7e9d6d5, which records the figures that the change moves (run c12), rebuilt
+both revisions to the digests of ``eco/release_1.3.digests`` and passed both
+sign-offs under the release bars and all 22 own checks (run c13).

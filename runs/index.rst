@@ -98,6 +98,10 @@ c11    19     A    sign-off     +1.300     0      +0.080     0         0      83
 c11    19     B    sign-off     +1.660     0      +0.032     0         0      831,674 (55.82 %)       0.079
 t01    19     A    timing       +1.300     0      +0.080     n/a       n/a    n/a                     n/a
 t01    19     B    timing       +1.660     0      +0.032     n/a       n/a    n/a                     n/a
+c12    19     A    sign-off     +1.300     0      +0.080     0         0      832,842 (50.87 %)       0.091
+c12    19     B    sign-off     +1.660     0      +0.032     0         0      831,674 (55.82 %)       0.079
+c13    19     A    sign-off     +1.300     0      +0.080     0         0      832,842 (50.87 %)       0.091
+c13    19     B    sign-off     +1.660     0      +0.032     0         0      831,674 (55.82 %)       0.079
 =====  =====  ===  ===========  =========  =====  =========  ========  =====  ======================  ========
 
 The first row of r01 is the placement before its fix, the second after it.
@@ -131,7 +135,10 @@ The rows of g01 are the current-density check of release 1.3's layouts
 (run c10's), whose IR runs gave c10's drops again. Run c11 rebuilt the same
 layouts and repeated c10's figures. The rows of t01 are the timing group of
 the sign-off command on the same layouts, with the shift constraints before
-and after ``scan_en`` was freed; the func figures did not move.
+and after ``scan_en`` was freed; the func figures did not move. Run c12
+signed off the same layouts with the new shift constraints and failed the
+record check alone, on the timed endpoints and exceptions that the change
+moves; run c13 passed with them recorded.
 The overflow of r01 comes from a trial global route outside the flow. The
 routed runs r02 and r03 were judged at global route before detailed routing
 started, with no overflow and timing met.
@@ -228,6 +235,11 @@ k06    B    6-9    1.864   0.488   -0.042    17,990   993    6.70
   stress runs and the current-density check: 22 own checks passed
 - t01_scan_enable_timing.rst, ``scan_en`` in the shift timing of release
   1.3's layouts, before and after its case analysis was taken out
+- c12_clean_signoff.rst, ``make signoff RELEASE=1`` of release 1.3 with
+  ``scan_en`` timed in shift: failed on the record check alone
+- c13_clean_signoff.rst, ``make signoff RELEASE=1`` of release 1.3 with
+  ``scan_en`` timed in shift and its figures recorded: both revisions and
+  22 own checks passed
 
 The pictures of each revision are drawn from the databases of run c03 by
 ``make run_pictures`` and ``make routed_picture``: the floorplan at detailed

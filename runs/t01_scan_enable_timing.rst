@@ -83,4 +83,5 @@ after the change) and ``t01_signoff.txt`` (the four runs' summaries).
 corner or a slack line can't be read, as it did on a folder without timing
 reports.
 
-The whole sign-off of both revisions with the new constraints is run c12.
+The whole sign-offs of both revisions with the new constraints are runs
+c12 (failed on the record check alone) and c13 (passed).

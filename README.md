@@ -21,12 +21,14 @@ Release 1.3 rebuilds both revisions in all layers from release 1.2's RTL
 (REVISION 0x03) with new clock trees. The following table gives the
 specification's targets against release 1.3's layouts, built by `make signoff`
 from a clean checkout of commit 46f4501 (run c10) and again, to the same
-digests, of commit d24ec2f (run c11), with the run of each figure.
+digests, of commits d24ec2f (run c11) and 7e9d6d5, whose shift constraints
+time `scan_en` (run c13), with the run of each figure.
 
 | Target | Specification | Revision A | Revision B | Runs |
 |---|---|---|---|---|
 | Clocks, setup, hold | core 115 MHz (8.695 ns), bus 57.5 MHz related to it, setup at 1.08 V 125 C with 5 % OCV and 0.26 ns uncertainty, hold at the fast corner with 50 ps | setup +1.300 ns, hold +0.080 ns, no exception between the clocks | +1.660 ns, +0.032 ns | c10 |
 | Ports, slew | ingress 3.5 ns in, egress 4.3 ns out, bus and irq 9.6 ns, data slew 1.263 ns at most | port budgets and electrical checks pass at every corner and mode | pass | c10 |
+| Scan shift | 20 MHz on both clock ports, every port 20 ns, setup and hold in every mode | setup +20.432 ns, hold +0.087 ns; from `scan_en` to its 8,165 endpoints setup +20.432 ns, hold +0.195 ns | +21.397 ns, +0.043 ns; from `scan_en` (8,162) +21.397 ns, +0.268 ns | t01, c13 |
 | Size, modes | about 32,000 cells, functional and scan shift, full scan, clock gating | 32,063 logic cells at 19 lanes, 16 chains, 7,994 scan flip-flops, 159 clock gates (171 with layout copies) | same netlist (168 with copies) | c04, k06 |
 | Outline | about 1.4:1 at 51 % (A), 9 % strip at 56 % at most (B) | 1865.28 x 1334.34 um, 50.87 % with spares | 1865.28 x 1254.96 um, 55.82 % with spares | k06 |
 | Layers, DRC, LVS | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, no DRC or LVS error | clean | clean | c10 |
@@ -58,18 +60,20 @@ Release 1.3 (build commit 46f4501) is signed off in both revisions. `make
 signoff RELEASE=1` from a clean checkout (run c10) gave SIGNOFF PASS for A and
 B under the release bars, both power goals of each met, and all 18 own checks
 passed. The last run is `make signoff RELEASE=1` from a clean checkout of
-commit d24ec2f, which adds the stress run and the current-density check (run
-c11): the same layouts (equal digests), SIGNOFF PASS for A and B under the
-release bars, and all 22 own checks passed, the current-density check of both
-revisions included. The revision-code change 0x03 to 0x04 was made on both revisions'
-layouts with the metal-only stage, proved equivalent and signed off whole
-under the release bars, `[frozen]` passed and no cell added, moved or resized
-(runs e03 and e04). The supply grids of both revisions stay within every
-current-density limit at the workload's and a stress workload's currents
-(run g01, [grid picture](runs/reva_grid.png)), so release 1.3's layouts
-stand, and the analysis joins their hand-off. Release 1.2 (build commit d488991) stays signed
-off, and every release is rebuilt from its build commit
-([Fumaria-SDC Releases](doc/releases.rst)).
+commit 7e9d6d5, whose shift constraints leave `scan_en` free so that its
+transition between shift and capture is timed (run c13): the same layouts
+(equal digests), SIGNOFF PASS for A and B under the release bars, and all 22
+own checks passed, the current-density check of both revisions included. The
+revision-code change 0x03 to 0x04 was made on both revisions' layouts with the
+metal-only stage, proved equivalent and signed off whole under the release
+bars, `[frozen]` passed and no cell added, moved or resized (runs e03 and e04);
+its timing passed again with the present shift constraints (run c12's record).
+The supply grids of both revisions stay within every current-density limit at
+the workload's and a stress workload's currents (run g01, [grid
+picture](runs/reva_grid.png)), so release 1.3's layouts stand, and the analysis
+joins their hand-off. Release 1.2 (build commit d488991) stays signed off, and
+every release is rebuilt from its build commit ([Fumaria-SDC
+Releases](doc/releases.rst)).
 
 The following items are open.
 
