@@ -194,19 +194,20 @@ by moving those joins, so software can tell a metal revision from its base.
 3.2 Control and status
 ----------------------
 
-START (write 1) starts an estimate from idle and is ignored while BUSY is
-high. APPLY (write 1) requests a load of OFFSET0 to OFFSET7 into the working
+START (write 1) acts in the cycle after the one that performs the write. It
+starts an estimate if BUSY is low in that cycle, and it is ignored otherwise.
+APPLY (write 1) requests a load of OFFSET0 to OFFSET7 into the working
 offsets at the next accepted group. Both read as 0. CONTINUOUS makes each
 estimate follow the previous one until it is cleared. CONTINUOUS does not
 start an estimate by itself, so it is set together with START. AUTO_APPLY
 makes each solver offset write request a load, and it makes the sum take
 ``STREAM_ENABLE & FIT`` instead of STREAM_ENABLE.
 
-BUSY is high from the START write until the DONE of the last estimate, and it
-falls in the cycle in which that DONE is set. BANK gives the capture bank
-being correlated, or the one last correlated. It is 0 after reset, each
-estimate uses the other bank from the one before, and the first estimate
-after reset therefore uses bank 1.
+BUSY is high from the end of the cycle in which START acts until the DONE of
+the last estimate, and it falls in the cycle in which that DONE is set. BANK
+gives the capture bank being correlated, or the one last correlated. It is 0
+after reset, each estimate uses the other bank from the one before, and the
+first estimate after reset therefore uses bank 1.
 CAPTURING is high while a snapshot is being written. DISCARDED is set at the
 DONE of an estimate that a REF_SEL change discarded, and it is cleared at the
 DONE of an estimate that is not discarded. ESTIMATES counts every DONE,
@@ -218,7 +219,7 @@ accepted group being 0) of the snapshot's first group. EST_CYCLES is written
 at every DONE, discarded estimates included. It counts core cycles from the
 start of the estimate to its DONE, the start being the START write, or the
 previous DONE in continuous mode. After a START the count begins in the
-cycle after the one that performs the write, and in continuous mode it is
+cycle after the one in which START acts, and in continuous mode it is
 the number of cycles between the two edges that set DONE. The length of an
 estimate is exact and is given in Fumaria-SDC Design Specification, section
 4.7.

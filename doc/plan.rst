@@ -369,14 +369,15 @@ one per cycle, after group 511, and the bank is full after the last of them.
 4.3 Estimates
 -------------
 
-A START from idle captures a new snapshot into a bank, starting with the next
-accepted group, and then correlates it. A snapshot stored earlier is not
-used by a START. Each estimate uses the other bank from the one before, and
-the first estimate after reset uses bank 1. With CONTINUOUS set, the
-capture of the next snapshot into the other bank starts when the correlation
-starts, and the next estimate starts when the current one is done and the
-other bank is full. At 30.72 Msps a capture takes about 1,915 cycles, so the
-correlation does not wait for it.
+A START from idle captures a new snapshot into a bank, starting with the
+first group accepted after the cycle in which START acts (Fumaria-SDC Ports
+and Registers, section 3.2), and then correlates it. A snapshot stored
+earlier is not used by a START. Each estimate uses the other bank from the
+one before, and the first estimate after reset uses bank 1. With CONTINUOUS
+set, the capture of the next snapshot into the other bank starts when the
+correlation starts, and the next estimate starts when the current one is done
+and the other bank is full. At 30.72 Msps a capture takes about 1,915 cycles,
+so the correlation does not wait for it.
 
 REF_SEL is latched at the start of each estimate's correlation. A REF_SEL
 write that changes the value clears the valid lag of every remote. An
